@@ -1,0 +1,378 @@
+YENISEI-DSLASH tile specification
+=================================
+
+The tile applies the Wilson-clover Dirac operator to the even sites of a
+4x4x4 spatial block of the lattice, one time slice after another. For each
+even site x it computes
+
+.. code-block:: text
+
+   out(x) = C(x) psi(x)
+          + sum over mu of [ U_mu(x) (1 - gamma_mu) psi(x+mu)
+                           + U_mu(x-mu)^+ (1 + gamma_mu) psi(x-mu) ]
+
+with the hopping parameter folded into the clover blocks C by the host. The
+streaming scheme follows the one for the hopping term in "QPACE: QCD Parallel
+Computing on the Cell" (section on the lattice decomposition) and in "The
+apeNEXT project: status report". The top module and the sign-off level are
+both ``dslash_tile``. It is one flat block in ASAP7, closed at 1.0 GHz at the
+SS corner.
+
+The Python model in ``model/`` is the definition of every number below. The
+RTL matches it bit for bit.
+
+Work per site
+-------------
+
+A site takes 264 complex products.
+
+============================================================  ========
+work                                                          products
+============================================================  ========
+link times half-spinor, 8 directions x 2 spins x 3 x 3        144
+third-row rebuild, 8 links x 3 entries x 2 products           48
+clover, 2 blocks x 6 x 6                                      72
+============================================================  ========
+
+With L lanes the site period is P = 264 / L cycles. ``LANES`` in
+``dslash_pkg`` is 4, so P = 66.
+
+Number formats
+--------------
+
+Spinor
+   24 two's-complement 16-bit mantissas and one 8-bit unsigned exponent.
+   Mantissa m = (spin*3 + color)*2 + part, with part 0 the real and part 1
+   the imaginary component. The value of a mantissa M is M * 2^(E-127).
+
+Link
+   SU(3) matrix in 2.14 format (16 bits, 14 fraction bits). Rows 0 and 1
+   are sent. Entry index e = (row*3 + col)*2 + part, 12 values a link.
+
+Rebuilt row
+   Row 2 is conj(row0 x row1). For entry j, with a = row 0, b = row 1 and
+   indices mod 3, v = a[j+1] b[j+2] - a[j+2] b[j+1] is exact (28 fraction
+   bits). The entry is re = sat16(rne(v.re, 14)) and
+   im = sat16(rne(-v.im, 14)), where rne(x, k) divides by 2^k and rounds to
+   nearest, ties to even, and sat16 clamps to [-32768, 32767]. Only
+   non-unitary links reach the clamp.
+
+Clover
+   Two 6x6 Hermitian blocks, 16 bits with 11 fraction bits. Block b acts on
+   spins 2b and 2b+1. Row and column index i = local_spin*3 + color. A block
+   is sent as 36 values: the real diagonal d0..d5 (values 0 to 5), then the
+   15 upper entries (i < j) in row-major order, real then imaginary
+   (values 6 to 35). Upper entry (i, j) has number u = i*(11 - i)/2 + j - i - 1.
+   Entries below the diagonal are the conjugates of the upper ones.
+
+Half-spinor element
+   h = psi[s][c] + p * psi[pi(s)][c], with p in {+1, -1, +i, -i}. Each
+   component is the sum of two 16-bit mantissas and is carried exactly in
+   17 bits.
+
+Product
+   A lane multiplies a 17-bit complex vector element by a 16-bit complex
+   matrix entry. Conjugation and negation of the matrix entry are sign
+   controls inside the multiplier, since -32768 has no 16-bit negative. A
+   product is exact in 34 bits a component.
+
+Alignment
+   emax is the largest exponent among the site's nine spinors (its own and
+   eight neighbours). A link product from a neighbour with exponent e is
+   shifted right arithmetically (toward minus infinity) by emax - e. A
+   clover product is first multiplied by 8 (11 to 14 fraction bits) and
+   then shifted by emax - e_own. A rebuild product is not shifted. After
+   the shift the reconstruction phase is applied, and then the value is
+   added. Accumulators are 48 bits; sums stay below 2^38.
+
+Output
+   Let A be the 24 accumulated results and amax the largest |A|. The shift
+   is s = max(0, bitlength(amax) - 15). If s > 0 and rne(amax, s) = 32768,
+   s is raised by one. Each output mantissa is rne(A, s), and the output
+   exponent is (emax + s - 14) mod 256. The host keeps input exponents in
+   14..231 so that the exponent never wraps.
+
+Spin basis
+----------
+
+We use the chiral (DeGrand-Rossi) basis. Each gamma matrix has one non-zero
+entry in each row. The table gives, for the upper spins s = 0, 1, the lower
+spin pi(s) that the projector pairs with s, the projection phase p_proj and
+the reconstruction phase p_rec, for the forward direction (1 - gamma_mu).
+The backward direction (1 + gamma_mu) negates both phases.
+
+=====  ==========================================================  ======  ======  ======  ======  ======  ======
+mu     non-zero entries gamma[row][col]                            pi(0)   pi(1)   proj 0  proj 1  rec 0   rec 1
+=====  ==========================================================  ======  ======  ======  ======  ======  ======
+x (0)  [0][3]=i, [1][2]=i, [2][1]=-i, [3][0]=-i                    3       2       -i      -i      +i      +i
+y (1)  [0][3]=-1, [1][2]=1, [2][1]=1, [3][0]=-1                    3       2       +1      -1      +1      -1
+z (2)  [0][2]=i, [1][3]=-i, [2][0]=-i, [3][1]=i                    2       3       -i      +i      +i      -i
+t (3)  [0][2]=1, [1][3]=1, [2][0]=1, [3][1]=1                      2       3       -1      -1      -1      -1
+=====  ==========================================================  ======  ======  ======  ======  ======  ======
+
+For the upper spin s, h[s][c] = psi[s][c] + p_proj(s) psi[pi(s)][c]. After
+the link multiply, the product for row r is added to out[s][r] and, times
+p_rec(s), to out[pi(s)][r]. A phase on a complex integer is exact (a swap
+and negations).
+
+Direction d = 2*mu + b runs over +x, -x, +y, -y, +z, -z, +t, -t (b = 1 is
+backward). A forward direction multiplies by U_mu(x), entry U[r][c]. A
+backward direction multiplies by U_mu(x-mu)^+, entry conj(U[c][r]).
+
+Time boundary
+   The tile negates the forward time link (d = 6) of every site on the
+   stream's last slice, and the backward time link (d = 7) of every site on
+   its first slice. It negates all three rows at the lane's matrix operand,
+   after the rebuild, because negating rows 0 and 1 would leave row 2
+   unchanged.
+
+Lattice indexing
+----------------
+
+A stream covers T time slices, t = 0..T-1, of the tile's 4x4x4 block. A
+site (x, y, z, t) is even when x+y+z+t is even. Within a slice the linear
+index is l = x + 4y + 16z, and the even sites are numbered k = l >> 1
+(k = 0..31). The even site k has y = (k >> 1) & 3, z = k >> 3 and
+x = 2(k & 1) + ((y + z + t) & 1).
+
+Each slice stores 80 odd spinors, two bank words each, in this order:
+
+=========  ===================================================================
+index      spinor
+=========  ===================================================================
+0..47      halo: face f (0 -x, 1 +x, 2 -y, 3 +y, 4 -z, 5 +z), index 8f + h
+48..79     interior odd site with linear index l, index 48 + (l >> 1)
+=========  ===================================================================
+
+On the x faces h = (y >> 1) + 2z, on the y faces h = (x >> 1) + 2z and on the
+z faces h = (x >> 1) + 2y. A neighbour that leaves the block in a spatial
+direction is the halo spinor of that face. The time neighbours of an even
+site are the interior odd spinors with the same l in slices t-1 and t+1.
+Slice t is held in bank t mod 4. Slice -1 and slice T are the host's
+choice (for a periodic lattice, slices T-1 and 0).
+
+Input stream
+------------
+
+``s_axis_tdata`` carries eight 16-bit values, value i in bits [16i+15:16i].
+A spinor takes three beats, mantissas 8b..8b+7 in beat b, and its exponent
+is on ``s_axis_tuser`` of the third beat. ``s_axis_tuser`` is ignored on
+every other beat. The eight links of a site (d = 0..7) are 96 values,
+link d at values 12d..12d+11, in 12 beats. The two clover blocks are 72
+values (block 0 first) in 9 beats.
+
+A stream is:
+
+#. the preamble: slices -1, 0 and 1, 80 spinors each in index order
+   (720 beats);
+#. for each even site n = 0..32T-1 in slice order and site order, a packet:
+   the fill spinors (the next spinors of slice t+2 in index order, 3 if k
+   is even and 2 if k is odd, none if t = T-1), the site's own spinor
+   (3 beats), its links (12 beats) and its clover (9 beats).
+
+``s_axis_tlast`` is high on the last beat of the stream (the last clover
+beat of site 32T-1) and low on every other beat. The tile takes the number
+of slices from the SLICES register and does not need ``s_axis_tlast``. A
+beat whose ``s_axis_tlast`` differs from this rule sets STATUS.FRAMING.
+
+Schedule at four lanes
+----------------------
+
+The sequencer runs a state (preamble, lead-in, site, drain) and a position
+counter c = 0..65 in every period. Positions advance only in unstalled
+cycles, so every rule below holds in unstalled cycles. In the preamble
+every position is an input slot. The lead-in period precedes site 0. It
+takes packet 0's first part, rebuilds site 0's first two links and
+prefetches its exponents, and issues no site products. The drain period
+follows the last site, takes no beats and sends the last result. After
+the drain the sequencer returns to the preamble.
+
+Period n computes site n. Its positions are:
+
+- 0..47: link phase, direction d = c div 6, k = c mod 6, spin s = k div 3,
+  column col = k mod 3;
+- 48..65: clover phase, q = c - 48.
+
+Input slots
+~~~~~~~~~~~
+
+============  ============================================  =================
+positions     beats                                         for
+============  ============================================  =================
+0..8          clover beats 0..8                             site n
+9..17         fill spinors 0..2 (empty if the share lacks)  packet n+1
+18..20        own spinor beats 0..2                         site n+1
+21..24        link beats 0..3                               site n+1
+27..30        link beats 4..7                               site n+1
+33..36        link beats 8..11                              site n+1
+============  ============================================  =================
+
+The lead-in period has no clover slots, and the last site's period has only
+the clover slots. An unused fill slot is not a slot: ``s_axis_tready`` stays
+low there unless a beat is owed. With four lanes a period carries at most 33
+beats (31.5 on average).
+
+A beat taken in slot c is written at position c+1, so bank, link-stage and
+site-stage writes fall at fixed positions.
+
+Memory ports
+~~~~~~~~~~~~
+
+Every macro has one port and takes at most one access a cycle. The site
+stage and link stage are rings of 21 sites of 12 words (base = 12 * (n mod
+21), 252 words used).
+
+=============  =======================================  ====================================
+macro          writes (position, word)                  reads (position, word)
+=============  =======================================  ====================================
+bank of t+2    fill spinor f: 11+3f word 0,             none in a period without a slice
+(t+3 at the    12+3f word 1                             change
+slice change)
+bank t         --                                       site n, d = 0..5: 6d-4 word 0,
+                                                        6d-3 word 1 (d = 0 at 62, 63 of
+                                                        period n-1); prefetch of site n+1
+bank t+1       --                                       site n, d = 6: 32, 33
+bank t-1       at the slice change, fill as above       site n, d = 7: 38, 39
+any bank       --                                       prefetch of site n+1, direction d:
+                                                        word 1 at 40+d
+link stage     link beat j at its slot + 1              link d of site n, words
+                                                        floor(3d/2) and the next, at 6d-16
+                                                        and 6d-15 (d = 2 at 62, 63 of
+                                                        period n-1); links 0 and 1 of site
+                                                        n+1 at 32, 33 and 38, 39
+site stage     clover word k at 1+k; own spinor word    clover word k of site n at 10+k;
+               j of site n+1 at 19+j (words 9..11)      own word j of site n at 22+j
+=============  =======================================  ====================================
+
+Bank writes never meet a read: in a period without a slice change the
+written bank (t+2) is not read, and at the change the written bank (t-1)
+is read only at 38 and 39. Because the fill is halo first, the interior
+spinors of slice t+2, which hold every forward time neighbour, are all
+written before the first site of slice t+1 is prefetched.
+
+Bank word 0 holds mantissas 0..15. Word 1 holds mantissas 16..23 in bits
+[127:0] and the exponent in bits [135:128], with zeros above.
+
+Lane issue
+~~~~~~~~~~
+
+Products are issued at position c with operands registered at c-1. A lane
+is a two-stage multiplier, an alignment stage and an accumulate stage, so a
+product issued at c is in its accumulator at the start of c+4. Each lane
+has four complex accumulators acc[0..3] and two accumulate ports. The
+first product of a site into an accumulator loads it.
+
+=========  ====================================================================
+lane       link phase (d, s, col)
+=========  ====================================================================
+r = 0..2   vector h_d[s][col] on bus V; matrix U_d[r][col] (forward) or
+           conj(U_d[col][r]) (backward), negated at the time boundary.
+           Port A: acc[s]; port B: p_rec(s) times the product into
+           acc[pi(s)]. Both load at d = 0, col = 0.
+3          rebuild of link d+2 (links 0 and 1 of site n+1 at d = 6, 7):
+           k = 2j + term; term 0: a[j+1] on bus R times b[j+2], loads acc[3];
+           term 1: a[j+2] on bus R times b[j+1], phase -1, adds into acc[3].
+           The link unit takes acc[3] at c+4 of term 1 and rounds it.
+=========  ====================================================================
+
+=========  ====================================================================
+lane       clover phase (q = c - 48)
+=========  ====================================================================
+r = 0..2   q < 12: j = q div 2, half = q mod 2: own psi_lo[j] (spin j div 3,
+           color j mod 3) on bus V, held two cycles, times C0[3 half + r][j],
+           into acc[half]. q >= 12: j = q - 12: psi_hi[j] (spin 2 + j div 3)
+           on bus V times C1[r][j], into acc[2].
+3          j = q div 3, m = q mod 3: psi_hi[j] on bus R, held three cycles,
+           times C1[3 + m][j], into acc[m], which loads at q < 3.
+=========  ====================================================================
+
+The vector buses carry the shift (emax - e, clamped to 63) and the clover
+scale with each element. The site's emax and e_own switch at the end of
+position 64, so that position 65 prepares the next site's first element.
+
+Normalizer
+~~~~~~~~~~
+
+At the end of position 3 of the next period the normalizer takes
+out(s, r) = lane r acc[s] for s = 0..2 and out(3, r) = lane r acc[3] +
+lane 3 acc[r]. Then it forms amax (position 4), the shift (5), the round-up
+correction (6) and the rounded mantissas (7), and sends the seven result
+beats at positions 9..15.
+
+================  ============================================================
+beat              ``res_data``
+================  ============================================================
+0..5              mantissas 4b..4b+3, mantissa i of the beat in bits [16i+15:16i]
+6                 exponent in bits [7:0], zeros above
+================  ============================================================
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A site's last input beat is its clover beat 8 at position 8. Its first
+result beat is at position 9 of the next period. The latency is the number
+of unstalled cycles after the cycle of the last input beat up to and
+including the cycle of the first result beat: 67 for every site, against
+the bound P + 14 = 80. The period is 66 cycles, so the array does
+264 lane-cycles a site.
+
+Stall and freeze
+----------------
+
+``res_hold`` is registered into ``hold_q``. A slot in an unstalled cycle
+without a handshake sets the owed flag, which a handshake clears, and
+``starve_q`` is the owed flag. Both are reset by ``rst_n``.
+
+.. code-block:: text
+
+   stall_q       = hold_q | starve_q
+   s_axis_tready = ((slot & ~stall_q) | owed) & ~hold_q
+   res_valid     = out_valid & ~stall_q
+
+In a cycle with ``stall_q`` no pipeline register loads and every SRAM
+``ce_in`` and ``we_in`` is low. Only the stall flags, the input register
+that takes an owed beat and the macro wrappers' read holding registers load
+in a stalled cycle. Every register group sits behind a ``dslash_clock_gate``
+whose enable is its own enable and ``~stall_q``, ORed with the active reset.
+
+Seen from the ports, with both flags low after reset:
+
+.. code-block:: text
+
+   hold_q(t+1) = res_hold(t)
+   owed(t+1)   = (s_axis_tready(t) & ~s_axis_tvalid(t)) | (owed(t) & hold_q(t))
+
+A testbench uses these two lines to count unstalled cycles.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  =========================================================
+clock      period      notes
+=========  ==========  =========================================================
+clk        1.0 ns      core
+cfg_clk    2.0 ns      AXI4-Lite and registers; rises with every other clk edge
+=========  ==========  =========================================================
+
+The two clocks come from one source and are timed together, single-cycle at
+the 1 ns relation. There are no synchronizers. Both resets are synchronous
+and active low: ``rst_n`` for the clk domain, ``cfg_rst_n`` for the cfg_clk
+domain. Datapath registers have no reset.
+
+- ``rst_n`` alone: the stream state, stall flags, counters and STATUS
+  return to reset. ``s_axis_tready`` and ``res_valid`` are low while it is
+  asserted. The register file keeps SLICES, and reads of the counters
+  return zero. After release the tile waits for a new stream.
+- ``cfg_rst_n`` alone: the register file returns to its reset values and
+  the AXI4-Lite ready and valid outputs are low. A stream in progress runs
+  on with the SLICES value that it sampled.
+
+Modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, both
+clocks run at 10 ns and clock gates pass the clock. There are eight scan
+chains.
+
+Floorplan and clocking
+----------------------
+
+The outline, the macro placement and the clock and power plans are in
+"Floorplan" below, derived at RTL freeze.
