@@ -86,7 +86,7 @@ Alignment
    added. Accumulators are 48 bits; sums stay below 2^38.
 
 Output
-   Let A be the 24 accumulated results and amax the largest |A|. The shift
+   Let A be the 24 accumulated results and amax the largest magnitude among them. The shift
    is s = max(0, bitlength(amax) - 15). If s > 0 and rne(amax, s) = 32768,
    s is raised by one. Each output mantissa is rne(A, s), and the output
    exponent is (emax + s - 14) mod 256. The host keeps input exponents in

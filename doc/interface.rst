@@ -1,0 +1,262 @@
+YENISEI-DSLASH tile interface
+=============================
+
+The tile ``dslash_tile`` takes its operands as a 128-bit AXI4-Stream on the
+west edge and sends each site's result as seven 64-bit beats on a valid-only
+stream on the east edge, where the sink throttles it with a hold. An AXI4-Lite
+slave on the south edge holds the stream length and the status counters. The
+clocks, resets and scan ports are on the south edge too. The streams are timed
+to ``clk`` and the AXI4-Lite port to ``cfg_clk``.
+
+The contents of the streams are defined in "YENISEI-DSLASH tile
+specification", which this note cites by section.
+
+Ports
+-----
+
+=================  =====  ===  =======  =====  =============================================================
+port               width  dir  clock    edge   meaning
+=================  =====  ===  =======  =====  =============================================================
+``clk``            1      in   --       south  core clock, 1.0 ns
+``cfg_clk``        1      in   --       south  register clock, 2.0 ns, rises with every other rising edge of ``clk``
+``rst_n``          1      in   clk      south  synchronous reset of the ``clk`` domain, active low
+``cfg_rst_n``      1      in   cfg_clk  south  synchronous reset of the ``cfg_clk`` domain, active low
+``s_axis_tdata``   128    in   clk      west   eight 16-bit values, value i in bits [16i+15:16i]
+``s_axis_tuser``   8      in   clk      west   spinor exponent, read on the third beat of a spinor only
+``s_axis_tlast``   1      in   clk      west   last beat of the stream
+``s_axis_tvalid``  1      in   clk      west   a beat is offered
+``s_axis_tready``  1      out  clk      west   the tile takes the offered beat
+``res_data``       64     out  clk      east   result beat
+``res_valid``      1      out  clk      east   ``res_data`` carries a beat in this cycle
+``res_hold``       1      in   clk      east   the sink can take at most one more beat
+``cfg_awaddr``     8      in   cfg_clk  south  write byte address
+``cfg_awvalid``    1      in   cfg_clk  south  write address valid
+``cfg_awready``    1      out  cfg_clk  south  write address taken
+``cfg_wdata``      32     in   cfg_clk  south  write data
+``cfg_wstrb``      4      in   cfg_clk  south  write byte strobes, only bit 0 is used
+``cfg_wvalid``     1      in   cfg_clk  south  write data valid
+``cfg_wready``     1      out  cfg_clk  south  write data taken
+``cfg_bresp``      2      out  cfg_clk  south  write response, always OKAY (0)
+``cfg_bvalid``     1      out  cfg_clk  south  write response valid
+``cfg_bready``     1      in   cfg_clk  south  write response taken
+``cfg_araddr``     8      in   cfg_clk  south  read byte address
+``cfg_arvalid``    1      in   cfg_clk  south  read address valid
+``cfg_arready``    1      out  cfg_clk  south  read address taken
+``cfg_rdata``      32     out  cfg_clk  south  read data
+``cfg_rresp``      2      out  cfg_clk  south  read response, always OKAY (0)
+``cfg_rvalid``     1      out  cfg_clk  south  read data valid
+``cfg_rready``     1      in   cfg_clk  south  read data taken
+``scan_en``        1      in   --       south  shift mode when high, low in functional mode
+``scan_in``        8      in   clk      south  scan chain inputs
+``scan_out``       8      out  clk      south  scan chain outputs, tied low in the RTL until the chains are stitched
+=================  =====  ===  =======  =====  =============================================================
+
+Every AXI4-Lite output comes straight from a flip-flop.
+
+Clocks and resets
+-----------------
+
+Both clocks come from one source. ``cfg_clk`` rises together with every other
+rising edge of ``clk``, and paths between the two domains are timed as
+single-cycle paths at the 1 ns relation. There are no synchronizers, so the
+two clocks must reach the tile with this phase.
+
+Both resets are synchronous and active low. A reset acts at each rising edge
+of its own clock that samples it low, so it must be held over at least one
+such edge. Datapath registers have no reset, and only the outputs named below
+are defined during and after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - state
+     - ``rst_n`` low
+     - ``cfg_rst_n`` low
+   * - input stream
+     - ``s_axis_tready`` low, the stream in progress is abandoned
+     - runs on
+   * - result stream
+     - ``res_valid`` low, a result that was partly sent is not finished
+     - runs on
+   * - SLICES
+     - kept, and can be written
+     - returns to 1, a running stream keeps the value that it sampled
+   * - STATUS, SITES, HOLD, STARVE
+     - zero, read as zero, CLEAR and STATUS writes have no effect
+     - kept, and go on counting
+   * - AXI4-Lite port
+     - serves reads and writes as usual
+     - every ready and valid output low, transfers dropped
+
+The outputs in the table go low at the first edge that samples the reset low
+and stay low until the first edge that samples it high.
+
+After ``rst_n`` is released the tile waits for a new stream. The host must
+send the abandoned stream again from its first beat. A beat offered from the
+first cycle after the release is taken as the first beat of that stream, in
+the first cycle with ``s_axis_tready`` high.
+
+``cfg_rst_n`` drops every AXI4-Lite transfer whose response has not been
+taken, and also one whose handshake meets an edge that samples
+``cfg_rst_n`` low. Such a transfer has no effect and gets no response. A
+request that is valid in the first cycle after the release (the ``cfg_clk``
+cycle that ends with the first edge sampling ``cfg_rst_n`` high) is served
+with the normal timing below. A master that keeps a request valid across the
+reset therefore gets it served as a new transfer.
+
+Input stream
+------------
+
+A stream carries the preamble and then one packet per even site, as the
+specification gives in "Input stream", with the beat layouts of "Number
+formats" and the spinor order of "Lattice indexing". Its length follows from
+SLICES, which the tile samples in the cycle in which the stream's first beat is
+taken. ``s_axis_tlast`` must be high on the stream's last beat and low on every
+other beat. The tile does not use it to find the end of the stream, and any
+beat that breaks this rule sets STATUS.FRAMING. A new stream can follow at
+once. Its beats are taken when the previous stream's drain period has ended.
+
+A beat is transferred in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The tile raises ``s_axis_tready`` only in the
+input slots of its schedule ("Input slots" in the specification) and while it
+owes a beat. A slot in which no beat is offered makes the tile owe that beat,
+and the tile then stalls until the beat arrives. The tile does not rely on
+``s_axis_tvalid`` staying high until its beat is taken.
+
+The following lines describe the stall as it is seen from the ports. Both
+flags are zero after ``rst_n``, and ``slot`` is high in the cycles of an input
+slot.
+
+.. code-block:: text
+
+   hold_q(t+1)      = res_hold(t)
+   owed(t+1)        = (s_axis_tready(t) & ~s_axis_tvalid(t)) | (owed(t) & hold_q(t))
+   stalled(t)       = hold_q(t) | owed(t)
+   s_axis_tready(t) = ((slot(t) & ~stalled(t)) | owed(t)) & ~hold_q(t)
+
+The schedule advances only in cycles that are not stalled. It follows that
+``s_axis_tready`` is low in every cycle after one with ``res_hold`` high, and
+that an owed beat is offered in every cycle without a hold until it is taken.
+
+Result stream
+-------------
+
+Each even site gives one result of seven beats, in site order. The beat layout
+is in "Normalizer" and the output exponent rule in "Number formats" of the
+specification. There is no ready signal. A beat is sent in a cycle with
+``res_valid`` high, exactly once, and the beats of a result may be separated
+by stalled cycles.
+
+``res_valid`` is low in every stalled cycle. In particular it is low in every
+cycle after one with ``res_hold`` high, so the sink receives at most one beat
+after it raises ``res_hold`` (in the same cycle) and none after that until the
+cycle after ``res_hold`` falls.
+
+The latency from a site's last input beat to its first result beat is 67
+cycles that are not stalled, the same for every site ("Latency and
+throughput" in the specification).
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses. Bits that the table does not
+name read 0 and ignore writes.
+
+======  ======  ======  ==========  =========  ===========================================================
+offset  name    access  reset       reset by   contents
+======  ======  ======  ==========  =========  ===========================================================
+0x00    ID      RO      0x44534C31  --         tile identifier
+0x04    SLICES  RW      0x00000001  cfg_rst_n  [7:0] time slices per stream, 0 means 256
+0x08    STATUS  W1C     0x00000000  rst_n      bit 0 ACTIVE, bit 1 FRAMING (write 1 to clear)
+0x0C    SITES   RO      0x00000000  rst_n      results sent
+0x10    HOLD    RO      0x00000000  rst_n      ``clk`` cycles with ``hold_q`` high
+0x14    STARVE  RO      0x00000000  rst_n      ``clk`` cycles with ``owed`` high
+0x18    CLEAR   WO      --          --         writing 1 to bit 0 clears SITES, HOLD and STARVE, reads 0
+======  ======  ======  ==========  =========  ===========================================================
+
+- ACTIVE is 1 while a stream is in progress, from the transfer of its first
+  beat until its drain period ends, one ``clk`` cycle late. It falls at most
+  one site period after the stream's last result beat.
+- FRAMING is set by a stream beat whose ``s_axis_tlast`` breaks the rule above
+  and stays set until 1 is written to bit 1 of STATUS. Writing 0 there, or
+  anything to bit 0, changes nothing.
+- SITES counts each result whose seventh beat has been sent. HOLD and STARVE
+  count the cycles in which ``hold_q`` and ``owed`` of the stall lines above
+  are high, so a cycle with both is counted in both. The three counters are
+  32 bits wide and wrap.
+- A read of a counter returns the number of events in the ``clk`` cycles that
+  ended before the ``cfg_clk`` edge that completes the read's address
+  handshake. The cycle that ends at that edge is not included.
+
+AXI4-Lite transfers
+-------------------
+
+The slave serves one write and one read at a time, and the two are
+independent. Let n be the first ``cfg_clk`` cycle in which a request is valid
+(both ``cfg_awvalid`` and ``cfg_wvalid`` for a write) and no response of its
+kind is waiting. The ready outputs are then high in cycle n+1 only, the
+handshake completes at the edge that ends cycle n+1, and the response is valid
+from cycle n+2 until the master takes it. ``cfg_awready`` and ``cfg_wready``
+are always high together, so address and data are taken in the same cycle.
+
+- A write takes effect at the edge that completes its handshake. It changes a
+  register only if ``cfg_wstrb[0]`` is high, since every writable field lies
+  in byte 0.
+- A read returns the register's value at the edge that completes its address
+  handshake. ``cfg_rdata`` holds that value while ``cfg_rvalid`` waits for
+  ``cfg_rready``.
+- The whole 8-bit address is decoded. Any address that the table does not
+  list, including one that is not a multiple of four, reads 0 and ignores
+  writes.
+- Every response is OKAY.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A read and a write of one register complete at the same ``cfg_clk``
+       edge.
+     - The read returns the old value. The write takes effect.
+   * - A read and a write of different registers complete at the same edge.
+     - Both complete as if alone.
+   * - A CLEAR write and a read of a counter complete at the same edge.
+     - The read returns the count before the clear.
+   * - A CLEAR write and a counted event meet.
+     - The clear acts in the first ``clk`` cycle after the edge that completes
+       the write, and an event in that cycle is lost. Counting resumes in the
+       next cycle.
+   * - A write of 1 to STATUS bit 1 and a framing error meet.
+     - The clear acts in the first ``clk`` cycle after the write's edge. A
+       framing error in that cycle leaves FRAMING set.
+   * - A counter is read while it counts.
+     - The value follows the rule for counter reads under "Registers".
+   * - SLICES is written while a stream runs.
+     - The running stream keeps its value and the next stream takes the new
+       one. A write that completes at the edge ending the cycle in which a
+       stream's first beat is taken is seen only by the following stream.
+   * - ``res_hold`` rises in a cycle with a result beat.
+     - That beat is sent. The next beat waits until the cycle after
+       ``res_hold`` falls.
+   * - ``res_hold`` is high while a beat is owed.
+     - ``s_axis_tready`` stays low and the beat stays owed.
+   * - ``rst_n`` falls in the middle of a stream or a result.
+     - See "Clocks and resets". Beats and results of that stream are lost.
+   * - ``cfg_rst_n`` falls in the middle of a transfer.
+     - The transfer is dropped without a response.
+   * - CLEAR or STATUS is written while ``rst_n`` is low.
+     - No effect, the counters and STATUS are held at zero.
+
+Modes
+-----
+
+In functional mode ``scan_en`` is low. With ``scan_en`` high the tile is in
+shift mode: both clocks run at 10 ns, every clock gate passes its clock and the
+eight scan chains shift from ``scan_in`` to ``scan_out``. The functional
+outputs have no meaning in shift mode, and both resets must be applied after
+it before the tile is used again.
