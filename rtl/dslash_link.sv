@@ -1,0 +1,681 @@
+// Link unit: lane matrix entries, third-row rebuild, clover and own spinor operands.
+module dslash_link
+  import dslash_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [3:0] stall,         // ports and operands, clover, links, own spinor and rows
+  input  logic scan_en,
+
+  // SCHEDULE
+  input  logic [6:0] position,
+  input  logic [3:0] direction,
+  input  logic [2:0] step,
+  input  logic in_site,
+  input  logic has_next,
+  input  logic first_slice,
+  input  logic last_slice,
+  input  logic [7:0] site_base,
+  input  logic [7:0] next_base,
+
+  // WRITE REQUESTS FROM THE INPUT
+  input  logic link_write,
+  input  logic [7:0] link_write_addr,
+  input  logic site_write,
+  input  logic [7:0] site_write_addr,
+
+  // STAGING PORTS
+  output logic link_ce,
+  output logic link_we,
+  output logic [7:0] link_addr,
+  input  logic [127:0] link_rdata,
+  output logic site_ce,
+  output logic site_we,
+  output logic [7:0] site_addr,
+  input  logic [127:0] site_rdata,
+
+  // REBUILD RESULT AND EXPONENTS
+  input  logic [ACC_WIDTH-1:0] rebuild_re,
+  input  logic [ACC_WIDTH-1:0] rebuild_im,
+  input  logic [7:0] emax,
+  input  logic [7:0] e_own,
+
+  // OPERANDS
+  output logic signed [16:0] clover_v_re,
+  output logic signed [16:0] clover_v_im,
+  output logic [5:0] clover_v_shift,
+  output logic clover_v_scale,
+  output logic signed [16:0] bus_r_re,
+  output logic signed [16:0] bus_r_im,
+  output logic [5:0] bus_r_shift,
+  output logic bus_r_scale,
+  output logic [LANES-1:0][15:0] matrix_re,
+  output logic [LANES-1:0][15:0] matrix_im,
+  output logic [LANES-1:0] matrix_conj,
+  output logic [LANES-1:0] matrix_neg
+);
+
+  localparam int CLOVER_STEPS = PERIOD - LINK_CYCLES;
+
+  // CLOVER EXPANSION
+  // Value index of the real part of block entry (row, col). The imaginary part follows it, and a diagonal entry has
+  // none.
+  function automatic int clover_index(input int block, input int row, input int col);
+    int low;
+    int high;
+    low = (row < col) ? row : col;
+    high = (row < col) ? col : row;
+    if (row == col) begin
+      clover_index = 36 * block + row;
+    end else begin
+      clover_index = 36 * block + 6 + 2 * (low * (11 - low) / 2 + high - low - 1);
+    end
+  endfunction
+
+  // Block, row and column that lane serves at clover step q.
+  function automatic int clover_block(input int lane, input int q);
+    clover_block = (lane < 3 && q < 12) ? 0 : 1;
+  endfunction
+
+  function automatic int clover_row(input int lane, input int q);
+    if (lane == 3) begin
+      clover_row = 3 + q % 3;
+    end else if (q < 12) begin
+      clover_row = 3 * (q % 2) + lane;
+    end else begin
+      clover_row = lane;
+    end
+  endfunction
+
+  function automatic int clover_col(input int lane, input int q);
+    if (lane == 3) begin
+      clover_col = q / 3;
+    end else if (q < 12) begin
+      clover_col = q / 2;
+    end else begin
+      clover_col = q - 12;
+    end
+  endfunction
+
+  function automatic int clover_entry(input int lane, input int q);
+    clover_entry = clover_index(clover_block(lane, q), clover_row(lane, q), clover_col(lane, q));
+  endfunction
+
+  // PORT DECODE
+  // Reads of both staging macros are decoded two positions ahead and registered, so that the port registers only
+  // merge them with the input's write requests.
+  logic [6:0] ahead;
+  logic link_site_slot;
+  logic link_next_slot;
+  logic [3:0] link_word;
+  logic link_read;
+  logic [7:0] link_read_addr;
+  logic site_read;
+  logic [7:0] site_read_addr;
+
+  assign ahead = position + 7'd2;
+
+  // Link L sits in words floor(3L/2) and the next. Links 3..7 of site n are read at 6L-16 and 6L-15, links 0..2 of
+  // site n+1 at 32, 38 and 62.
+  assign link_site_slot = ahead inside {7'd2, 7'd3, 7'd8, 7'd9, 7'd14, 7'd15, 7'd20, 7'd21, 7'd26, 7'd27};
+  assign link_next_slot = ahead inside {7'd32, 7'd33, 7'd38, 7'd39, 7'd62, 7'd63};
+
+  always_comb begin
+    case (ahead)
+      7'd2: link_word = 4'd4;
+      7'd3: link_word = 4'd5;
+      7'd8: link_word = 4'd6;
+      7'd9: link_word = 4'd7;
+      7'd14: link_word = 4'd7;
+      7'd15: link_word = 4'd8;
+      7'd20: link_word = 4'd9;
+      7'd21: link_word = 4'd10;
+      7'd26: link_word = 4'd10;
+      7'd27: link_word = 4'd11;
+      7'd33: link_word = 4'd1;
+      7'd38: link_word = 4'd1;
+      7'd39: link_word = 4'd2;
+      7'd62: link_word = 4'd3;
+      7'd63: link_word = 4'd4;
+      default: link_word = 4'd0;
+    endcase
+  end
+
+  assign link_read = (link_site_slot & in_site) | (link_next_slot & has_next);
+  assign link_read_addr = (link_next_slot ? next_base : site_base) + 8'(link_word);
+
+  // Clover words at 10..18 and own spinor words 9..11 at 22..24.
+  always_comb begin
+    site_read = 1'b0;
+    site_read_addr = site_base + 8'(ahead - 7'd10);
+    if (ahead >= 7'd10 && ahead <= 7'd18) begin
+      site_read = in_site;
+    end else if (ahead >= 7'd22 && ahead <= 7'd24) begin
+      site_read = in_site;
+      site_read_addr = site_base + 8'(ahead - 7'd13);
+    end
+  end
+
+  // PORT REGISTERS
+  logic link_read_q;
+  logic [7:0] link_read_addr_q;
+  logic site_read_q;
+  logic [7:0] site_read_addr_q;
+  logic port_enable;
+  logic port_clk;
+
+  assign port_enable = ~stall[0] | ~rst_n;
+
+  dslash_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_enable),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      link_read_q <= 1'b0;
+      site_read_q <= 1'b0;
+      link_ce <= 1'b0;
+      link_we <= 1'b0;
+      site_ce <= 1'b0;
+      site_we <= 1'b0;
+    end else begin
+      link_read_q <= link_read;
+      site_read_q <= site_read;
+      link_ce <= link_read_q | link_write;
+      link_we <= link_write;
+      site_ce <= site_read_q | site_write;
+      site_we <= site_write;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    link_read_addr_q <= link_read_addr;
+    site_read_addr_q <= site_read_addr;
+    link_addr <= link_write ? link_write_addr : link_read_addr_q;
+    site_addr <= site_write ? site_write_addr : site_read_addr_q;
+  end
+
+  // LINK WORDS
+  // Words come back one position after their read. The first word of a link waits in its own register, because the
+  // link register it goes to is still read in the cycle before the second word arrives. The last site's period loads
+  // its unread next-site slots too, so that the turn of the link registers stays the same in every period.
+  logic in_turn;
+  logic first_word;
+  logic second_word;
+  logic odd_link;
+  logic [127:0] first_word_q;
+  logic [191:0] link_value;
+  logic first_word_enable;
+  logic first_word_clk;
+
+  assign in_turn = in_site | has_next;
+
+  assign first_word = (in_site & (position inside {7'd3, 7'd9, 7'd15, 7'd21, 7'd27}))
+    | (in_turn & (position inside {7'd33, 7'd39, 7'd63}));
+  assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
+    | (in_turn & (position inside {7'd34, 7'd40, 7'd64}));
+  assign odd_link = position inside {7'd4, 7'd16, 7'd28, 7'd40};
+
+  assign first_word_enable = (~stall[2] & first_word) | ~rst_n;
+
+  dslash_clock_gate u_first_word_gate (
+    .clk(clk),
+    .enable(first_word_enable),
+    .scan_en(scan_en),
+    .gclk(first_word_clk)
+  );
+
+  always_ff @(posedge first_word_clk) begin
+    first_word_q <= link_rdata;
+  end
+
+  // An even link starts on a word boundary, an odd link in the middle of its first word.
+  assign link_value = odd_link ? {link_rdata, first_word_q[127:64]} : {link_rdata[63:0], first_word_q};
+
+  // LINK REGISTERS
+  // Three registers in turn. In a direction's operand cycles its link is the oldest of the three (the one the pointer
+  // names), and the link being rebuilt is the newest.
+  logic [2:0] pointer_q;            // one-hot, the register loaded next
+  logic [2:0][191:0] link_q;
+  logic [2:0] link_enable;
+  logic [2:0] link_clk;
+  logic pointer_enable;
+  logic pointer_clk;
+
+  assign pointer_enable = (~stall[2] & second_word) | ~rst_n;
+
+  dslash_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_enable),
+    .scan_en(scan_en),
+    .gclk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
+      pointer_q <= 3'b001;
+    end else begin
+      pointer_q <= {pointer_q[1:0], pointer_q[2]};
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_link
+    logic [191:0] value_q;
+
+    assign link_enable[i] = (~stall[2] & second_word & pointer_q[i]) | ~rst_n;
+
+    dslash_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(link_enable[i]),
+      .scan_en(scan_en),
+      .gclk(link_clk[i])
+    );
+
+    always_ff @(posedge link_clk[i]) begin
+      value_q <= link_value;
+    end
+
+    assign link_q[i] = value_q;
+  end
+
+  // CLOVER AND OWN SPINOR
+  // Clover words of site n come back at 11..19 and its own spinor at 23..25.
+  logic [8:0][127:0] clover_q;
+  logic [2:0][127:0] own_q;
+
+  for (genvar i = 0; i < 9; i++) begin : g_clover
+    logic enable;
+    logic gclk;
+    logic [127:0] word_q;
+
+    assign enable = (~stall[1] & in_site & (position == 7'(11 + i))) | ~rst_n;
+
+    dslash_clock_gate u_clover_gate (
+      .clk(clk),
+      .enable(enable),
+      .scan_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word_q <= site_rdata;
+    end
+
+    assign clover_q[i] = word_q;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_own
+    logic enable;
+    logic gclk;
+    logic [127:0] word_q;
+
+    assign enable = (~stall[3] & in_site & (position == 7'(23 + i))) | ~rst_n;
+
+    dslash_clock_gate u_own_gate (
+      .clk(clk),
+      .enable(enable),
+      .scan_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word_q <= site_rdata;
+    end
+
+    assign own_q[i] = word_q;
+  end
+
+  // REBUILD CAPTURE
+  // Entry j of the link rebuilt in direction d sits in lane 3 acc[3] only at position 6d+2j+5, the cycle after its
+  // second product lands. It is taken raw there and rounded one cycle later.
+  logic capture;
+  logic capture_valid_q;
+  logic capture_parity_q;
+  logic [1:0] capture_entry_q;
+  logic [33:0] raw_re_q;
+  logic [33:0] raw_im_q;
+  logic capture_enable;
+  logic capture_clk;
+  logic tag_enable;
+  logic tag_clk;
+
+  assign capture = step[0] & (position >= 7'd5) & (position <= 7'd51);
+
+  assign tag_enable = ~stall[3] | ~rst_n;
+
+  dslash_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(tag_enable),
+    .scan_en(scan_en),
+    .gclk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    if (!rst_n) begin
+      capture_valid_q <= 1'b0;
+      capture_parity_q <= 1'b0;
+      capture_entry_q <= 2'd0;
+    end else begin
+      capture_valid_q <= capture;
+      capture_parity_q <= (step == 3'd5) ? direction[0] : ~direction[0];
+      capture_entry_q <= (step == 3'd5) ? 2'd0 : 2'(step[2:1] + 2'd1);
+    end
+  end
+
+  assign capture_enable = (~stall[3] & capture) | ~rst_n;
+
+  dslash_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_enable),
+    .scan_en(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    raw_re_q <= rebuild_re[33:0];
+    raw_im_q <= rebuild_im[33:0];
+  end
+
+  // REBUILT ROWS
+  // re = sat16(rne(v.re, 14)), im = sat16(rne(-v.im, 14)); rows are kept by the parity of their direction. The
+  // imaginary part is rounded as ~(v >> 14) plus a carry from the fraction, which equals rne(-v, 14) without a
+  // negation of the full word.
+  function automatic logic [15:0] saturate(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      saturate = 16'h7fff;
+    end else if (value < -21'sd32768) begin
+      saturate = 16'h8000;
+    end else begin
+      saturate = value[15:0];
+    end
+  endfunction
+
+  logic signed [19:0] whole_re;
+  logic signed [19:0] whole_im;
+  logic [13:0] fraction_re;
+  logic [13:0] fraction_im;
+  logic up_re;
+  logic up_im;
+  logic [15:0] rounded_re;
+  logic [15:0] rounded_im;
+  logic [1:0][2:0][15:0] row_re_q;
+  logic [1:0][2:0][15:0] row_im_q;
+
+  assign whole_re = raw_re_q[33:14];
+  assign whole_im = raw_im_q[33:14];
+  assign fraction_re = raw_re_q[13:0];
+  assign fraction_im = raw_im_q[13:0];
+  assign up_re = fraction_re[13] & ((fraction_re[12:0] != 13'd0) | whole_re[0]);
+  assign up_im = ~fraction_im[13] | ((fraction_im == 14'h2000) & ~whole_im[0]);
+  assign rounded_re = saturate(21'(whole_re) + 21'(up_re));
+  assign rounded_im = saturate(21'(~whole_im) + 21'(up_im));
+
+  for (genvar p = 0; p < 2; p++) begin : g_row
+    for (genvar j = 0; j < 3; j++) begin : g_entry
+      logic enable;
+      logic gclk;
+      logic [15:0] re_q;
+      logic [15:0] im_q;
+
+      assign enable = (~stall[3] & capture_valid_q & (capture_parity_q == 1'(p)) & (capture_entry_q == 2'(j))) | ~rst_n;
+
+      dslash_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(enable),
+        .scan_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        re_q <= rounded_re;
+        im_q <= rounded_im;
+      end
+
+      assign row_re_q[p][j] = re_q;
+      assign row_im_q[p][j] = im_q;
+    end
+  end
+
+  // OPERAND DECODE
+  // Decoded two positions ahead into one-hot selects, so that the operand cycle is a select and a register. Lane r's
+  // select names one of the link register's entries 0..5 (rows 0 and 1) or one of the rebuilt row's three.
+  logic [3:0] issue_direction;
+  logic [2:0] issue_step;
+  logic [1:0] column;
+  logic [1:0] entry;
+  logic [1:0] entry_after;          // (j+1) mod 3
+  logic [1:0] entry_before;         // (j+2) mod 3
+  logic [1:0] rebuild_a;
+  logic [1:0] rebuild_b;
+  logic [4:0] clover_step;
+  logic link_phase_q;
+  logic [2:0] direction_q;
+  logic [2:0][8:0] entry_q;
+  logic [2:0] rebuild_a_q;          // row 0 entry on bus R
+  logic [2:0] rebuild_b_q;          // row 1 entry at lane 3
+  logic [LANES-1:0][CLOVER_STEPS-1:0] clover_step_q;  // one copy a lane, for fan-out
+  logic [5:0] own_high_q;           // psi_hi element on bus R
+  logic decode_enable;
+  logic decode_clk;
+
+  always_comb begin
+    if (position >= 7'd64) begin
+      issue_direction = 4'd0;
+    end else if (step >= 3'd4) begin
+      issue_direction = direction + 4'd1;
+    end else begin
+      issue_direction = direction;
+    end
+  end
+
+  assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  assign column = (issue_step >= 3'd3) ? 2'(issue_step - 3'd3) : 2'(issue_step);
+  assign clover_step = 5'(position - 7'd46);
+
+  // Term 0 of entry j takes a[j+1] and b[j+2], term 1 takes a[j+2] and b[j+1].
+  assign entry = issue_step[2:1];
+  assign entry_after = (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  assign entry_before = (entry == 2'd0) ? 2'd2 : entry - 2'd1;
+  assign rebuild_a = issue_step[0] ? entry_before : entry_after;
+  assign rebuild_b = issue_step[0] ? entry_after : entry_before;
+
+  assign decode_enable = ~stall[0] | ~rst_n;
+
+  dslash_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(decode_enable),
+    .scan_en(scan_en),
+    .gclk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (!rst_n) begin
+      link_phase_q <= 1'b0;
+      direction_q <= 3'd0;
+      entry_q <= '0;
+      rebuild_a_q <= 3'd0;
+      rebuild_b_q <= 3'd0;
+      clover_step_q <= '0;
+      own_high_q <= 6'd0;
+    end else begin
+      link_phase_q <= (issue_direction < 4'd8);
+      direction_q <= issue_direction[2:0];
+      for (int r = 0; r < 3; r++) begin
+        if (!issue_direction[0]) begin
+          entry_q[r] <= (r == 2) ? 9'd64 << column : 9'd1 << (3 * r + int'(column));
+        end else begin
+          entry_q[r] <= (column == 2'd2) ? 9'd64 << r : 9'd1 << (3 * int'(column) + r);
+        end
+      end
+      rebuild_a_q <= 3'd1 << rebuild_a;
+      rebuild_b_q <= 3'd1 << rebuild_b;
+      clover_step_q <= {LANES{CLOVER_STEPS'(1) << clover_step}};
+      own_high_q <= 6'd1 << (clover_step / 5'd3);
+    end
+  end
+
+  // OPERAND SELECTION
+  logic [2:0] newest_pointer;
+  logic [5:0][31:0] oldest_link;
+  logic [5:0][31:0] newest_link;
+  logic [2:0][31:0] rebuilt_row;
+  logic [LANES-1:0][15:0] link_re;
+  logic [LANES-1:0][15:0] link_im;
+  logic [LANES-1:0][15:0] clover_re;
+  logic [LANES-1:0][15:0] clover_im;
+  logic [LANES-1:0] clover_conj;
+  logic [31:0] rebuild_vector;
+  logic [31:0] own_vector;
+  logic [15:0] vector_re;
+  logic [15:0] vector_im;
+  logic time_boundary;
+  logic [71:0][15:0] clover_values;
+  logic [11:0][31:0] own_elements;
+
+  assign newest_pointer = {pointer_q[0], pointer_q[2:1]};
+  assign clover_values = clover_q;
+  assign own_elements = own_q;
+
+  always_comb begin
+    oldest_link = '0;
+    newest_link = '0;
+    for (int i = 0; i < 3; i++) begin
+      oldest_link = oldest_link | (link_q[i] & {192{pointer_q[i]}});
+      newest_link = newest_link | (link_q[i] & {192{newest_pointer[i]}});
+    end
+    for (int j = 0; j < 3; j++) begin
+      rebuilt_row[j] = direction_q[0] ? {row_im_q[1][j], row_re_q[1][j]} : {row_im_q[0][j], row_re_q[0][j]};
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      {link_im[r], link_re[r]} = '0;
+      for (int e = 0; e < 6; e++) begin
+        {link_im[r], link_re[r]} = {link_im[r], link_re[r]} | (oldest_link[e] & {32{entry_q[r][e]}});
+      end
+      for (int j = 0; j < 3; j++) begin
+        {link_im[r], link_re[r]} = {link_im[r], link_re[r]} | (rebuilt_row[j] & {32{entry_q[r][6 + j]}});
+      end
+    end
+    {link_im[3], link_re[3]} = '0;
+    rebuild_vector = '0;
+    for (int j = 0; j < 3; j++) begin
+      {link_im[3], link_re[3]} = {link_im[3], link_re[3]} | (newest_link[3 + j] & {32{rebuild_b_q[j]}});
+      rebuild_vector = rebuild_vector | (newest_link[j] & {32{rebuild_a_q[j]}});
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      clover_re[lane] = '0;
+      clover_im[lane] = '0;
+      clover_conj[lane] = 1'b0;
+      for (int q = 0; q < CLOVER_STEPS; q++) begin
+        if (clover_step_q[lane][q]) begin
+          clover_re[lane] = clover_values[clover_entry(lane, q)];
+          if (clover_row(lane, q) != clover_col(lane, q)) begin
+            clover_im[lane] = clover_values[clover_entry(lane, q) + 1];
+          end
+          clover_conj[lane] = (clover_row(lane, q) > clover_col(lane, q));
+        end
+      end
+    end
+  end
+
+  // Lane 3 takes the rebuild's row 0 entry in the link phase and psi_hi[q div 3] in the clover phase.
+  always_comb begin
+    own_vector = '0;
+    for (int j = 0; j < 6; j++) begin
+      own_vector = own_vector | (own_elements[6 + j] & {32{own_high_q[j]}});
+    end
+  end
+
+  assign {vector_im, vector_re} = link_phase_q ? rebuild_vector : own_vector;
+
+  assign time_boundary = ((direction_q == 3'd6) & last_slice) | ((direction_q == 3'd7) & first_slice);
+
+  // SHIFT OF OWN PRODUCTS
+  logic [7:0] own_distance;
+  logic [5:0] own_shift;
+
+  assign own_distance = emax - e_own;
+  assign own_shift = (own_distance > 8'd63) ? 6'd63 : own_distance[5:0];
+
+  // OPERAND REGISTERS
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = ~stall[0] | ~rst_n;
+
+  dslash_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .scan_en(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (link_phase_q) begin
+        matrix_re[lane] <= link_re[lane];
+        matrix_im[lane] <= link_im[lane];
+        matrix_conj[lane] <= (lane < 3) & direction_q[0];
+        matrix_neg[lane] <= (lane < 3) & time_boundary;
+      end else begin
+        matrix_re[lane] <= clover_re[lane];
+        matrix_im[lane] <= clover_im[lane];
+        matrix_conj[lane] <= clover_conj[lane];
+        matrix_neg[lane] <= 1'b0;
+      end
+    end
+    bus_r_re <= 17'(signed'(vector_re));
+    bus_r_im <= 17'(signed'(vector_im));
+    bus_r_shift <= link_phase_q ? 6'd0 : own_shift;
+    bus_r_scale <= ~link_phase_q;
+  end
+
+  // CLOVER ELEMENT FOR BUS V
+  // Registered one cycle before the projector's bus register, which takes it in the clover phase. At step q, lanes 0..2
+  // take psi_lo[q div 2] for q < 12 and psi_hi[q - 12] after.
+  logic [6:0] clover_v_issue;
+  logic [3:0] clover_v_element;
+  logic [15:0][31:0] own_padded;
+  logic clover_v_enable;
+  logic clover_v_clk;
+
+  assign own_padded = {128'd0, own_elements};
+  assign clover_v_issue = position + 7'd2;
+  assign clover_v_element = (clover_v_issue < 7'd60) ? 4'((clover_v_issue - 7'd48) >> 1) : 4'(clover_v_issue - 7'd54);
+
+  assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= 7'd63)) | ~rst_n;
+
+  dslash_clock_gate u_clover_v_gate (
+    .clk(clk),
+    .enable(clover_v_enable),
+    .scan_en(scan_en),
+    .gclk(clover_v_clk)
+  );
+
+  always_ff @(posedge clover_v_clk) begin
+    clover_v_re <= 17'(signed'(own_padded[clover_v_element][15:0]));
+    clover_v_im <= 17'(signed'(own_padded[clover_v_element][31:16]));
+    clover_v_shift <= own_shift;
+    clover_v_scale <= 1'b1;
+  end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // One access per staging macro and cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(link_read_q & link_write) && !(site_read_q & site_write));
+
+  // The pointer stays one-hot.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(pointer_q));
+`endif
+
+endmodule

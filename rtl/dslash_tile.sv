@@ -1,0 +1,441 @@
+// Wilson-clover Dirac operator tile.
+module dslash_tile
+  import dslash_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfg_clk,
+  input  logic cfg_rst_n,
+
+  // INPUT STREAM
+  input  logic [127:0] s_axis_tdata,
+  input  logic [7:0] s_axis_tuser,
+  input  logic s_axis_tlast,
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+
+  // RESULT STREAM
+  output logic [63:0] res_data,
+  output logic res_valid,
+  input  logic res_hold,
+
+  // CONFIGURATION
+  input  logic [7:0] cfg_awaddr,
+  input  logic cfg_awvalid,
+  output logic cfg_awready,
+  input  logic [31:0] cfg_wdata,
+  input  logic [3:0] cfg_wstrb,
+  input  logic cfg_wvalid,
+  output logic cfg_wready,
+  output logic [1:0] cfg_bresp,
+  output logic cfg_bvalid,
+  input  logic cfg_bready,
+  input  logic [7:0] cfg_araddr,
+  input  logic cfg_arvalid,
+  output logic cfg_arready,
+  output logic [31:0] cfg_rdata,
+  output logic [1:0] cfg_rresp,
+  output logic cfg_rvalid,
+  input  logic cfg_rready,
+
+  // SCAN
+  input  logic scan_en,
+  input  logic [7:0] scan_in,
+  output logic [7:0] scan_out
+);
+
+  // Chains are stitched after placement.
+  assign scan_out = 8'd0;
+
+  // SEQUENCER
+  logic [STALL_COPIES-1:0] stall;
+  logic [7:0] slices;
+  logic hold_cycle;
+  logic starve_cycle;
+  logic stream_active;
+  logic framing_error;
+  logic result_sent;
+  logic [6:0] position;
+  logic [3:0] direction;
+  logic [2:0] step;
+  logic [6:0] issue_pos;
+  logic in_preamble;
+  logic in_leadin;
+  logic in_site;
+  logic in_drain;
+  logic slot;
+  logic has_next;
+  logic last_site;
+  logic [1:0] site_t;
+  logic [4:0] site_k;
+  logic [1:0] next_t;
+  logic [4:0] next_k;
+  logic first_slice;
+  logic last_slice;
+  logic [7:0] site_base;
+  logic [7:0] next_base;
+  logic norm_start;
+
+  dslash_sched u_sched (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .res_hold(res_hold),
+    .slices(slices),
+    .stall(stall),
+    .hold_cycle(hold_cycle),
+    .starve_cycle(starve_cycle),
+    .stream_active(stream_active),
+    .position(position),
+    .direction(direction),
+    .step(step),
+    .issue_pos(issue_pos),
+    .in_preamble(in_preamble),
+    .in_leadin(in_leadin),
+    .in_site(in_site),
+    .in_drain(in_drain),
+    .slot(slot),
+    .has_next(has_next),
+    .last_site(last_site),
+    .site_t(site_t),
+    .site_k(site_k),
+    .next_t(next_t),
+    .next_k(next_k),
+    .first_slice(first_slice),
+    .last_slice(last_slice),
+    .site_base(site_base),
+    .next_base(next_base),
+    .norm_start(norm_start)
+  );
+
+  // INPUT
+  logic bank_write;
+  logic [1:0] bank_write_index;
+  logic [7:0] bank_write_addr;
+  logic [255:0] bank_wdata;
+  logic link_write;
+  logic [7:0] link_write_addr;
+  logic site_write;
+  logic [7:0] site_write_addr;
+  logic [127:0] stage_wdata;
+  logic [7:0] own_exponent;
+
+  dslash_input u_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[1]),
+    .scan_en(scan_en),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .position(position),
+    .in_preamble(in_preamble),
+    .in_site(in_site),
+    .in_drain(in_drain),
+    .slot(slot),
+    .last_site(last_site),
+    .site_base(site_base),
+    .next_base(next_base),
+    .bank_write(bank_write),
+    .bank_write_index(bank_write_index),
+    .bank_write_addr(bank_write_addr),
+    .bank_wdata(bank_wdata),
+    .link_write(link_write),
+    .link_write_addr(link_write_addr),
+    .site_write(site_write),
+    .site_write_addr(site_write_addr),
+    .stage_wdata(stage_wdata),
+    .own_exponent(own_exponent),
+    .framing_error(framing_error)
+  );
+
+  // GATHER
+  logic [3:0] bank_ce;
+  logic [3:0] bank_we;
+  logic [3:0][7:0] bank_addr;
+  logic [3:0][255:0] bank_rdata;
+  logic [255:0] bank_word;
+  logic [7:0] emax;
+  logic [7:0] e_own;
+  logic [7:0] norm_emax;
+
+  dslash_gather u_gather (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[2]),
+    .scan_en(scan_en),
+    .position(position),
+    .direction(direction),
+    .step(step),
+    .in_leadin(in_leadin),
+    .in_site(in_site),
+    .has_next(has_next),
+    .site_t(site_t),
+    .site_k(site_k),
+    .next_t(next_t),
+    .next_k(next_k),
+    .bank_write(bank_write),
+    .bank_write_index(bank_write_index),
+    .bank_write_addr(bank_write_addr),
+    .own_exponent(own_exponent),
+    .bank_ce(bank_ce),
+    .bank_we(bank_we),
+    .bank_addr(bank_addr),
+    .bank_rdata(bank_rdata),
+    .bank_word(bank_word),
+    .emax(emax),
+    .e_own(e_own),
+    .norm_emax(norm_emax)
+  );
+
+  // PROJECTOR
+  logic signed [16:0] clover_v_re;
+  logic signed [16:0] clover_v_im;
+  logic [5:0] clover_v_shift;
+  logic clover_v_scale;
+  logic signed [16:0] bus_v_re;
+  logic signed [16:0] bus_v_im;
+  logic [5:0] bus_v_shift;
+  logic bus_v_scale;
+
+  dslash_project u_project (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[3]),
+    .scan_en(scan_en),
+    .position(position),
+    .direction(direction),
+    .step(step),
+    .bank_word(bank_word),
+    .emax(emax),
+    .clover_v_re(clover_v_re),
+    .clover_v_im(clover_v_im),
+    .clover_v_shift(clover_v_shift),
+    .clover_v_scale(clover_v_scale),
+    .bus_v_re(bus_v_re),
+    .bus_v_im(bus_v_im),
+    .bus_v_shift(bus_v_shift),
+    .bus_v_scale(bus_v_scale)
+  );
+
+  // LINK UNIT
+  logic link_ce;
+  logic link_we;
+  logic [7:0] link_addr;
+  logic [127:0] link_rdata;
+  logic site_ce;
+  logic site_we;
+  logic [7:0] site_addr;
+  logic [127:0] site_rdata;
+  logic signed [16:0] bus_r_re;
+  logic signed [16:0] bus_r_im;
+  logic [5:0] bus_r_shift;
+  logic bus_r_scale;
+  logic [LANES-1:0][15:0] matrix_re;
+  logic [LANES-1:0][15:0] matrix_im;
+  logic [LANES-1:0] matrix_conj;
+  logic [LANES-1:0] matrix_neg;
+  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
+  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+
+  dslash_link u_link (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[7:4]),
+    .scan_en(scan_en),
+    .position(position),
+    .direction(direction),
+    .step(step),
+    .in_site(in_site),
+    .has_next(has_next),
+    .first_slice(first_slice),
+    .last_slice(last_slice),
+    .site_base(site_base),
+    .next_base(next_base),
+    .link_write(link_write),
+    .link_write_addr(link_write_addr),
+    .site_write(site_write),
+    .site_write_addr(site_write_addr),
+    .link_ce(link_ce),
+    .link_we(link_we),
+    .link_addr(link_addr),
+    .link_rdata(link_rdata),
+    .site_ce(site_ce),
+    .site_we(site_we),
+    .site_addr(site_addr),
+    .site_rdata(site_rdata),
+    .rebuild_re(acc_re[3][3]),
+    .rebuild_im(acc_im[3][3]),
+    .emax(emax),
+    .e_own(e_own),
+    .clover_v_re(clover_v_re),
+    .clover_v_im(clover_v_im),
+    .clover_v_shift(clover_v_shift),
+    .clover_v_scale(clover_v_scale),
+    .bus_r_re(bus_r_re),
+    .bus_r_im(bus_r_im),
+    .bus_r_shift(bus_r_shift),
+    .bus_r_scale(bus_r_scale),
+    .matrix_re(matrix_re),
+    .matrix_im(matrix_im),
+    .matrix_conj(matrix_conj),
+    .matrix_neg(matrix_neg)
+  );
+
+  // ARRAY
+  dslash_array u_array (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[8]),
+    .scan_en(scan_en),
+    .issue_pos(issue_pos),
+    .bus_v_re(bus_v_re),
+    .bus_v_im(bus_v_im),
+    .bus_v_shift(bus_v_shift),
+    .bus_v_scale(bus_v_scale),
+    .bus_r_re(bus_r_re),
+    .bus_r_im(bus_r_im),
+    .bus_r_shift(bus_r_shift),
+    .bus_r_scale(bus_r_scale),
+    .matrix_re(matrix_re),
+    .matrix_im(matrix_im),
+    .matrix_conj(matrix_conj),
+    .matrix_neg(matrix_neg),
+    .acc_re(acc_re),
+    .acc_im(acc_im)
+  );
+
+  // NORMALIZER
+  dslash_normalize u_normalize (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[9]),
+    .scan_en(scan_en),
+    .norm_start(norm_start),
+    .norm_emax(norm_emax),
+    .acc_re(acc_re),
+    .acc_im(acc_im),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .result_sent(result_sent)
+  );
+
+  // CONFIGURATION
+  dslash_cfg u_cfg (
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .slices(slices),
+    .stream_active(stream_active),
+    .framing_error(framing_error),
+    .hold_cycle(hold_cycle),
+    .starve_cycle(starve_cycle),
+    .result_sent(result_sent)
+  );
+
+  // SPINOR BANKS
+  dslash_sram_256x256 u_bank0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[10]),
+    .scan_en(scan_en),
+    .ce(bank_ce[0]),
+    .we(bank_we[0]),
+    .addr(bank_addr[0]),
+    .wdata(bank_wdata),
+    .rdata(bank_rdata[0])
+  );
+
+  dslash_sram_256x256 u_bank1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[11]),
+    .scan_en(scan_en),
+    .ce(bank_ce[1]),
+    .we(bank_we[1]),
+    .addr(bank_addr[1]),
+    .wdata(bank_wdata),
+    .rdata(bank_rdata[1])
+  );
+
+  dslash_sram_256x256 u_bank2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[12]),
+    .scan_en(scan_en),
+    .ce(bank_ce[2]),
+    .we(bank_we[2]),
+    .addr(bank_addr[2]),
+    .wdata(bank_wdata),
+    .rdata(bank_rdata[2])
+  );
+
+  dslash_sram_256x256 u_bank3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[13]),
+    .scan_en(scan_en),
+    .ce(bank_ce[3]),
+    .we(bank_we[3]),
+    .addr(bank_addr[3]),
+    .wdata(bank_wdata),
+    .rdata(bank_rdata[3])
+  );
+
+  // STAGING
+  dslash_sram_256x128 u_link_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[14]),
+    .scan_en(scan_en),
+    .ce(link_ce),
+    .we(link_we),
+    .addr(link_addr),
+    .wdata(stage_wdata),
+    .rdata(link_rdata)
+  );
+
+  dslash_sram_256x128 u_site_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stall(stall[15]),
+    .scan_en(scan_en),
+    .ce(site_ce),
+    .we(site_we),
+    .addr(site_addr),
+    .wdata(stage_wdata),
+    .rdata(site_rdata)
+  );
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // No macro is enabled in a stalled cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stall[0] |-> !(u_bank0.u_macro.ce_in | u_bank1.u_macro.ce_in | u_bank2.u_macro.ce_in | u_bank3.u_macro.ce_in
+      | u_link_stage.u_macro.ce_in | u_site_stage.u_macro.ce_in));
+`endif
+
+endmodule
