@@ -1,0 +1,180 @@
+"""Test cases for the tile's testbench, written from the model."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from model import dslash, reference
+
+CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+FULL_SCALE = (-32768, 32767)
+
+# Products of these make a largest output of exactly 0x7FFF.8 before rounding.
+TIE_DIAGONAL = 16320
+TIE_MANTISSA = 16448
+
+
+# CONTENT
+
+def exponent_range(rng, spread, low=14, high=231):
+    base = rng.randint(max(low, 100 - spread // 2), min(high - spread, 120))
+    return list(range(base, base + spread + 1))
+
+
+def random_stream(rng, slices, exponents, spinor=None, links=None, clover=None):
+    spinor = spinor or (lambda: reference.random_spinor(rng, exponents))
+    links = links or (lambda n: [reference.quantize_link(reference.random_su3(rng)) for direction in range(8)])
+    clover = clover or (lambda n: reference.random_clover(rng))
+    window = {}
+    for slice_ in range(-1, slices + 1):
+        window[slice_] = [spinor() for index in range(dslash.SPINORS_PER_SLICE)]
+    packets = [dslash.Packet(spinor(), links(n), clover(n)) for n in range(dslash.SITES_PER_SLICE * slices)]
+    return dslash.Stream(slices, window, packets)
+
+
+def site_neighbours(stream, n):
+    t, k = divmod(n, dslash.SITES_PER_SLICE)
+    return [stream.window[s][i] for s, i in (dslash.neighbour(k, t, d) for d in range(8))]
+
+
+# CASES
+
+def workload():
+    rng = random.Random(1)
+    return 5, [random_stream(rng, 5, exponent_range(rng, 4))], None
+
+
+def random_spread():
+    rng = random.Random(2)
+    return 2, [random_stream(rng, 2, exponent_range(rng, 40))], random.Random(12)
+
+
+def fullscale():
+    rng = random.Random(3)
+    exponents = [127, 128]
+
+    def spinor():
+        return dslash.Spinor([rng.choice(FULL_SCALE) for value in range(24)], rng.choice(exponents))
+
+    def links(n):
+        if n % 2 == 0:
+            return [reference.quantize_link(reference.random_su3(rng)) for direction in range(8)]
+        return [[rng.choice(FULL_SCALE + (rng.randint(-32768, 32767),)) for value in range(12)]
+                for direction in range(8)]
+
+    def clover(n):
+        values = []
+        for block in range(2):
+            values.extend(rng.choice(FULL_SCALE) for diagonal in range(6))
+            for upper in range(15):
+                values.extend((rng.randint(-32768, 32767), -32768))
+        return values
+
+    return 1, [random_stream(rng, 1, exponents, spinor, links, clover)], None
+
+
+def boundary():
+    rng = random.Random(4)
+    exponents = exponent_range(rng, 2)
+    stream = random_stream(rng, 2, exponents)
+    top = exponents[-1]
+    for index in range(dslash.HALO_SPINORS, dslash.SPINORS_PER_SLICE):
+        stream.window[2][index].exponent = top + 3 + index % 5
+        stream.window[-1][index].exponent = top + 2
+    return 2, [stream], None
+
+
+def roundup():
+    rng = random.Random(5)
+    exponents = exponent_range(rng, 4)
+    stream = random_stream(rng, 1, exponents)
+    own_exponent = exponents[-1] + 1
+    sites = {5: TIE_MANTISSA, 12: TIE_MANTISSA, 20: -TIE_MANTISSA}
+    for n in sites:
+        for spinor in site_neighbours(stream, n):
+            spinor.mantissas = [0] * 24
+    for n, mantissa in sites.items():
+        packet = stream.packets[n]
+        low_spins = [0] * 12
+        high_spins = [rng.randint(-1000, 1000) for value in range(12)]
+        low_spins[0] = mantissa
+        clover = [0] * 36 + reference.random_clover(rng)[36:]
+        clover[0] = TIE_DIAGONAL
+        if n == 12:
+            low_spins[2] = 1
+            clover[6] = -1
+        packet.own = dslash.Spinor(low_spins + high_spins, own_exponent)
+        packet.clover = clover
+    return 1, [stream], None
+
+
+def twostreams():
+    rng = random.Random(6)
+    streams = [random_stream(rng, 1, exponent_range(rng, 4)) for stream in range(2)]
+    return 1, streams, None
+
+
+def small():
+    rng = random.Random(7)
+    return 1, [random_stream(rng, 1, exponent_range(rng, 4))], None
+
+
+CASES = {
+    'workload': workload,
+    'random': random_spread,
+    'fullscale': fullscale,
+    'boundary': boundary,
+    'roundup': roundup,
+    'twostreams': twostreams,
+    'small': small,
+}
+
+
+# FILES
+
+def case_files(name):
+    """File name and text of every file of a case."""
+    slices, streams, noise = CASES[name]()
+    beats = []
+    last = []
+    for stream in streams:
+        last.extend(len(beats) + index for index in dslash.last_beat_indices(slices))
+        beats.extend(dslash.build_beats(stream, noise))
+    results = dslash.run_beats(beats, slices)
+    sites = len(last)
+    config = [slices % 256, len(beats), len(results), sites, len(streams)]
+    return {
+        f'{name}.in.hex': ''.join(f'{(tlast << 136) | (tuser << 128) | tdata:035x}\n' for tdata, tuser, tlast in beats),
+        f'{name}.out.hex': ''.join(f'{beat:016x}\n' for beat in results),
+        f'{name}.last.hex': ''.join(f'{index:08x}\n' for index in last),
+        f'{name}.cfg.hex': ''.join(f'{value:08x}\n' for value in config),
+    }
+
+
+def write_cases(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    for name in CASES:
+        for file_name, text in case_files(name).items():
+            (directory / file_name).write_text(text)
+
+
+def read_beats(path):
+    beats = []
+    for line in Path(path).read_text().split():
+        word = int(line, 16)
+        beats.append((word & ((1 << 128) - 1), (word >> 128) & 0xFF, (word >> 136) & 1))
+    return beats
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description='write the test cases')
+    parser.add_argument('--out', type=Path, default=CASES_DIR)
+    arguments = parser.parse_args(argv)
+    write_cases(arguments.out)
+    print(f'wrote {len(CASES)} cases to {arguments.out}')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
