@@ -1,0 +1,271 @@
+// Lane sums, output exponent, rounding and the result beats.
+module dslash_normalize
+  import dslash_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic stall,
+  input  logic scan_en,
+  input  logic norm_start,
+  input  logic [7:0] norm_emax,
+  input  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
+  input  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+  output logic [63:0] res_data,
+  output logic res_valid,
+  output logic result_sent
+);
+
+  localparam int VALUES = 24;
+  localparam int BEATS = 7;
+  // Results stay below 2^38 in magnitude by the number formats, so 40 bits
+  // hold every lane sum exactly and the accumulators' top bits are only
+  // sign copies.
+  localparam int VALUE_WIDTH = 40;
+  localparam int MAGNITUDE_WIDTH = VALUE_WIDTH - 1;
+  localparam int TRUNCATED_WIDTH = 17;
+
+  // STAGE CONTROL
+  logic snapshot_valid_q;               // position 4
+  logic magnitude_valid_q;              // position 5
+  logic shift_valid_q;                  // position 6
+  logic round_valid_q;                  // position 7
+  logic buffer_valid_q;                 // position 8
+  logic out_valid_q;
+  logic [2:0] beat_q;
+  logic last_beat;
+  logic control_gclk;
+
+  assign last_beat = beat_q == 3'(BEATS - 1);
+
+  dslash_clock_gate u_gate_control (
+    .clk(clk),
+    .enable(~stall | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(control_gclk)
+  );
+
+  always_ff @(posedge control_gclk) begin
+    if (!rst_n) begin
+      snapshot_valid_q <= 1'b0;
+      magnitude_valid_q <= 1'b0;
+      shift_valid_q <= 1'b0;
+      round_valid_q <= 1'b0;
+      buffer_valid_q <= 1'b0;
+      out_valid_q <= 1'b0;
+      beat_q <= '0;
+    end else begin
+      snapshot_valid_q <= norm_start;
+      magnitude_valid_q <= snapshot_valid_q;
+      shift_valid_q <= magnitude_valid_q;
+      round_valid_q <= shift_valid_q;
+      buffer_valid_q <= round_valid_q;
+      if (buffer_valid_q) begin
+        out_valid_q <= 1'b1;
+        beat_q <= '0;
+      end else if (out_valid_q) begin
+        out_valid_q <= ~last_beat;
+        beat_q <= beat_q + 3'd1;
+      end
+    end
+  end
+
+  // LANE SUMS
+  // Output (s, r) is mantissa (3s + r)*2 + part. Spins 0..2 come from lane
+  // r alone, spin 3 adds lane 3's clover sum to lane r's link sum.
+  logic [VALUES-1:0][VALUE_WIDTH-1:0] lane_sum;
+
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    for (genvar spin = 0; spin < 3; spin++) begin : g_spin
+      assign lane_sum[(spin * 3 + row) * 2] = acc_re[row][spin][VALUE_WIDTH-1:0];
+      assign lane_sum[(spin * 3 + row) * 2 + 1] = acc_im[row][spin][VALUE_WIDTH-1:0];
+    end
+    assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0] + acc_re[3][row][VALUE_WIDTH-1:0];
+    assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0] + acc_im[3][row][VALUE_WIDTH-1:0];
+  end
+
+  // SNAPSHOT, END OF POSITION 3
+  logic [VALUES-1:0][VALUE_WIDTH-1:0] value_q;
+  logic [7:0] emax_q;
+  logic snapshot_gclk;
+
+  dslash_clock_gate u_gate_snapshot (
+    .clk(clk),
+    .enable((norm_start & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(snapshot_gclk)
+  );
+
+  always_ff @(posedge snapshot_gclk) begin
+    value_q <= lane_sum;
+    emax_q <= norm_emax;
+  end
+
+  // LARGEST MAGNITUDE
+  // The one's complement of a negative value is its magnitude less one. Its
+  // bit length is one short only for a negative power of two, which the
+  // round-up stage catches as a value that reaches -2^16 after the shift.
+  logic [MAGNITUDE_WIDTH-1:0] magnitude_or;
+
+  always_comb begin
+    magnitude_or = '0;
+    for (int index = 0; index < VALUES; index++) begin
+      magnitude_or = magnitude_or | (value_q[index][MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{value_q[index][VALUE_WIDTH-1]}});
+    end
+  end
+
+  logic [MAGNITUDE_WIDTH-1:0] magnitude_or_q;
+  logic magnitude_gclk;
+
+  dslash_clock_gate u_gate_magnitude (
+    .clk(clk),
+    .enable((snapshot_valid_q & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(magnitude_gclk)
+  );
+
+  always_ff @(posedge magnitude_gclk) begin
+    magnitude_or_q <= magnitude_or;
+  end
+
+  // SHIFT
+  // s = max(0, bit length - 15)
+  logic [4:0] shift;
+
+  always_comb begin
+    shift = '0;
+    for (int bit_index = 15; bit_index < MAGNITUDE_WIDTH; bit_index++) begin
+      if (magnitude_or_q[bit_index]) begin
+        shift = 5'(bit_index - 14);
+      end
+    end
+  end
+
+  logic [4:0] shift_q;
+  logic shift_gclk;
+
+  dslash_clock_gate u_gate_shift (
+    .clk(clk),
+    .enable((magnitude_valid_q & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(shift_gclk)
+  );
+
+  always_ff @(posedge shift_gclk) begin
+    shift_q <= shift;
+  end
+
+  // ROUND-UP CORRECTION
+  // Each value is shifted right by s - 1, which keeps the rounding bit, and
+  // the bits below it are kept only as a sticky bit. The exponent rises by
+  // one when some magnitude would round to 32768 at the shift s, or when a
+  // negative power of two made s one short. In 17 bits 0x0ffff, 0x10000
+  // and 0x10001 stand for 65535, -65536 and -65535.
+  logic [VALUE_WIDTH:0] sticky_mask;
+  logic [VALUES-1:0][TRUNCATED_WIDTH-1:0] truncated;
+  logic [VALUES-1:0] sticky;
+  logic [VALUES-1:0] round_up_hit;
+
+  assign sticky_mask = ((VALUE_WIDTH + 1)'(1) << shift_q) - 1'b1;
+
+  for (genvar index = 0; index < VALUES; index++) begin : g_truncate
+    logic signed [VALUE_WIDTH:0] widened;
+    logic signed [VALUE_WIDTH:0] shifted;
+
+    assign widened = {value_q[index], 1'b0};
+    assign shifted = widened >>> shift_q;
+    assign truncated[index] = shifted[TRUNCATED_WIDTH-1:0];
+    assign sticky[index] = |(widened & sticky_mask);
+    assign round_up_hit[index] = truncated[index] == 17'h0ffff
+                               || truncated[index] == 17'h10000
+                               || (truncated[index] == 17'h10001 && !sticky[index]);
+  end
+
+  logic [VALUES-1:0][TRUNCATED_WIDTH-1:0] truncated_q;
+  logic [VALUES-1:0] sticky_q;
+  logic round_up_q;
+  logic round_up_gclk;
+
+  dslash_clock_gate u_gate_round_up (
+    .clk(clk),
+    .enable((shift_valid_q & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(round_up_gclk)
+  );
+
+  always_ff @(posedge round_up_gclk) begin
+    truncated_q <= truncated;
+    sticky_q <= sticky;
+    round_up_q <= |round_up_hit;
+  end
+
+  // ROUNDING, NEAREST EVEN
+  logic [VALUES-1:0][15:0] mantissa;
+  logic [7:0] exponent;
+
+  for (genvar index = 0; index < VALUES; index++) begin : g_round
+    logic signed [TRUNCATED_WIDTH-1:0] kept;
+    logic [TRUNCATED_WIDTH-1:0] quotient;
+    logic guard;
+    logic rest;
+    logic increment;
+
+    assign kept = truncated_q[index];
+    assign quotient = round_up_q ? kept >>> 2 : kept >>> 1;
+    assign guard = round_up_q ? kept[1] : kept[0];
+    assign rest = round_up_q ? kept[0] | sticky_q[index] : sticky_q[index];
+    assign increment = guard & (rest | quotient[0]);
+    assign mantissa[index] = quotient[15:0] + 16'(increment);
+  end
+
+  assign exponent = emax_q + 8'(shift_q) + 8'(round_up_q) - 8'd14;
+
+  logic [VALUES-1:0][15:0] mantissa_q;
+  logic [7:0] exponent_q;
+  logic buffer_gclk;
+
+  dslash_clock_gate u_gate_buffer (
+    .clk(clk),
+    .enable((round_valid_q & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(buffer_gclk)
+  );
+
+  always_ff @(posedge buffer_gclk) begin
+    mantissa_q <= mantissa;
+    exponent_q <= exponent;
+  end
+
+  // RESULT BEATS
+  // Beat b carries mantissas 4b..4b+3, and the last beat the exponent.
+  logic [2:0] next_beat;
+  logic [63:0] next_data;
+
+  assign next_beat = buffer_valid_q ? 3'd0 : beat_q + 3'd1;
+
+  always_comb begin
+    if (next_beat < 3'(BEATS - 1)) begin
+      next_data = mantissa_q[next_beat * 4 +: 4];
+    end else begin
+      next_data = {56'd0, exponent_q};
+    end
+  end
+
+  logic [63:0] data_q;
+  logic data_gclk;
+
+  dslash_clock_gate u_gate_data (
+    .clk(clk),
+    .enable(((buffer_valid_q | (out_valid_q & ~last_beat)) & ~stall) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(data_gclk)
+  );
+
+  always_ff @(posedge data_gclk) begin
+    data_q <= next_data;
+  end
+
+  assign res_data = data_q;
+  assign res_valid = out_valid_q & ~stall;
+  assign result_sent = res_valid & last_beat;
+
+endmodule
