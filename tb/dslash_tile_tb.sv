@@ -172,8 +172,7 @@ module dslash_tile_tb;
   bit site_last_seen [0:MAX_SITES-1];
 
   // COUNTER HISTORY
-  // cumulative_*[e] counts the cycles before edge e, so a counter cleared at
-  // edge c reads cumulative[e] - cumulative[c] just after edge e.
+  // cumulative_*[e] counts the events of the cycles that end at or before edge e
   int cumulative_hold [0:MAX_EDGES-1];
   int cumulative_starve [0:MAX_EDGES-1];
   int cumulative_sites [0:MAX_EDGES-1];
@@ -222,7 +221,6 @@ module dslash_tile_tb;
   int latency_first = 0;
   int latency_max = 0;
   int latency_reports = 0;
-  int slot_reports = 0;
   int first_bad_result = -1;
   int holds_planned = 0;
   int holds_on_slot = 0;
@@ -488,7 +486,7 @@ module dslash_tile_tb;
         end
       end
       last_clover = base + stream_length - 1;
-      plan_action(last_clover, ((stream + case_name.len()) % 2 == 0) ? ACTION_HOLD : ACTION_STARVE);
+      plan_action(last_clover, (stream % 2 == 0) ? ACTION_HOLD : ACTION_STARVE);
       plan_action(last_clover - 9, ACTION_STARVE);
     end
   endtask
@@ -624,7 +622,6 @@ module dslash_tile_tb;
     if (index > 0 && beat_taken[index - 1]) begin
       distance = unstalled_count - beat_unstalled[index - 1];
       if (beat_distance[index] > 0 && distance != beat_distance[index]) begin
-        slot_reports++;
         fail($sformatf("slot: %s taken %0d unstalled cycles after the previous beat, the slot table gives %0d",
                        beat_label(index), distance, beat_distance[index]));
       end
