@@ -184,8 +184,11 @@ cycles, so every rule below holds in unstalled cycles. In the preamble
 every position is an input slot. The lead-in period precedes site 0. It
 takes packet 0's first part, rebuilds site 0's first two links and
 prefetches its exponents, and issues no site products. The drain period
-follows the last site, takes no beats and sends the last result. After
-the drain the sequencer returns to the preamble.
+follows the last site. It runs all 66 positions, takes no beats and sends
+the last result. After the drain the sequencer returns to the preamble,
+whose every position is a slot, so a tile that waits for a stream owes a
+beat and counts starved cycles. The first cycle after ``rst_n`` is
+released is not a slot.
 
 Period n computes site n. Its positions are:
 
@@ -250,7 +253,8 @@ is read only at 38 and 39. Because the fill is halo first, the interior
 spinors of slice t+2, which hold every forward time neighbour, are all
 written before the first site of slice t+1 is prefetched.
 
-Bank word 0 holds mantissas 0..15. Word 1 holds mantissas 16..23 in bits
+Spinor index i of a slice is stored at bank addresses 2i (word 0) and
+2i + 1 (word 1). Bank word 0 holds mantissas 0..15. Word 1 holds mantissas 16..23 in bits
 [127:0] and the exponent in bits [135:128], with zeros above.
 
 Lane issue
@@ -287,8 +291,18 @@ r = 0..2   q < 12: j = q div 2, half = q mod 2: own psi_lo[j] (spin j div 3,
 =========  ====================================================================
 
 The vector buses carry the shift (emax - e, clamped to 63) and the clover
-scale with each element. The site's emax and e_own switch at the end of
-position 64, so that position 65 prepares the next site's first element.
+scale with each element. The next site's own exponent is taken from the
+input register at position 21 (its third own-spinor beat arrives in slot
+20), because the 128-bit site-stage word has no room for it. The eight
+neighbour exponents are read at 40..47 and in hand by position 63. The
+site's emax and e_own switch at the end of position 64, so that position
+65 prepares the next site's first element.
+
+The link registers hold three links, used in turn by link number 8n + d.
+Link d + 3 replaces link d at the end of position 6d + 4, in the cycle of
+link d's last use, which still reads the old value. The link registers
+load at the next-site positions 34, 40 and 64 even in the last site's
+period, so that the rotation does not slip.
 
 Normalizer
 ~~~~~~~~~~
