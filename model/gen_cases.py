@@ -14,6 +14,20 @@ FULL_SCALE = (-32768, 32767)
 TIE_DIAGONAL = 16320
 TIE_MANTISSA = 16448
 
+# Products of these make -0x3FFF.8 beside a largest output of 0x7DD2.F that
+# does not round up, and a diagonal of 8.0 on -16384 makes -2^31.
+HALF_TIE_DIAGONAL = 13888
+HALF_TIE_MANTISSA = 9664
+BELOW_TIE_MANTISSA = 19000
+POWER_DIAGONAL = 16384
+POWER_MANTISSA = -16384
+HALF_DIAGONAL = 8192
+
+# Rebuilt entries near a rounding tie (row 1 over 1.0) and near the clamp
+# (row 1 over 1.00006), where only non-unitary links go.
+FRACTION_VALUES = (0x2020, -0x5FE0, 0x6020, 0x1FE0, -0x2020, 0x2000, -0x2000, 0x6000, 0x1FFF, 0x2001)
+CLAMP_VALUES = (-32500, -32300, -32258, -32256, 32300, 32500, 32766, -32767, 32767, -32768)
+
 
 # CONTENT
 
@@ -109,6 +123,86 @@ def roundup():
     return 1, [stream], None
 
 
+def place_on_diagonal(stream, n, own_exponent, rng, entries, halves=False):
+    """Site n with zero neighbours and a clover that is diagonal where the own spinor has the given entries.
+
+    With halves, every other output is +-2^16, exactly half a unit after a shift of 17.
+    """
+    for spinor in site_neighbours(stream, n):
+        spinor.mantissas = [0] * 24
+    if halves:
+        mantissas = [rng.choice((-1, 1)) for value in range(24)]
+        clover = ([HALF_DIAGONAL] * 6 + [0] * 30) * 2
+    else:
+        mantissas = [rng.randint(-1000, 1000) for value in range(24)]
+        clover = reference.random_clover(rng)
+    for index, (diagonal, mantissa) in entries.items():
+        spin, color = divmod(index // 2, 3)
+        block, row = divmod(spin * 3 + color, 6)
+        mantissas[index] = mantissa
+        clover[36 * block + row] = diagonal
+        for other in range(6):
+            if other != row:
+                low, high = min(row, other), max(row, other)
+                upper = 36 * block + 6 + 2 * (low * (11 - low) // 2 + high - low - 1)
+                clover[upper:upper + 2] = [0, 0]
+    packet = stream.packets[n]
+    packet.own = dslash.Spinor(mantissas, own_exponent)
+    packet.clover = clover
+
+
+def ties():
+    rng = random.Random(8)
+    exponents = exponent_range(rng, 4)
+    stream = random_stream(rng, 3, exponents)
+    own_exponent = exponents[-1] + 1
+    for t in range(3):
+        for k in range(dslash.SITES_PER_SLICE):
+            n = t * dslash.SITES_PER_SLICE + k
+            if k >= 24:
+                entries = {8 * t + k - 24: (POWER_DIAGONAL, POWER_MANTISSA)}
+            elif t == 0:
+                entries = {k: (TIE_DIAGONAL, -TIE_MANTISSA)}
+            elif t == 1:
+                entries = {k: (TIE_DIAGONAL, TIE_MANTISSA)}
+            else:
+                entries = {k: (HALF_TIE_DIAGONAL, -HALF_TIE_MANTISSA), k ^ 1: (HALF_TIE_DIAGONAL, BELOW_TIE_MANTISSA)}
+            place_on_diagonal(stream, n, own_exponent, rng, entries, halves=(t < 2 or k >= 24))
+    return 3, [stream], None
+
+
+def rebuild():
+    rng = random.Random(9)
+    exponents = exponent_range(rng, 0)
+
+    # Every odd spinor has colour 2 only, and each link has entries U[0][0] and U[1][1] only, so rows 0 and 1 meet
+    # zero operands and rebuilt entry U[2][2] alone reaches the outputs.
+    def spinor():
+        mantissas = [rng.randint(-32768, 32767) if index // 2 % 3 == 2 else 0 for index in range(24)]
+        return dslash.Spinor(mantissas, exponents[0])
+
+    def links(n):
+        if n % 2 == 0:
+            scale = 1
+            values = FRACTION_VALUES
+        else:
+            scale = 16385
+            values = CLAMP_VALUES
+        result = []
+        for direction in range(8):
+            link = [0] * 12
+            link[0] = scale
+            link[8] = rng.choice(values)
+            link[9] = rng.choice(values)
+            result.append(link)
+        return result
+
+    def clover(n):
+        return [0] * 72
+
+    return 1, [random_stream(rng, 1, exponents, spinor, links, clover)], None
+
+
 def twostreams():
     rng = random.Random(6)
     streams = [random_stream(rng, 1, exponent_range(rng, 4)) for stream in range(2)]
@@ -128,6 +222,8 @@ CASES = {
     'roundup': roundup,
     'twostreams': twostreams,
     'small': small,
+    'ties': ties,
+    'rebuild': rebuild,
 }
 
 

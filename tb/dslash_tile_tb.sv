@@ -1168,7 +1168,7 @@ module dslash_tile_tb;
   endtask
 
   // TESTS
-  task automatic run_stream_test(input string name, input int mode);
+  task automatic run_stream_test(input string name, input int mode, input string next_name);
     load_case(name);
     stall_mode = mode;
     if (mode == STALLS_DIRECTED) begin
@@ -1178,7 +1178,23 @@ module dslash_tile_tb;
     wait_pass_done();
     report_pass(1'b1);
     check_registers_after_run(0);
+    if (next_name != "") begin
+      run_next_case(next_name);
+    end
     print_figures();
+  endtask
+
+  // A further stream after the first, with its SLICES written in between
+  task automatic run_next_case(input string name);
+    load_case(name);
+    if (stall_mode == STALLS_DIRECTED) begin
+      plan_directed_stalls();
+    end
+    write_register(ADDRESS_SLICES, case_slices % 256);
+    start_pass();
+    wait_pass_done();
+    report_pass(1'b1);
+    check_registers_after_run(0);
   endtask
 
   task automatic test_rst();
@@ -1453,6 +1469,7 @@ module dslash_tile_tb;
   initial begin : main
     string test_name;
     string stream_case;
+    string next_case;
     int stream_mode;
     initialise_inputs();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1467,6 +1484,7 @@ module dslash_tile_tb;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     stream_mode = -1;
+    next_case = "";
     if (test_name == "workload") begin
       stream_case = "workload";
       stream_mode = STALLS_NONE;
@@ -1482,9 +1500,14 @@ module dslash_tile_tb;
                  test_name == "twostreams") begin
       stream_case = test_name;
       stream_mode = STALLS_DIRECTED;
+      if (test_name == "roundup") begin
+        next_case = "ties";
+      end else if (test_name == "fullscale") begin
+        next_case = "rebuild";
+      end
     end
     if (stream_mode >= 0) begin
-      run_stream_test(stream_case, stream_mode);
+      run_stream_test(stream_case, stream_mode, next_case);
     end else if (test_name == "reset") begin
       test_rst();
     end else if (test_name == "cfgreset") begin
