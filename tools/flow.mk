@@ -1,0 +1,92 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH := gatesyn
+PNR := laypnr -threads 4 -no_splash -exit
+EQCHECK := eqcheck
+
+RTL_FILES := rtl/dslash_pkg.sv $(filter-out rtl/dslash_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOOL_VERSIONS = $(SYNTH) --version; laypnr -version
+
+# CONTENT STAMPS
+# A stage's stamp holds the sums of its inputs and the tools' versions,
+# and is rewritten only when they change. Stages depend on their stamps,
+# so a new date on an unchanged file redoes nothing.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+build/synth/inputs.sha256: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(write_stamp)
+
+build/synth/dslash_tile.v: build/synth/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(PLATFORM_DIR) $(@D) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(@D)/results.txt > $(@D)/summary.txt
+	@grep -E "FLOW-040|FLOW-042|OUT-0|ERROR" $(@D)/synth.log >> $(@D)/summary.txt || true
+	@test -s $@
+
+# PLACE AND ROUTE STAGES
+# Each stage reads the database of the one before and writes its own, and
+# its log goes beside them. A constraint that names nothing fails the stage.
+define run_stage
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(@D)/$(1).log; exit 1; }
+	@! grep -E "STA-[0-9]+\] .* not found|STA-0471" $(@D)/$(1).log || \
+	  { echo "$(1): a constraint names nothing"; rm -f $@; exit 1; }
+endef
+
+FLOW_COMMON := flow/libraries.tcl constraints/func.sdc
+
+build/floorplan/inputs.sha256: flow/floorplan.tcl $(FLOW_COMMON) build/synth/dslash_tile.v FORCE
+	$(write_stamp)
+build/floorplan/dslash_tile.odb: build/floorplan/inputs.sha256
+	$(call run_stage,floorplan)
+
+build/pdn/inputs.sha256: flow/pdn.tcl $(FLOW_COMMON) build/floorplan/dslash_tile.odb FORCE
+	$(write_stamp)
+build/pdn/dslash_tile.odb: build/pdn/inputs.sha256
+	$(call run_stage,pdn)
+
+build/scan/inputs.sha256: flow/scan.tcl $(FLOW_COMMON) build/pdn/dslash_tile.odb FORCE
+	$(write_stamp)
+build/scan/dslash_tile.odb: build/scan/inputs.sha256
+	$(call run_stage,scan)
+
+build/place/inputs.sha256: flow/place.tcl flow/parasitics.tcl $(FLOW_COMMON) build/scan/dslash_tile.odb FORCE
+	$(write_stamp)
+build/place/dslash_tile.odb: build/place/inputs.sha256
+	$(call run_stage,place)
+
+# EQUIVALENCE
+# eqcheck takes no path through a link and no input in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+EQ_DIR = $(realpath build)/eqcheck
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+build/eqcheck/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml build/place/dslash_tile.odb FORCE
+	$(write_stamp)
+
+build/eqcheck/passed: build/eqcheck/inputs.sha256
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $@
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top dslash_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	PLACED_DB=build/place/dslash_tile.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	  $(PNR) -log $(EQ_DIR)/netlist.log tools/eq_netlist.tcl > /dev/null
+	cp -r build/synth/stages $(EQ_DIR)/in/stages
+	sed "s|LIBERTY_FILES|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	tail -1 $(EQ_DIR)/eqcheck.log
+	touch $@
