@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+-include tools/sim.mk
+
+PLACED_DEF := build/place/dslash_tile.def
+
+# FLOW STAGES
+.PHONY: synth floorplan pdn scan place eqcheck
+synth: build/synth/dslash_tile.v
+floorplan: build/floorplan/dslash_tile.odb
+pdn: build/pdn/dslash_tile.odb
+scan: build/scan/dslash_tile.odb
+place: build/place/dslash_tile.odb
+eqcheck: build/eqcheck/passed
+
+# CHECKS
+.PHONY: early check-floorplan ci-flow ci signoff-bench
+early: build/place/dslash_tile.odb
+	signoff run signoff/dslash_tile.toml --early $(PLACED_DEF)
+
+check-floorplan: build/place/dslash_tile.odb
+	DEF_FILE=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " build/place/check_floorplan.log; exit 1; }
+	grep -E "^(ok|FAIL) |failed$$" build/place/check_floorplan.log
+
+ci-flow: place check-floorplan eqcheck early
+
+signoff-bench:
+	signoff run signoff/dslash_tile.toml --only lock,design,bench
+
+ci: signoff-bench ci-flow
+
+# PICTURES
+.PHONY: layout-image
+layout-image: build/place/dslash_tile.png
+build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tcl
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/layout_image.log 2>&1
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/eqcheck

@@ -1,0 +1,255 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc judge {ok text} {
+    puts [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {$value / $::dbu}
+    }
+}
+
+# TARGETS
+set utilization_target 0.54
+set utilization_margin 0.04
+set halo 2.0
+set least_row 14.0
+set spine_width 25.0
+set slvt_share_limit 0.28
+set top_signal_layer 7
+
+# CELLS AND MACROS
+set core [microns [$block getCoreArea]]
+lassign $core core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set macros {}
+set cells {}
+set area 0.0
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [microns [$inst getBBox]]
+    set area [expr {$area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    lappend cells $inst
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+
+# UTILIZATION
+set utilization [expr {$area / $core_area}]
+judge [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+    [format "utilization %.1f%% of cells and macros, target %.0f%% +- %.0f" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+
+# ASPECT
+set aspect [expr {($core_top - $core_bottom) / ($core_right - $core_left)}]
+judge [expr {abs($aspect - 1.5) < 0.01}] [format "core %.2f x %.2f um, north-south over east-west %.3f" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
+
+# MACRO PLACEMENT
+# Banks: the west pair mirrored against the west core edge, the east pair
+# as drawn, one spine apart. Staging macros east of the banks, mirrored.
+proc macro {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        judge 0 "$name is missing"
+        return {}
+    }
+    return $inst
+}
+
+set bank0 [macro u_bank0.u_macro]
+set bank1 [macro u_bank1.u_macro]
+set bank2 [macro u_bank2.u_macro]
+set bank3 [macro u_bank3.u_macro]
+set link_stage [macro u_link_stage.u_macro]
+set site_stage [macro u_site_stage.u_macro]
+judge [expr {[llength $macros] == 6}] "[llength $macros] macros"
+
+foreach inst [list $bank0 $bank1] {
+    set box [microns [$inst getBBox]]
+    judge [expr {[$inst getOrient] eq "MY" && abs([lindex $box 0] - $core_left) < 0.01}] \
+        "[$inst getName] [$inst getOrient] at x [lindex $box 0], mirrored against the west edge"
+}
+foreach inst [list $bank2 $bank3] {
+    set box [microns [$inst getBBox]]
+    set west_box [microns [$bank0 getBBox]]
+    set spine [expr {[lindex $box 0] - [lindex $west_box 2]}]
+    judge [expr {[$inst getOrient] eq "R0" && abs($spine - $spine_width) < 1.0}] \
+        [format "%s %s, spine %.2f um" [$inst getName] [$inst getOrient] $spine]
+}
+foreach inst [list $link_stage $site_stage] {
+    set box [microns [$inst getBBox]]
+    set bank_box [microns [$bank2 getBBox]]
+    judge [expr {[$inst getOrient] eq "MY" && [lindex $box 0] >= [lindex $bank_box 2]}] \
+        "[$inst getName] [$inst getOrient] east of the bank block"
+}
+foreach inst $macros {
+    set box [microns [$inst getBBox]]
+    set inside [expr {[lindex $box 0] >= $core_left && [lindex $box 1] >= $core_bottom
+        && [lindex $box 2] <= $core_right && [lindex $box 3] <= $core_top}]
+    judge [expr {$inside && [$inst isFixed]}] "[$inst getName] fixed inside the core"
+}
+
+# KEEP-OUTS
+# No cell within the halo of a macro, and no row piece narrower than
+# 14 um.
+set intruders 0
+foreach inst $cells {
+    lassign [microns [$inst getBBox]] left bottom right top
+    foreach macro $macros {
+        lassign [microns [$macro getBBox]] macro_left macro_bottom macro_right macro_top
+        if {$right > $macro_left - $halo && $left < $macro_right + $halo
+            && $top > $macro_bottom - $halo && $bottom < $macro_top + $halo} {
+            incr intruders
+        }
+    }
+}
+judge [expr {$intruders == 0}] "$intruders cells inside a macro halo of $halo um"
+
+set short_rows 0
+foreach row [$block getRows] {
+    lassign [microns [$row getBBox]] left bottom right top
+    if {$right - $left < $least_row} {
+        incr short_rows
+    }
+}
+judge [expr {$short_rows == 0}] "$short_rows rows shorter than $least_row um"
+
+# PIN SIDES
+set bank_block_south [lindex [microns [$bank1 getBBox]] 1]
+set misplaced {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [microns [$term getBBox]] left bottom right top
+    if {[string match s_axis_* $name]} {
+        set ok [expr {$left <= $core_left + 0.5 && $top <= $bank_block_south}]
+    } elseif {[string match res_* $name]} {
+        set ok [expr {$right >= $core_right - 0.5}]
+    } else {
+        set ok [expr {$bottom <= $core_bottom + 0.5}]
+    }
+    if {!$ok} {
+        lappend misplaced $name
+    }
+}
+judge [expr {[llength $misplaced] == 0}] "pins off their edge: [llength $misplaced] [lrange $misplaced 0 7]"
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, and M8 and M9 carry supply only.
+set high_signals 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
+                incr high_signals
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
+                incr high_signals
+            }
+        }
+    }
+}
+judge [expr {$high_signals == 0}] "$high_signals signal pins or wires above M$top_signal_layer"
+
+set settings [read [open flow/place.tcl]]
+regexp -- {set_routing_layers\s+-signal\s+M(\d+)-M(\d+)} $settings -> lowest highest
+judge [expr {[info exists highest] && $highest <= $top_signal_layer}] \
+    "signal routing layers in flow/place.tcl end at M[expr {[info exists highest] ? $highest : "?"}]"
+
+# THRESHOLDS
+set share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 0}]
+judge [expr {$share <= $slvt_share_limit}] \
+    [format "SLVT %d of %d cells, %.1f%%, limit %.0f%%" $slvt_cells $logic_cells [expr {100 * $share}] [expr {100 * $slvt_share_limit}]]
+
+# SCAN
+# Every flop is a scan flop whose enable comes from the scan_en port,
+# through buffers or pairs of inverters only.
+proc buffered_from {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            return [expr {$inverted ? "" : [$term getName]}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^INV} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set plain_flops 0
+set loose_enables 0
+set scan_flops 0
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DH|DL|ASYNC)} $name]} {
+        incr plain_flops
+    }
+    if {[regexp {^SDF} $name]} {
+        incr scan_flops
+        if {[buffered_from [[$inst findITerm SE] getNet]] ne "scan_en"} {
+            incr loose_enables
+        }
+    }
+}
+judge [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+judge [expr {$loose_enables == 0}] "$loose_enables scan flops whose enable is not scan_en"
+
+puts "$failures failed"
+if {$failures} {
+    exit 1
+}
