@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/backend.mk
 
 PLACED_DEF := build/place/dslash_tile.def
 
@@ -17,7 +18,7 @@ place: build/place/dslash_tile.odb
 eqcheck: build/eqcheck/passed
 
 # CHECKS
-.PHONY: early check-floorplan ci-flow ci signoff-bench
+.PHONY: early check-floorplan ci-flow ci signoff-bench model-check
 early: build/place/dslash_tile.odb
 	signoff run signoff/dslash_tile.toml --early $(PLACED_DEF)
 
@@ -28,16 +29,19 @@ check-floorplan: build/place/dslash_tile.odb
 
 ci-flow: place check-floorplan eqcheck early
 
-signoff-bench:
-	signoff run signoff/dslash_tile.toml --only lock,design,bench
+model-check:
+	python3 -m model.check
 
-ci: signoff-bench ci-flow
+signoff-bench:
+	signoff run signoff/dslash_tile.toml --only lock,design,bench,coverage,mutants
+
+ci: model-check signoff-bench xcheck ci-flow
 
 # PICTURES
 .PHONY: layout-image
 layout-image: build/place/dslash_tile.png
 build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tcl
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/layout_image.log 2>&1
 
 .PHONY: clean-flow

@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
 # Cells and macros over the M9 mesh, without the lower supply layers.
-save_image -width 1200 \
+save_image -width ${::env(IMAGE_WIDTH)} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M1 false} \
