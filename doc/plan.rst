@@ -385,8 +385,41 @@ Modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, both
 clocks run at 10 ns and clock gates pass the clock. There are eight scan
 chains.
 
-Floorplan and clocking
-----------------------
+Floorplan
+---------
 
-The outline, the macro placement and the clock and power plans are in
-"Floorplan" below, derived at RTL freeze.
+The data flow runs west to east. Stream beats enter on the west edge and go
+into the banks and staging macros. The gather and projector sit in the spine
+between the banks and send the narrow bus V east, the link unit sits at the
+staging macros' pins, and the lanes and the normalizer fill the east side,
+ending at the output pins.
+
+Outline
+   Synthesis gives 7,898 um2 of cells, counting each flop at the area of
+   its scan twin, and the six macros are 13,981 um2 (four of 33.25 x 84 um
+   and two of 16.72 x 84 um). At 54% the core is 40,517 um2. At 1.5 times
+   as tall as wide that is 164.35 x 246.5 um, which rounds up to the site
+   and row grid as 164.592 x 247.320 um. The die is the core.
+
+Macros
+   The four banks form a 2x2 block at the north end of the west side. The
+   west pair is mirrored (MY) against the west edge with pins east, the east
+   pair is R0 with pins west, and the spine between them is 25 um wide. The
+   two staging macros stand against the east pair, mirrored with pins east
+   towards the link unit and the lanes. Macro corners sit on a 0.432 um
+   grid, shared by the sites and the M4 and M5 tracks. Rows keep 2 um from
+   every macro, and no row under 14 um is left beside one, since taps can't
+   serve it.
+
+Pins
+   ``s_axis_*`` on the west edge south of the bank block, where the spine
+   opens; ``res_*`` on the east edge; the AXI4-Lite port, clocks, resets and
+   scan on the south edge.
+
+Power grid
+   M1 rails (doubled on M2 for the vias up to M5), M5 straps at 2.16 um and
+   M6 straps at 4.32 um, and a mesh on M7 (10.8 um), M8 and M9 (21.6 um),
+   with the block's supply pins on M9. The macros' M4 supply pins join M5
+   straps over each macro in a macro grid. Signals use M1 to M7, and M8 and
+   M9 carry only power. Static drop is held to 3% a rail with 6 mW for each
+   bank and 4 mW for each staging macro.
