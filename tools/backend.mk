@@ -1,0 +1,126 @@
+# Back end after placement: scan chains, clock trees, routing, the ECO
+# round, final files, hand-off views and the checks that go with them.
+# Uses the stamps and run_stage of tools/flow.mk.
+
+OPENROAD := openroad -threads 4 -no_splash -exit
+KLAYOUT := klayout -zz
+POPPY ?= poppy
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl scripts/corners.tcl
+
+# The tree builder's own bound on skew, so that it spends none on data
+# paths; port registers are then held to 30 ps of the mean by cts.tcl.
+CTS_ARGS ?= -max_skew 30
+export CTS_ARGS
+
+# FLOW STAGES
+.PHONY: stitch cts route eco final gds views
+stitch: build/stitch/dslash_tile.odb
+cts: build/cts/dslash_tile.odb
+route: build/route/dslash_tile.odb
+eco: build/eco/dslash_tile.odb
+final: build/final/dslash_tile.def build/final/dslash_tile.gds
+gds: build/final/dslash_tile.gds
+views: build/views/dslash_tile_ss.lib build/views/dslash_tile_ff.lib
+
+build/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) build/place/dslash_tile.odb FORCE
+	$(write_stamp)
+build/stitch/dslash_tile.odb: build/stitch/inputs.sha256
+	$(call run_stage,stitch)
+
+build/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/backend.mk $(BACKEND_COMMON) build/stitch/dslash_tile.odb FORCE
+	$(write_stamp)
+build/cts/dslash_tile.odb: build/cts/inputs.sha256
+	$(call run_stage,cts)
+
+build/route/inputs.sha256: flow/route.tcl $(BACKEND_COMMON) build/cts/dslash_tile.odb FORCE
+	$(write_stamp)
+build/route/dslash_tile.odb: build/route/inputs.sha256
+	$(call run_stage,route)
+	@grep -E "DRT-9910|violations are left" $(@D)/route.log || true
+
+# The ECO round times the routed layout on its own extraction, which
+# finish.tcl makes from the routed DEF.
+build/eco/routed/dslash_tile.spef: build/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=build/route OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+
+build/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) build/route/dslash_tile.odb build/eco/routed/dslash_tile.spef FORCE
+	$(write_stamp)
+build/eco/dslash_tile.odb: build/eco/inputs.sha256
+	$(call run_stage,eco)
+
+# FINAL FILES
+build/final/dslash_tile.def: build/eco/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=build/eco OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+	touch $@
+	cat $(@D)/timing_summary.txt
+
+build/final/dslash_tile.v build/final/dslash_tile.spef: build/final/dslash_tile.def
+	@test -f $@
+
+ASAP7_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+ASAP7_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+build/final/dslash_tile.gds: build/final/dslash_tile.def scripts/stream_gds.py
+	$(KLAYOUT) -r scripts/stream_gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(ASAP7_LEFS)" \
+	  -rd cell_gds="$(ASAP7_GDS)" > $(@D)/stream_gds.log 2>&1 || { tail -5 $(@D)/stream_gds.log; exit 1; }
+	tail -1 $(@D)/stream_gds.log
+
+build/final/dslash_tile.png: build/final/dslash_tile.def scripts/layout_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1
+
+# HAND-OFF VIEWS
+# Each timing view comes from a session with its corner alone.
+build/views/dslash_tile_%.lib: build/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/views_$*.log; exit 1; }
+	cp build/final/dslash_tile.v build/final/dslash_tile.spef build/final/dslash_tile.gds $(@D)/
+
+# OWN CHECKS
+# The scan shift runs on the final netlist with the kit's cell models,
+# renamed for the L and SL libraries in a run-time copy.
+ASAP7_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_NETLIST ?= build/final/dslash_tile.v
+
+.PHONY: scan-shift clock-report cell-report backend-checks
+scan-shift: build/scan_shift/passed
+build/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
+	@mkdir -p $(@D)
+	for vt in L SL; do \
+	  for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_MODELS)/asap7sc7p5t_$$file.v; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_MODELS)/empty.v; \
+	done > $@
+
+build/scan_shift/passed: $(SCAN_NETLIST) build/stitch/chain_lengths.hex build/scan_shift/cells.v \
+		tb/scan/scan_shift_tb.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
+	rm -f $@
+	$(POPPY) sim -nospecify build/scan_shift/cells.v tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
+	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=build/stitch/chain_lengths.hex \
+	  > $(@D)/scan_shift.log 2>&1 || { grep -v warning $(@D)/scan_shift.log | tail -12; exit 1; }
+	grep "^scan shift" $(@D)/scan_shift.log
+	touch $@
+
+clock-report: build/final/dslash_tile.def scripts/clock_report.tcl
+	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_report.txt \
+	  $(OPENROAD) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null
+	cat build/final/clock_report.txt
+
+cell-report: build/final/dslash_tile.def scripts/cell_report.tcl
+	DEF_FILE=build/final/dslash_tile.def REPORT_FILE=build/final/cell_report.txt \
+	  $(OPENROAD) -log build/final/cell_report.log scripts/cell_report.tcl > /dev/null
+	cat build/final/cell_report.txt
+
+backend-checks: scan-shift clock-report cell-report
+
+.PHONY: clean-backend
+clean-backend:
+	rm -rf build/stitch build/cts build/route build/eco build/final build/views build/scan_shift
