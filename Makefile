@@ -38,6 +38,13 @@ signoff-bench:
 ci: model-check signoff-bench xcheck ci-flow
 	@echo "ci: 7 passed, 0 failed"
 
+# WHOLE BUILD AND SIGN-OFF
+.PHONY: all signoff
+all: final views
+
+signoff: final views backend-checks xcheck check-floorplan
+	signoff run signoff/dslash_tile.toml
+
 # PICTURES
 .PHONY: layout-image
 layout-image: build/place/dslash_tile.png

@@ -69,12 +69,16 @@ set macro_height [expr {double([$bank_master getHeight]) / $dbu}]
 set spine 25.0
 
 # Macro corners sit on a 0.432 um grid, common to the sites and the M4 and
-# M5 tracks, so the placer keeps them where they are put.
+# M5 tracks, so the placer keeps them where they are put. Macros never
+# abut: the router can't reach the pins along a shared edge, so the two
+# macro rows keep 2.16 um apart and the staging macros 2 um from the banks.
 set grid 0.432
-set south [expr {floor(($core_height - 2 * $macro_height) / $grid) * $grid}]
-set north [expr {$south + $macro_height}]
+set row_gap 2.16
+set stage_gap 2.0
+set south [expr {floor(($core_height - 2 * $macro_height - $row_gap) / $grid) * $grid}]
+set north [expr {$south + $macro_height + $row_gap}]
 set east_banks [expr {ceil(($bank_width + $spine) / $grid) * $grid}]
-set stages [expr {ceil(($east_banks + $bank_width) / $grid) * $grid}]
+set stages [expr {ceil(($east_banks + $bank_width + $stage_gap) / $grid) * $grid}]
 
 place_macro -macro_name $bank0 -location [list 0 $north] -orientation MY
 place_macro -macro_name $bank1 -location [list 0 $south] -orientation MY
@@ -92,16 +96,6 @@ tapcell -distance 25 \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo \
     -row_min_width 14
-
-# PINS
-# The input stream enters on the west edge south of the bank block, where
-# the spine opens. Results and hold leave on the east edge, and the
-# configuration port, clocks, resets and scan use the south edge.
-set west_top [expr {$south - $halo}]
-set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:0-$west_top
-set_io_pin_constraint -pin_names [get_ports res_*] -region right:*
-set_io_pin_constraint -pin_names [get_ports {cfg_* clk rst_n scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5
 
 file mkdir build/floorplan
 write_db build/floorplan/dslash_tile.odb

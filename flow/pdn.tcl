@@ -39,6 +39,26 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# PINS
+# Pins go in after the grid, so that the pin placer sees the straps and
+# keeps signal pins off them. The input stream enters on the west edge
+# south of the bank block, where the spine opens. Results and hold leave on
+# the east edge, and the configuration port, clocks, resets and scan use
+# the south edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_south 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bank_south [expr {min($bank_south, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+}
+set west_top [expr {$bank_south - 2.0}]
+set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:0-$west_top
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports {cfg_* clk rst_n scan_*}] -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5
+
 file mkdir build/pdn
 write_db build/pdn/dslash_tile.odb
 write_def build/pdn/dslash_tile.def
