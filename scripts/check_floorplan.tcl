@@ -204,7 +204,7 @@ judge [expr {$share <= $slvt_share_limit}] \
 
 # SCAN
 # Every flop is a scan flop whose enable comes from the scan_en port,
-# through buffers or pairs of inverters only.
+# through buffers or pairs of inverters (clock inverters too) only.
 proc buffered_from {net} {
     set inverted 0
     while {$net ne "NULL"} {
@@ -221,7 +221,7 @@ proc buffered_from {net} {
             return ""
         }
         set master [[$driver getMaster] getName]
-        if {[regexp {^INV} $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^(BUF|HB)} $master]} {
             return ""
