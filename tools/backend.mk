@@ -2,7 +2,6 @@
 # round, final files, hand-off views and the checks that go with them.
 # Uses the stamps and run_stage of tools/flow.mk.
 
-OPENROAD := openroad -threads 4 -no_splash -exit
 KLAYOUT := klayout -zz
 POPPY ?= poppy
 
@@ -43,7 +42,7 @@ build/route/dslash_tile.odb: build/route/inputs.sha256
 # finish.tcl makes from the routed DEF.
 build/eco/routed/dslash_tile.spef: build/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=build/route OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=build/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
 build/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) build/route/dslash_tile.odb build/eco/routed/dslash_tile.spef FORCE
@@ -54,7 +53,7 @@ build/eco/dslash_tile.odb: build/eco/inputs.sha256
 # FINAL FILES
 build/final/dslash_tile.def: build/eco/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=build/eco OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=build/eco OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 	touch $@
 	cat $(@D)/timing_summary.txt
@@ -111,12 +110,12 @@ build/scan_shift/passed: $(SCAN_NETLIST) build/stitch/chain_lengths.hex build/sc
 
 clock-report: build/final/dslash_tile.def scripts/clock_report.tcl
 	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_report.txt \
-	  $(OPENROAD) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null
+	  $(PNR) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null
 	cat build/final/clock_report.txt
 
 cell-report: build/final/dslash_tile.def scripts/cell_report.tcl
 	DEF_FILE=build/final/dslash_tile.def REPORT_FILE=build/final/cell_report.txt \
-	  $(OPENROAD) -log build/final/cell_report.log scripts/cell_report.tcl > /dev/null
+	  $(PNR) -log build/final/cell_report.log scripts/cell_report.tcl > /dev/null
 	cat build/final/cell_report.txt
 
 backend-checks: scan-shift clock-report cell-report
