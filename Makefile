@@ -39,11 +39,18 @@ ci: model-check signoff-bench xcheck ci-flow
 	@echo "ci: 7 passed, 0 failed"
 
 # WHOLE BUILD AND SIGN-OFF
-.PHONY: all signoff
+.PHONY: all signoff own-checks
 all: final views
 
-signoff: final views backend-checks xcheck check-floorplan
-	signoff run signoff/dslash_tile.toml
+# The project's own checks run after the sign-off command whatever its
+# verdict, so that one run shows every miss.
+signoff: final views
+	status=0; \
+	signoff run signoff/dslash_tile.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: backend-checks xcheck check-floorplan
 
 # PICTURES
 .PHONY: layout-image

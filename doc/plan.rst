@@ -385,6 +385,13 @@ Modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1, both
 clocks run at 10 ns and clock gates pass the clock. There are eight scan
 chains.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d00c520. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, given in its
+commit message.
+
 Floorplan
 ---------
 
@@ -399,7 +406,9 @@ Outline
    its scan twin, and the six macros are 13,981 um2 (four of 33.25 x 84 um
    and two of 16.72 x 84 um). At 54% the core is 40,517 um2. At 1.5 times
    as tall as wide that is 164.35 x 246.5 um, which rounds up to the site
-   and row grid as 164.592 x 247.320 um. The die is the core.
+   and row grid as 164.592 x 247.320 um (40,707 um2). The die is the
+   core. The 4,587 taps add 134 um2, so cells, taps and macros start at
+   54.1% of the core. This outline is fixed at RTL freeze.
 
 Macros
    The four banks form a 2x2 block at the north end of the west side. The

@@ -163,7 +163,7 @@ detailed_placement
 # PORT REGISTER SKEW
 # The tree builder's estimate misses the detours that clock nets take
 # through the crowded spine, which global routes show. A port register
-# more than 20 ps from the mean arrival, or the clock gate in front of
+# more than 6 ps from the mean arrival, or the clock gate in front of
 # it, moves to the net of the ungated clk tree that brings it nearest
 # the mean, and hold is repaired again.
 proc pin_arrival {pin} {
@@ -209,7 +209,7 @@ foreach name [port_registers] {
         continue
     }
     set off [expr {[dict get $arrivals $name] - $mean_arrival}]
-    if {abs($off) <= 20} {
+    if {abs($off) <= 6} {
         continue
     }
     set pin [[$block findInst [string map {[ \\[ ] \\]} $name]] findITerm CLK]

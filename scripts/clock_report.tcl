@@ -142,8 +142,14 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 set report [open $::env(REPORT_FILE) w]
-foreach line [clock_report {clk cfg_clk} {ss ff} 30] {
+set lines [clock_report {clk cfg_clk} {ss ff} 30]
+foreach line $lines {
     puts $line
     puts $report $line
 }
 close $report
+
+# A port register beyond 30 ps of its clock's mean fails the check.
+if {![regexp {: ([0-9]+)$} [lindex $lines end] -> misses] || $misses > 0} {
+    exit 1
+}
