@@ -110,8 +110,8 @@ build/scan_shift/passed: $(SCAN_NETLIST) build/stitch/chain_lengths.hex build/sc
 
 clock-report: build/final/dslash_tile.def scripts/clock_report.tcl
 	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_report.txt \
-	  $(PNR) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null
-	cat build/final/clock_report.txt
+	  $(PNR) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null; \
+	  status=$$?; cat build/final/clock_report.txt; exit $$status
 
 cell-report: build/final/dslash_tile.def scripts/cell_report.tcl
 	DEF_FILE=build/final/dslash_tile.def REPORT_FILE=build/final/cell_report.txt \
