@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -53,7 +54,12 @@ signoff: final views
 own-checks: backend-checks xcheck check-floorplan
 
 # PICTURES
-.PHONY: layout-image
+# doc/images/layout.png, the README's picture, is made by make doc-image.
+.PHONY: layout-image doc-image
+doc-image: build/place/dslash_tile.odb scripts/layout_image.tcl
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/doc_image.log 2>&1
+
 layout-image: build/place/dslash_tile.png
 build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \

@@ -36,7 +36,7 @@ run that covers it. Bench runs are named by their plusargs.
        ``rd_out`` after an edge with ``ce_in`` low), named as the macro's
        model for sign-off.
      - ``test=workload`` (5 slices, 160 sites: banks rewritten, staging
-       rings wrapped); wrapper write-twice test
+       rings wrapped); gatesim with the models named in sign-off
    * - R3
      - With every register group gated by the stall, ``hold_q`` freezes at
        1 and the tile stalls for good; a synchronous reset during a stall
@@ -44,14 +44,17 @@ run that covers it. Bench runs are named by their plusargs.
      - high
      - Stall flags and their copies on ungated clocks with reset; every
        gate enable ORed with the active reset.
-     - ``test=reset_core`` (reset during a hold and in mid-traffic)
+     - ``test=reset`` (reset during a hold, during starvation and in
+       mid-traffic)
    * - R4
      - A slot in a held cycle counted as starvation and lost a beat; with
        ``s_axis_tready`` only in slots, a missed last slot froze the tile.
      - high
      - Owed flag set only by an unstalled slot without a handshake;
        ``s_axis_tready = ((slot & ~stall_q) | owed) & ~hold_q``.
-     - ``test=random`` at three seeds; ``test=slots``
+     - ``test=random`` at four densities; holds and starvation aimed at
+       every kind of slot in ``test=fullscale``, ``boundary``, ``roundup``
+       and ``twostreams``
    * - R5
      - The last site's period opened slots for a site that never came; the
        first site had no previous period for its rebuild and prefetch.
@@ -67,7 +70,8 @@ run that covers it. Bench runs are named by their plusargs.
      - medium
      - Halo-first fill order, fixed write positions that no read uses, and
        the model's port check.
-     - model schedule check at 3, 4 and 5 lanes; ``test=boundary``
+     - model schedule check at 3, 4 and 5 lanes; ``test=boundary``; the
+       RTL's assertions on bank accesses at a slice change
    * - R7
      - With the fill share last in the packet the site's last beat moved
        with the share, and the latency varied by up to 9 cycles.
@@ -86,7 +90,7 @@ run that covers it. Bench runs are named by their plusargs.
      - medium
      - The exponent is raised by one when the largest value would round
        past 32767.
-     - ``test=roundup``; model self-test
+     - ``test=roundup`` (cases roundup and ties); model self-test
    * - R10
      - The order of shift and phase was open, and a floor shift does not
        commute with negation.

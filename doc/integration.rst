@@ -1,0 +1,99 @@
+Integration notes
+=================
+
+These notes are for placing ``dslash_tile`` in the accelerator. The block
+is flat, with six SRAM macros inside, and is closed at 1.0 GHz at SS
+(0.63 V, 100 C) with 5% OCV. Ports and registers are in "YENISEI-DSLASH
+tile interface".
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/views/``, from the
+routed layout.
+
+======================  ==================================================
+view                    contents
+======================  ==================================================
+``dslash_tile.gds``     layout merged with the kit's cells
+``dslash_tile.lef``     abstract: outline, pins, obstructions up to M7, M9
+                        supply pins
+``dslash_tile_ss.lib``  timing model at SS, written with SS alone loaded
+``dslash_tile_ff.lib``  timing model at FF, written with FF alone loaded
+``dslash_tile.v``       routed netlist
+``dslash_tile.spef``    parasitics of the routed block
+``dslash_tile.sdc``     the functional constraints the block was closed to
+======================  ==================================================
+
+The timing models are written from an SDC without the driving cell on the
+clock ports, so that the clock-to-output arcs hold no driver of our own.
+Paths that touch the SRAMs rest on the kit's typical-only SRAM views and
+are estimates.
+
+Outline and pins
+----------------
+
+The block is 164.592 x 247.320 um, taller north to south. The input stream
+(``s_axis_*``) is on the west edge south of the bank block, the result
+stream and ``res_hold`` on the east edge, and the AXI4-Lite port, both
+clocks, both resets and scan on the south edge. Signal pins are on M4 and
+M5. Signals inside the block use M1 to M7. M8 and M9 carry only power, and
+the block's VDD and VSS pins are its M9 straps.
+
+Clocks
+------
+
+``clk`` (1.0 ns) and ``cfg_clk`` (2.0 ns) must come from one source, with
+``cfg_clk`` rising on every other ``clk`` rising edge. Paths between them
+are timed single-cycle at the 1 ns relation, so the two trees inside the
+block are balanced to each other, and the two ports must arrive within the
+skew that the top budgets for them. The insertion delays from the ports to
+the registers, from the routed block's extraction (``make clock-report``):
+
+=========  ======  =================  =================
+clock      corner  mean (ps)          range (ps)
+=========  ======  =================  =================
+clk        SS      300.0              245.6 to 358.5
+cfg_clk    SS      301.0              299.8 to 304.2
+clk        FF      182.0              152.2 to 236.5
+cfg_clk    FF      175.7              174.8 to 177.2
+=========  ======  =================  =================
+
+The SRAMs' clock pins hang on the register tree, not on a tree of their
+own.
+
+Port budgets
+------------
+
+==============================  ==========  ===========  ========
+port                            input (ps)  output (ps)  clock
+==============================  ==========  ===========  ========
+``s_axis_*``                    450         --           clk
+``s_axis_tready``               --          450          clk
+``res_hold``                    500         --           clk
+``res_data``, ``res_valid``     --          400          clk
+``cfg_*``, ``cfg_rst_n``        1000        1000         cfg_clk
+``rst_n``, scan                 500         500          clk
+==============================  ==========  ===========  ========
+
+Budgets count from the mean clock arrival at the block's registers.
+``res_hold`` and starvation are registered before they freeze the block,
+and a result beat is never sent in the cycle after ``res_hold`` was high.
+
+Power
+-----
+
+The block is fed over its M9 straps. Static drop inside the block is held to
+3% of the supply at the workload's activity with 6 mW for each bank and
+4 mW for each staging macro. The top's own drop adds to it, so the top
+must budget what is left.
+
+Scan
+----
+
+Eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. In
+shift mode ``scan_en`` is high, both clocks run at 10 ns and the clock
+gates pass the clock. Every chain holds 1,323 flops. The 50 cfg_clk flops
+close one chain behind a lockup latch, so shift crosses from clk to cfg_clk
+safely. The scan flops have only an inverted output, so a chain of odd
+length inverts its data. ``build/stitch/chains.txt`` lists each chain.
