@@ -9,6 +9,18 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 01    205595f             synthesis       -137 *    --       --        --        --     6,903 cells
 02    205595f             placement       +71.0     0        --        --        --     22,314 with macros
+03    afb7b3b             routing         +74.0     0        +6.3      0 (86)    62     --
+04    270b867             sign-off        +34.2     0        +7.5      0 (40)    0      9,005 cells
+05    056307b             routing ×3      +27.9 **  0        +6.9 **   0         0      --
+06    31543e3             sign-off        +39.7     0        +6.8      0 (38)    0      9,011 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 \* synthesis's own estimate of the layout, before any repair.
+\*\* the router's own extraction, best of the three attempts.
+
+From run 03 on, WNS and hold are sign-off's worst over both modes and both
+corners (hold at FF binds) unless marked. Overflow counts gcell edges short
+of physical tracks after global routing; in parentheses, edges over the
+router's adjusted capacity. DRC counts the router's violations after
+detailed routing. Area is from run 03 on the standard-cell area without
+fill, taps and decaps.
