@@ -41,3 +41,9 @@ The project's own checks on this layout: scan shift through all eight
 chains passed, the floorplan check passed, the cell report gives 56,256
 cells with 1.5% SLVT, and the clock report fails on 2 port registers up to
 30.2 ps after the mean at SS (``signoff/pending``).
+
+Coverage: ``coverage/uncovered.txt`` of this run lists two branch arms,
+``rtl/dslash_array.sv`` lines 94 and 124, the false arm of ``issue_valid``
+(``issue_pos`` at 66 or more). The sequencer never drives a position past
+65, so the arm is unreachable. Lines and branches stay above 90% with it,
+so no exclusion is listed.
