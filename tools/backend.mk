@@ -1,7 +1,3 @@
-# Back end after placement: scan chains, clock trees, routing, the ECO
-# round, final files, hand-off views and the checks that go with them.
-# Uses the stamps and run_stage of tools/flow.mk.
-
 KLAYOUT := klayout -zz
 POPPY ?= poppy
 
