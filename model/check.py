@@ -1,5 +1,3 @@
-"""Model checks: the lane schedules, then every self-test, with the cases compared to a fresh run."""
-
 import argparse
 import sys
 import unittest

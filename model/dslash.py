@@ -1,5 +1,3 @@
-"""Bit-exact model of the dslash_tile arithmetic and stream format."""
-
 from dataclasses import dataclass
 
 SITES_PER_SLICE = 32

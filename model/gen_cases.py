@@ -1,5 +1,3 @@
-"""Test cases for the tile's testbench, written from the model."""
-
 import argparse
 import random
 import sys

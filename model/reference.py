@@ -1,5 +1,3 @@
-"""Floating-point Wilson-clover operator on a periodic 4x4x4xT lattice."""
-
 import math
 import random
 

@@ -1,5 +1,3 @@
-"""Lane schedules of the tile and their checker."""
-
 import argparse
 import sys
 from collections import Counter, defaultdict

@@ -1,4 +1,3 @@
-# openroad -exit scripts/cell_report.tcl, with DEF_FILE and REPORT_FILE set
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

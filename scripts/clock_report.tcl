@@ -1,7 +1,3 @@
-# openroad -exit scripts/clock_report.tcl, with DEF_FILE and REPORT_FILE set
-# (SPEF_FILE too for a routed layout). Sourced by a flow stage, it only
-# defines the procs.
-
 # Registers that a port reaches, or that reach a port, through logic
 # alone. Clocks and scan_en, which is held in every mode, are left out.
 proc port_registers {} {
@@ -118,6 +114,7 @@ proc clock_report {clocks corners limit} {
     return $lines
 }
 
+# A flow stage that sources this file takes the procs alone.
 if {![info exists ::env(DEF_FILE)]} {
     return
 }

@@ -1,5 +1,3 @@
-# klayout -zz -r scripts/stream_gds.py -rd def_file=DEF -rd gds_file=OUT
-#   -rd tech_file=LYT -rd lef_files="LEF ..." -rd cell_gds="GDS ..."
 import klayout.db as db
 
 technology = db.Technology()
