@@ -47,3 +47,12 @@ Coverage: ``coverage/uncovered.txt`` of this run lists two branch arms,
 (``issue_pos`` at 66 or more). The sequencer never drives a position past
 65, so the arm is unreachable. Lines and branches stay above 90% with it,
 so no exclusion is listed.
+
+Rebuild from a clean checkout: ``make signoff`` in a fresh clone of commit
+f3925ba, with an empty ``build/``, took 28.6 minutes. It gave SIGNOFF PASS
+with 29 checks, among them record (every figure equal to
+``runs/signoff.csv``), so the layout rebuilds exactly. The project's own
+checks then passed (scan shift, four-state check, cell report, floorplan
+check) except the clock report, which found the same 2 port registers at
+up to 30.2 ps, so ``make signoff`` ends with an error, as it must while
+that miss is open.

@@ -41,7 +41,10 @@ Sign-off figures are from the recorded run at commit 31543e3
 ## State
 
 The design is signed off: the whole sign-off run gives SIGNOFF PASS in both
-modes at SS and FF. The RTL is frozen at commit d00c520.
+modes at SS and FF, and `make signoff` from a clean checkout of f3925ba
+rebuilt the same layout and passed again with every recorded figure equal
+(run 06). The RTL is frozen at commit d00c520. `make signoff` still ends with
+an error, from the project's own clock report below.
 
 Open:
 
