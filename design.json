@@ -61,6 +61,7 @@
       "+test=boundary",
       "+test=roundup",
       "+test=twostreams",
+      "+test=extremes",
       "+test=reset",
       "+test=cfgreset",
       "+test=regs"

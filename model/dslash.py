@@ -9,6 +9,8 @@ PACKET_FIXED_BEATS = 3 + 12 + 9
 RESULT_BEATS = 7
 ACC_WIDTH = 48
 SHIFT_LIMIT = 63
+# Output exponent = emax + shift - EXPONENT_OFFSET (14 fraction bits of a link).
+EXPONENT_OFFSET = 14
 
 # PHASES
 PLUS_ONE = 0
@@ -441,13 +443,24 @@ def lane_sums(acc):
 
 
 def normalize(values, emax):
+    """Output mantissas and exponent of one site.
+
+    The shift s keeps every magnitude within 32767, so -32768 is never sent.
+    The exponent emax + s - 14 is kept in 0..255: below 0 the shift grows
+    (one rounding at the larger shift), above 255 it shrinks and the
+    mantissas saturate. A zero result gets exponent 0.
+    """
     amax = max(abs(value) for value in values)
+    if amax == 0:
+        return Result([0] * len(values), 0)
     shift = max(0, amax.bit_length() - 15)
     if shift > 0 and rne(amax, shift) == 32768:
         shift += 1
-    mantissas = [rne(value, shift) for value in values]
-    assert all(-32768 <= mantissa <= 32767 for mantissa in mantissas)
-    return Result(mantissas, (emax + shift - 14) % 256)
+    shift = min(max(shift, EXPONENT_OFFSET - emax), 255 + EXPONENT_OFFSET - emax)
+    mantissas = [max(-32767, min(32767, rne(value, shift))) for value in values]
+    exponent = emax + shift - EXPONENT_OFFSET
+    assert 0 <= exponent <= 255
+    return Result(mantissas, exponent)
 
 
 def compute_site(stream, n):

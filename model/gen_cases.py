@@ -212,6 +212,51 @@ def small():
     return 1, [random_stream(rng, 1, exponent_range(rng, 4))], None
 
 
+def scaled_spinor(rng, exponents, most_bits=15):
+    """Random mantissas of a random bit length, so that the output shift takes many values."""
+    bits = rng.randint(0, most_bits)
+    return dslash.Spinor([rng.randint(-(1 << bits), (1 << bits) - 1) for value in range(24)], rng.choice(exponents))
+
+
+def extremes():
+    """Output exponents at both ends of 0..255, and zero results."""
+    rng = random.Random(10)
+    low = list(range(0, 10))
+    every = list(range(0, 256))
+    high = list(range(240, 256))
+
+    # Stream 1: slices -1..1 are zero, with any exponent in slice -1, so
+    # slice 0's even sites have nine zero spinors. Elsewhere exponents lie
+    # in 0..9 and mantissas are short, so the exponent would fall below 0
+    # without the clamp.
+    low_stream = random_stream(rng, 3, low, spinor=lambda: scaled_spinor(rng, low, 8))
+    for slice_ in (-1, 0, 1):
+        for spinor in low_stream.window[slice_]:
+            spinor.mantissas = [0] * 24
+            if slice_ < 0:
+                spinor.exponent = rng.choice(every)
+    for k in range(0, dslash.SITES_PER_SLICE, 2):
+        low_stream.packets[k].own = dslash.Spinor([0] * 24, rng.choice(low))
+
+    # Stream 2: exponents in 240..255 with full-scale mantissas, so the
+    # exponent would pass 255 and the mantissas saturate. Eight sites of
+    # slice 2 carry a largest output of +-0x7FFF.8 before rounding, with
+    # the largest exponent set so that the raised shift just passes 255
+    # (saturation) or just reaches it (the round-up stands).
+    high_stream = random_stream(rng, 3, high)
+    for index in range(8):
+        n = 2 * dslash.SITES_PER_SLICE + 3 * index + 1
+        sign = 1 if index % 2 == 0 else -1
+        place_on_diagonal(high_stream, n, 255, rng, {index: (TIE_DIAGONAL, sign * TIE_MANTISSA)}, halves=True)
+        values = dslash.lane_sums(dslash.site_accumulators(high_stream, n)[0])
+        shift = max(abs(value) for value in values).bit_length() - 15
+        own_exponent = 255 + dslash.EXPONENT_OFFSET - shift - (index // 4)
+        high_stream.packets[n].own.exponent = own_exponent
+        for spinor in site_neighbours(high_stream, n):
+            spinor.exponent = min(spinor.exponent, own_exponent)
+    return 3, [low_stream, high_stream], None
+
+
 CASES = {
     'workload': workload,
     'random': random_spread,
@@ -222,6 +267,7 @@ CASES = {
     'small': small,
     'ties': ties,
     'rebuild': rebuild,
+    'extremes': extremes,
 }
 
 

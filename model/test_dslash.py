@@ -72,6 +72,33 @@ class CornerCases(unittest.TestCase):
         result = dslash.normalize([32767, -32767] + [0] * 22, 100)
         self.assertEqual((result.mantissas[:2], result.exponent), ([32767, -32767], 86))
 
+    def test_zero_result_takes_the_smallest_exponent(self):
+        for emax in (0, 13, 14, 200, 255):
+            self.assertEqual(dslash.normalize([0] * 24, emax), dslash.Result([0] * 24, 0))
+        result = dslash.normalize([-1] + [0] * 23, 20)
+        self.assertEqual((result.mantissas[0], result.exponent), (-1, 6))
+
+    def test_exponent_below_zero_shifts_further(self):
+        # emax 5 gives shift 9 and exponent 0; one rounding at that shift
+        result = dslash.normalize([1000, 768, 256, -768, -1280, 255] + [0] * 18, 5)
+        self.assertEqual(result.exponent, 0)
+        self.assertEqual(result.mantissas[:6], [2, 2, 0, -2, -2, 0])
+        result = dslash.normalize([40000] + [0] * 23, 12)
+        self.assertEqual((result.mantissas[0], result.exponent), (10000, 0))
+        result = dslash.normalize([40000] + [0] * 23, 13)
+        self.assertEqual((result.mantissas[0], result.exponent), (20000, 0))
+
+    def test_exponent_above_255_saturates(self):
+        result = dslash.normalize([2 ** 37, -2 ** 37, 2 ** 20, -(2 ** 18) - 3] + [0] * 20, 250)
+        self.assertEqual(result.exponent, 255)
+        self.assertEqual(result.mantissas[:4], [32767, -32767, 2, -1])
+        tie = 0xFFFF << 15
+        for sign in (1, -1):
+            result = dslash.normalize([sign * tie] + [0] * 23, 253)
+            self.assertEqual((result.mantissas[0], result.exponent), (sign * 32767, 255))
+            result = dslash.normalize([sign * tie] + [0] * 23, 252)
+            self.assertEqual((result.mantissas[0], result.exponent), (sign * 16384, 255))
+
     def test_shift_comes_before_phase(self):
         value = dslash.align((-3, 5), 1, False)
         self.assertEqual(dslash.accumulate(None, value, dslash.MINUS_ONE, True), (2, -2))
@@ -247,6 +274,9 @@ class FloatingPointReference(unittest.TestCase):
 
     def test_wide_exponents(self):
         self.compare(22, list(range(100, 141)))
+
+    def test_lowest_exponents(self):
+        self.compare(23, list(range(0, 4)))
 
     def test_sums_stay_below_2_to_38(self):
         rng = random.Random(8)

@@ -23,6 +23,8 @@ module dslash_normalize
   localparam int VALUE_WIDTH = 40;
   localparam int MAGNITUDE_WIDTH = VALUE_WIDTH - 1;
   localparam int TRUNCATED_WIDTH = 17;
+  // The output exponent is emax + shift - 14, kept in 0..255.
+  localparam int EXPONENT_OFFSET = 14;
 
   // STAGE CONTROL
   logic snapshot_valid_q;               // position 4
@@ -104,16 +106,39 @@ module dslash_normalize
   // The one's complement of a negative value is its magnitude less one. Its
   // bit length is one short only for a negative power of two, which the
   // round-up stage catches as a value that reaches -2^16 after the shift.
+  // A result is zero when that OR is zero and no value is negative.
   logic [MAGNITUDE_WIDTH-1:0] magnitude_or;
+  logic any_negative;
 
   always_comb begin
     magnitude_or = '0;
+    any_negative = 1'b0;
     for (int index = 0; index < VALUES; index++) begin
       magnitude_or = magnitude_or | (value_q[index][MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{value_q[index][VALUE_WIDTH-1]}});
+      any_negative = any_negative | value_q[index][VALUE_WIDTH-1];
+    end
+  end
+
+  // Shift limits that keep the exponent in 0..255: at least 14 - emax, at
+  // most 269 - emax. A limit that no shift reaches is 0 or 31.
+  logic [4:0] shift_floor;
+  logic [4:0] shift_ceiling;
+
+  always_comb begin
+    shift_floor = '0;
+    shift_ceiling = 5'd31;
+    if (emax_q < 8'(EXPONENT_OFFSET)) begin
+      shift_floor = 5'(8'(EXPONENT_OFFSET) - emax_q);
+    end
+    if (emax_q > 8'(255 + EXPONENT_OFFSET - 31)) begin
+      shift_ceiling = 5'(9'(255 + EXPONENT_OFFSET) - {1'b0, emax_q});
     end
   end
 
   logic [MAGNITUDE_WIDTH-1:0] magnitude_or_q;
+  logic any_negative_q;
+  logic [4:0] shift_floor_q;
+  logic [4:0] shift_ceiling_q;
   logic magnitude_gclk;
 
   dslash_clock_gate u_gate_magnitude (
@@ -125,22 +150,36 @@ module dslash_normalize
 
   always_ff @(posedge magnitude_gclk) begin
     magnitude_or_q <= magnitude_or;
+    any_negative_q <= any_negative;
+    shift_floor_q <= shift_floor;
+    shift_ceiling_q <= shift_ceiling;
   end
 
   // SHIFT
-  // s = max(0, bit length - 15)
+  // s = max(0, bit length - 15), then kept between the limits. At the
+  // ceiling the round-up is not taken and the mantissas saturate instead.
+  logic [4:0] leading_shift;
   logic [4:0] shift;
+  logic at_ceiling;
+  logic zero_result;
 
   always_comb begin
-    shift = '0;
+    leading_shift = '0;
     for (int bit_index = 15; bit_index < MAGNITUDE_WIDTH; bit_index++) begin
       if (magnitude_or_q[bit_index]) begin
-        shift = 5'(bit_index - 14);
+        leading_shift = 5'(bit_index - 14);
       end
     end
   end
 
+  assign at_ceiling = leading_shift >= shift_ceiling_q;
+  assign shift = at_ceiling ? shift_ceiling_q
+               : (leading_shift < shift_floor_q) ? shift_floor_q : leading_shift;
+  assign zero_result = magnitude_or_q == '0 && !any_negative_q;
+
   logic [4:0] shift_q;
+  logic at_ceiling_q;
+  logic zero_result_q;
   logic shift_gclk;
 
   dslash_clock_gate u_gate_shift (
@@ -152,6 +191,8 @@ module dslash_normalize
 
   always_ff @(posedge shift_gclk) begin
     shift_q <= shift;
+    at_ceiling_q <= at_ceiling;
+    zero_result_q <= zero_result;
   end
 
   // ROUND-UP CORRECTION
@@ -159,11 +200,14 @@ module dslash_normalize
   // the bits below it are kept only as a sticky bit. The exponent rises by
   // one when some magnitude would round to 32768 at the shift s, or when a
   // negative power of two made s one short. In 17 bits 0x0ffff, 0x10000
-  // and 0x10001 stand for 65535, -65536 and -65535.
+  // and 0x10001 stand for 65535, -65536 and -65535. Below the ceiling every
+  // shifted value fits in 17 bits; at it, a value that does not is marked
+  // as overflowing.
   logic [VALUE_WIDTH:0] sticky_mask;
   logic [VALUES-1:0][TRUNCATED_WIDTH-1:0] truncated;
   logic [VALUES-1:0] sticky;
   logic [VALUES-1:0] round_up_hit;
+  logic [VALUES-1:0] overflow;
 
   assign sticky_mask = ((VALUE_WIDTH + 1)'(1) << shift_q) - 1'b1;
 
@@ -174,6 +218,8 @@ module dslash_normalize
     assign widened = {value_q[index], 1'b0};
     assign shifted = widened >>> shift_q;
     assign truncated[index] = shifted[TRUNCATED_WIDTH-1:0];
+    assign overflow[index] = shifted[VALUE_WIDTH:TRUNCATED_WIDTH-1] != '0
+                          && shifted[VALUE_WIDTH:TRUNCATED_WIDTH-1] != '1;
     assign sticky[index] = |(widened & sticky_mask);
     assign round_up_hit[index] = truncated[index] == 17'h0ffff
                                || truncated[index] == 17'h10000
@@ -182,6 +228,7 @@ module dslash_normalize
 
   logic [VALUES-1:0][TRUNCATED_WIDTH-1:0] truncated_q;
   logic [VALUES-1:0] sticky_q;
+  logic [VALUES-1:0] overflow_q;
   logic round_up_q;
   logic round_up_gclk;
 
@@ -195,10 +242,14 @@ module dslash_normalize
   always_ff @(posedge round_up_gclk) begin
     truncated_q <= truncated;
     sticky_q <= sticky;
-    round_up_q <= |round_up_hit;
+    overflow_q <= overflow;
+    round_up_q <= |round_up_hit & ~at_ceiling_q;
   end
 
   // ROUNDING, NEAREST EVEN
+  // Mantissas are clamped to [-32767, 32767]. The clamp acts only at the
+  // ceiling, where an overflowing value saturates by its sign, and a zero
+  // result takes exponent 0.
   logic [VALUES-1:0][15:0] mantissa;
   logic [7:0] exponent;
 
@@ -208,16 +259,25 @@ module dslash_normalize
     logic guard;
     logic rest;
     logic increment;
+    logic negative;
+    logic high;
+    logic low;
 
     assign kept = truncated_q[index];
     assign quotient = round_up_q ? kept >>> 2 : kept >>> 1;
     assign guard = round_up_q ? kept[1] : kept[0];
     assign rest = round_up_q ? kept[0] | sticky_q[index] : sticky_q[index];
     assign increment = guard & (rest | quotient[0]);
-    assign mantissa[index] = quotient[15:0] + 16'(increment);
+    assign negative = value_q[index][VALUE_WIDTH-1];
+    // quotient + increment is 32768, or quotient alone is -32768
+    assign high = quotient == 17'h07fff && increment;
+    assign low = quotient == 17'h18000 && !increment;
+    assign mantissa[index] = (overflow_q[index] && !negative) || high ? 16'h7fff
+                           : (overflow_q[index] && negative) || low ? 16'h8001
+                           : quotient[15:0] + 16'(increment);
   end
 
-  assign exponent = emax_q + 8'(shift_q) + 8'(round_up_q) - 8'd14;
+  assign exponent = zero_result_q ? 8'd0 : emax_q + 8'(shift_q) + 8'(round_up_q) - 8'(EXPONENT_OFFSET);
 
   logic [VALUES-1:0][15:0] mantissa_q;
   logic [7:0] exponent_q;
