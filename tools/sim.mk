@@ -18,7 +18,7 @@ SIM_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH)
 # also gets +period_ns of the first clock, last.
 SIM_PERIOD := +period_ns=1
 SIM_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 \
-  test=random,seed=5,case=workload test=fullscale test=boundary test=roundup test=twostreams \
+  test=random,seed=5,case=workload test=fullscale test=boundary test=roundup test=twostreams test=extremes \
   test=reset test=cfgreset test=regs
 
 # make sim TEST=random SEED=2 CASE=workload runs one test alone
