@@ -201,15 +201,22 @@ module dslash_normalize
   // one when some magnitude would round to 32768 at the shift s, or when a
   // negative power of two made s one short. In 17 bits 0x0ffff, 0x10000
   // and 0x10001 stand for 65535, -65536 and -65535. Below the ceiling every
-  // shifted value fits in 17 bits; at it, a value that does not is marked
-  // as overflowing.
+  // shifted value fits in 17 bits. At the ceiling a value overflows when
+  // its magnitude, as above, has a bit at 15 + s or higher.
   logic [VALUE_WIDTH:0] sticky_mask;
+  logic [MAGNITUDE_WIDTH-16:0] overflow_mask;
   logic [VALUES-1:0][TRUNCATED_WIDTH-1:0] truncated;
   logic [VALUES-1:0] sticky;
   logic [VALUES-1:0] round_up_hit;
   logic [VALUES-1:0] overflow;
 
   assign sticky_mask = ((VALUE_WIDTH + 1)'(1) << shift_q) - 1'b1;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index <= MAGNITUDE_WIDTH - 16; bit_index++) begin
+      overflow_mask[bit_index] = 5'(bit_index) >= shift_q;
+    end
+  end
 
   for (genvar index = 0; index < VALUES; index++) begin : g_truncate
     logic signed [VALUE_WIDTH:0] widened;
@@ -218,8 +225,8 @@ module dslash_normalize
     assign widened = {value_q[index], 1'b0};
     assign shifted = widened >>> shift_q;
     assign truncated[index] = shifted[TRUNCATED_WIDTH-1:0];
-    assign overflow[index] = shifted[VALUE_WIDTH:TRUNCATED_WIDTH-1] != '0
-                          && shifted[VALUE_WIDTH:TRUNCATED_WIDTH-1] != '1;
+    assign overflow[index] = |((value_q[index][MAGNITUDE_WIDTH-1:15]
+                                ^ {(MAGNITUDE_WIDTH - 15){value_q[index][VALUE_WIDTH-1]}}) & overflow_mask);
     assign sticky[index] = |(widened & sticky_mask);
     assign round_up_hit[index] = truncated[index] == 17'h0ffff
                                || truncated[index] == 17'h10000
