@@ -74,3 +74,21 @@ $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_FILES)
 .PHONY: sim-verilator
 sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
 	$(call run_bench,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/$(SIM_TOP))
+
+# NORMALIZER ALONE
+# Vectors come fresh from the model, weighted toward the exponent limits.
+UNIT_FILES := rtl/dslash_pkg.sv rtl/dslash_clock_gate.sv rtl/dslash_normalize.sv $(SIM_CELLS) tb/normalize_tb.sv
+
+$(SIM_BUILD)/unit/normalize_tb: $(UNIT_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module normalize_tb -Mdir $(@D)/obj -o ../normalize_tb $(UNIT_FILES) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: unit
+unit: $(SIM_BUILD)/unit/normalize_tb
+	python3 -m model.gen_normalize --out $(SIM_BUILD)/unit/vectors --count 20000
+	@$(SIM_BUILD)/unit/normalize_tb +vectors=$(SIM_BUILD)/unit/vectors > $(SIM_BUILD)/unit/run.log 2>&1 || true
+	@grep -m 5 -E "^ERROR|BENCH FAIL|%Error" $(SIM_BUILD)/unit/run.log || true
+	@if [ "$$(grep -v -E '^- ' $(SIM_BUILD)/unit/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  unit normalize, $$(grep -m 1 vectors $(SIM_BUILD)/unit/run.log)"; \
+	else echo "FAIL  unit normalize, see $(SIM_BUILD)/unit/run.log"; exit 1; fi
