@@ -215,6 +215,15 @@ module dslash_tile_tb;
   int site_cursor = 0;
   int idle_cycles = 0;
   int leadin_distance = -1;
+  bit pass_started = 1'b0;
+
+  // Reset sub-cases
+  bit stale_stream = 1'b0;               // beats taken after rst_n belong to the abandoned stream
+  bit first_result_due = 1'b0;
+  int held_index = -1;
+  int reset_cycles = 0;                  // cycles ending with an edge that samples rst_n low
+  int held_cycles = 0;
+  int reset_takes = 0;
 
   // Figures over the whole run
   int latency_count = 0;
@@ -269,6 +278,15 @@ module dslash_tile_tb;
       KIND_LINK: return "link";
       default: return "clover";
     endcase
+  endfunction
+
+  function automatic int find_beat(input int kind, input int number, input int site);
+    for (int index = 0; index < case_beat_count; index++) begin
+      if (beat_kind[index] == kind && beat_number[index] == number && beat_site[index] == site) begin
+        return index;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic string beat_label(input int index);
@@ -602,6 +620,7 @@ module dslash_tile_tb;
     pass_request = 1'b0;
     pass_running = 1'b1;
     pass_count++;
+    pass_started = 1'b1;
     drive_on = 1'b1;
     drive_index = 0;
     drive_end = case_beat_count;
@@ -697,6 +716,8 @@ module dslash_tile_tb;
   endtask
 
   // STREAM DRIVER DECISION
+  // A new pass drops a beat still held from the abandoned stream and offers
+  // its own beat 0 instead.
   task automatic decide_stream(input bit take);
     if (take) begin
       drive_index = presented_index + 1;
@@ -704,7 +725,7 @@ module dslash_tile_tb;
     end
     if (!drive_on) begin
       next_valid = 1'b0;
-    end else if (s_axis_tvalid && !take) begin
+    end else if (s_axis_tvalid && !take && !pass_started) begin
       next_valid = 1'b1;
       next_index = presented_index;
     end else if (drive_index < drive_end) begin
@@ -718,6 +739,7 @@ module dslash_tile_tb;
     end else begin
       next_valid = 1'b0;
     end
+    pass_started = 1'b0;
   endtask
 
   task automatic decide_hold();
@@ -745,7 +767,9 @@ module dslash_tile_tb;
     bit take;
     bit site_sent;
     bit owed_next;
+    bit reset_at_next_edge;
     in_reset = !rst_at_edge;
+    reset_at_next_edge = (rst_n !== 1'b1);
     cfg_in_reset = !cfg_rst_at_edge;
     if (cfg_in_reset) begin
       cfg_reset_seen = 1'b1;
@@ -764,18 +788,39 @@ module dslash_tile_tb;
     if (pass_request) begin
       begin_pass();
     end
+    if (reset_at_next_edge) begin
+      reset_cycles++;
+      if (s_axis_tvalid === 1'b1 && presented_index == held_index) begin
+        held_cycles++;
+      end
+    end
+    if (in_reset && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      reset_takes++;
+    end
     take = 1'b0;
     site_sent = 1'b0;
+
+    // A beat or result at an edge that samples rst_n low is lost, because
+    // rst_n resets the fabric and the solver as well as the tile.
     if (!in_reset && clk_reset_seen) begin
       if (!(hold_model || owed_model)) begin
         unstalled_count++;
       end
-      take = (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
-      if (take) begin
+      take = !reset_at_next_edge && (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
+      if (take && !stale_stream) begin
         record_take(presented_index);
       end
-      if (res_valid === 1'b1) begin
-        record_result(site_sent);
+      if (!reset_at_next_edge && res_valid === 1'b1) begin
+        if (stale_stream) begin
+          fail($sformatf("result beat %h sent from the abandoned stream's beats after rst_n", res_data));
+        end else begin
+          if (first_result_due && (result_index != 0 || res_data !== expected_results[0])) begin
+            fail($sformatf("first result beat after rst_n: beat %0d of the pass, %h, expected beat 0 of site 0, %h",
+                           result_index, res_data, expected_results[0]));
+          end
+          first_result_due = 1'b0;
+          record_result(site_sent);
+        end
       end
     end
     if (edge_count + 1 >= MAX_EDGES) begin
@@ -827,7 +872,7 @@ module dslash_tile_tb;
   endtask
 
   task automatic wait_beats(input int count);
-    while (drive_index < count) begin
+    while (pass_request || drive_index < count) begin
       at_drive();
     end
   endtask
@@ -1197,7 +1242,21 @@ module dslash_tile_tb;
     check_registers_after_run(0);
   endtask
 
+  // The beat that is due when rst_n falls stays offered over the reset
+  task automatic assert_rst_holding_beat(input int index);
+    wait_beats(index);
+    if (!next_valid || next_index != index) begin
+      fail($sformatf("reset test: %s not offered when rst_n was asserted", beat_label(index)));
+    end
+    held_index = index;
+    reset_cycles = 0;
+    held_cycles = 0;
+    reset_takes = 0;
+    rst_n = 1'b0;
+  endtask
+
   task automatic test_rst();
+    int index;
     load_case("small");
     power_on(case_slices, 1'b1);
 
@@ -1205,8 +1264,18 @@ module dslash_tile_tb;
     wait_results(3 * BEATS_PER_RESULT + 3);
     rst_n = 1'b0;
     stop_stream();
+    first_result_due = 1'b1;
+    at_drive();
+    if (result_index != 3 * BEATS_PER_RESULT + 3) begin
+      fail($sformatf("reset inside a result: %0d result beats sent before rst_n, expected %0d (3 of site 3)",
+                     result_index, 3 * BEATS_PER_RESULT + 3));
+    end
     report_pass(1'b0);
-    restart_after_reset(4);
+    restart_after_reset(3);
+    wait_results(1);
+    if (first_result_due) begin
+      fail("reset inside a result: first result beat after rst_n not checked");
+    end
 
     // during a hold
     wait_results(10 * BEATS_PER_RESULT);
@@ -1232,7 +1301,52 @@ module dslash_tile_tb;
     report_pass(1'b0);
     restart_after_reset(3);
 
+    // mid-packet, with clover beat 4 of a middle site held valid
+    index = find_beat(KIND_CLOVER, 4, sites_per_stream / 2);
+    assert_rst_holding_beat(index);
+    report_pass(1'b0);
+    restart_after_reset(4);
+    @(negedge clk);
+    if (s_axis_tvalid !== 1'b1 || presented_index != 0) begin
+      fail("mid-packet reset: beat 0 not offered in the first cycle after the release");
+    end
+    wait_cycles(2);
+    if (held_cycles != reset_cycles) begin
+      fail($sformatf("mid-packet reset: %s offered at %0d of the %0d edges that sampled rst_n low",
+                     beat_label(index), held_cycles, reset_cycles));
+    end
+    if (reset_takes != 0) begin
+      fail($sformatf("mid-packet reset: a beat taken in %0d cycles with rst_n sampled low", reset_takes));
+    end
+    $display("mid-packet reset: %s held over %0d edges sampling rst_n low", beat_label(index), held_cycles);
+
     // whole stream
+    wait_pass_done();
+    report_pass(1'b1);
+    check_registers_after_run(0);
+
+    // abandoned stream sent on after rst_n, a misuse
+    // Its last beats are fewer than a preamble, so the tile may send no
+    // result from them, and their tlast must set FRAMING.
+    start_pass();
+    index = find_beat(KIND_CLOVER, 4, sites_per_stream - 8);
+    if (case_beat_count - index >= PREAMBLE_BEATS) begin
+      fail("reset test: the abandoned stream's last beats fill a preamble");
+    end
+    assert_rst_holding_beat(index);
+    report_pass(1'b0);
+    stale_stream = 1'b1;
+    wait_cycles(4);
+    release_rst(1'b0);
+    wait_beats(index + 20);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h3, "STATUS while the abandoned stream goes on after rst_n");
+    wait_beats(drive_end);
+    $display("abandoned stream: %0d beats from %s sent on after rst_n", drive_end - index, beat_label(index));
+    expect_register(ADDRESS_STATUS, 32'h3, 32'h3, "STATUS after the abandoned stream's tlast");
+    at_drive();
+    rst_n = 1'b0;
+    stale_stream = 1'b0;
+    restart_after_reset(4);
     wait_pass_done();
     report_pass(1'b1);
     check_registers_after_run(0);
@@ -1497,7 +1611,7 @@ module dslash_tile_tb;
       $display("random stalls: hold %0d per mille up to %0d cycles, starvation %0d per mille up to %0d cycles",
                hold_permille, max_hold, starve_permille, max_gap);
     end else if (test_name == "fullscale" || test_name == "boundary" || test_name == "roundup" ||
-                 test_name == "twostreams") begin
+                 test_name == "twostreams" || test_name == "extremes") begin
       stream_case = test_name;
       stream_mode = STALLS_DIRECTED;
       if (test_name == "roundup") begin
