@@ -7,8 +7,10 @@ concrete cases through it and recomputed its budgets (outline, macro fit and
 pin edges, pins per edge, beats per site, the P + 14 latency, the cell count
 at four lanes and the west-to-east timing at SS) and reported only faults
 they could show. Every finding was fixed in the plan before the
-specification was written. The table gives each finding with the test or
-run that covers it. Bench runs are named by their plusargs.
+specification was written. R13 to R15 came later, from a second reading of
+the plan against the requirements in which nothing was run. The table gives
+each finding with the test or run that covers it. Bench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +117,40 @@ run that covers it. Bench runs are named by their plusargs.
        stream's first beat; ``s_axis_tlast`` is checked against it and a
        mismatch sets STATUS.FRAMING.
      - ``test=regs`` (FRAMING); every run with T > 1 ends on its last slice
+   * - R13
+     - The output exponent emax + s - 14 wrapped modulo 256. A zero result
+       at a small emax wrapped to a large exponent, which then dominated
+       every site that read it back as a neighbour, and large sums at the
+       top of the range wrapped to small exponents. Keeping input exponents
+       in 14..231 did not help, since results fed back leave that range.
+     - high
+     - A zero result takes exponent 0. Otherwise the shift is kept between
+       14 - emax and 269 - emax, rounding once at the larger shift at the
+       low end and saturating mantissas at +-32767 at the high end. Any
+       input exponent is allowed.
+     - ``test=extremes`` (zero sites, exponents 0..9 and 240..255, round-up
+       at exponent 255); model self-tests of both limits
+   * - R14
+     - The tile cannot see the last slice coming from ``s_axis_tlast``, and
+       a slice count that ``cfg_rst_n`` or a write could change in mid-stream
+       would misframe the stream just the same.
+     - high
+     - Already settled by R12. SLICES is sampled with the stream's first
+       beat and held to its end, so neither a write nor ``cfg_rst_n``
+       changes a running stream, and a ``s_axis_tlast`` that breaks the rule
+       sets STATUS.FRAMING.
+     - ``test=cfgreset`` (``cfg_rst_n`` in a two-slice stream, which ends
+       right); ``test=regs`` (SLICES written in mid-stream, ``s_axis_tlast``
+       early and missing)
+   * - R15
+     - After ``rst_n`` alone in mid-traffic nothing said what the stream
+       source and the result sink must do. A source that kept its beat valid
+       and went on, or a sink that kept counting beats, lost framing without
+       an error.
+     - medium
+     - ``rst_n`` resets source and sink too. The first beat after the release
+       is beat 0 of a preamble and the sink restarts its beat count. A source
+       that goes on with the old stream sets STATUS.FRAMING with the old
+       ``s_axis_tlast``.
+     - ``test=reset`` (in mid-packet with the beat held valid, three beats
+       into a result, and a source that goes on with the old stream)

@@ -92,10 +92,20 @@ are defined during and after a reset.
 The outputs in the table go low at the first edge that samples the reset low
 and stay low until the first edge that samples it high.
 
-After ``rst_n`` is released the tile waits for a new stream. The host must
-send the abandoned stream again from its first beat. A beat offered from the
-first cycle after the release is taken as the first beat of that stream, in
-the first cycle with ``s_axis_tready`` high.
+``rst_n`` is also the reset of the stream source and of the result sink,
+which must restart with the tile. After ``rst_n`` is released the tile
+waits for a new stream, and the first beat that it takes is beat 0 of a
+preamble. The source must therefore drop the rest of the abandoned stream,
+including a beat that it kept valid across the reset, and send the stream
+again from its first beat. A beat offered from the first cycle after the
+release is taken in the first cycle with ``s_axis_tready`` high. The sink
+must drop a result that was partly received and count the next beat with
+``res_valid`` high as beat 0 of a result. A stream beat or a result beat whose
+handshake meets the first edge that samples ``rst_n`` low is lost with the
+stream: the tile and the source drop the one, the sink the other. The tile cannot detect a source
+that goes on with the old stream after the reset until the old stream's
+last beat arrives: its ``s_axis_tlast`` then falls where the new stream has
+none, and it sets STATUS.FRAMING.
 
 ``cfg_rst_n`` drops every AXI4-Lite transfer whose response has not been
 taken, and also one whose handshake meets an edge that samples
@@ -246,7 +256,8 @@ Requests that meet
    * - ``res_hold`` is high while a beat is owed.
      - ``s_axis_tready`` stays low and the beat stays owed.
    * - ``rst_n`` falls in the middle of a stream or a result.
-     - See "Clocks and resets". Beats and results of that stream are lost.
+     - See "Clocks and resets". Beats and results of that stream are lost,
+       and source and sink restart their beat counts.
    * - ``cfg_rst_n`` falls in the middle of a transfer.
      - The transfer is dropped without a response.
    * - CLEAR or STATUS is written while ``rst_n`` is low.

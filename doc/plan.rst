@@ -41,9 +41,11 @@ Number formats
 --------------
 
 Spinor
-   24 two's-complement 16-bit mantissas and one 8-bit unsigned exponent.
-   Mantissa m = (spin*3 + color)*2 + part, with part 0 the real and part 1
-   the imaginary component. The value of a mantissa M is M * 2^(E-127).
+   24 two's-complement 16-bit mantissas and one 8-bit unsigned exponent E
+   with a bias of 127, so E = 0 is the smallest scale and E = 255 the
+   largest. Mantissa m = (spin*3 + color)*2 + part, with part 0 the real
+   and part 1 the imaginary component. The value of a mantissa M is
+   M * 2^(E-127).
 
 Link
    SU(3) matrix in 2.14 format (16 bits, 14 fraction bits). Rows 0 and 1
@@ -86,11 +88,19 @@ Alignment
    added. Accumulators are 48 bits; sums stay below 2^38.
 
 Output
-   Let A be the 24 accumulated results and amax the largest magnitude among them. The shift
-   is s = max(0, bitlength(amax) - 15). If s > 0 and rne(amax, s) = 32768,
-   s is raised by one. Each output mantissa is rne(A, s), and the output
-   exponent is (emax + s - 14) mod 256. The host keeps input exponents in
-   14..231 so that the exponent never wraps.
+   Let A be the 24 accumulated results and amax the largest magnitude
+   among them. If amax = 0 the result is zero with exponent 0, the
+   smallest, whatever emax is. Otherwise the shift is first
+   s = max(0, bitlength(amax) - 15), raised by one if s > 0 and
+   rne(amax, s) = 32768. It is then kept between 14 - emax and
+   269 - emax, so that the output exponent emax + s - 14 lies in 0..255:
+   below 0 the shift grows, and every value is rounded once at the larger
+   shift; above 255 it shrinks. Each output mantissa is rne(A, s)
+   clamped to [-32767, 32767]. The clamp acts only where the shift was
+   kept down, and there it saturates. An output mantissa is never
+   -32768, since the shift keeps every magnitude within 32767. Input
+   exponents may take any value in 0..255, and a result fed back as an
+   input needs no change.
 
 Spin basis
 ----------
@@ -311,7 +321,10 @@ At the end of position 3 of the next period the normalizer takes
 out(s, r) = lane r acc[s] for s = 0..2 and out(3, r) = lane r acc[3] +
 lane 3 acc[r]. Then it forms amax (position 4), the shift (5), the round-up
 correction (6) and the rounded mantissas (7), and sends the seven result
-beats at positions 9..15.
+beats at positions 9..15. The exponent limits of "Output" act in the shift
+stage, which keeps the shift between them. At the upper limit the round-up
+is not taken, values that no longer fit in 17 bits after the shift are
+marked, and the rounding stage saturates them.
 
 ================  ============================================================
 beat              ``res_data``
@@ -390,7 +403,8 @@ RTL freeze
 
 The RTL is frozen at commit d00c520. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit message.
+commit message. Since the freeze the normalizer has changed once, for
+the exponent limits of "Output" (commit 23781ca).
 
 Floorplan
 ---------
