@@ -36,8 +36,8 @@ model-check:
 signoff-bench:
 	signoff run signoff/dslash_tile.toml --only lock,design,bench,coverage,mutants
 
-ci: model-check unit signoff-bench xcheck ci-flow
-	@echo "ci: 8 passed, 0 failed"
+ci: model-check unit long signoff-bench xcheck ci-flow
+	@echo "ci: 9 passed, 0 failed"
 
 # WHOLE BUILD AND SIGN-OFF
 .PHONY: all signoff own-checks

@@ -61,7 +61,6 @@
       "+test=boundary",
       "+test=roundup",
       "+test=twostreams",
-      "+test=extremes",
       "+test=reset",
       "+test=cfgreset",
       "+test=regs"

@@ -128,8 +128,9 @@ their plusargs.
        14 - emax and 269 - emax, rounding once at the larger shift at the
        low end and saturating mantissas at +-32767 at the high end. Any
        input exponent is allowed.
-     - ``test=extremes`` (zero sites, exponents 0..9 and 240..255, round-up
-       at exponent 255); model self-tests of both limits
+     - ``test=boundary``, whose second case ``extremes`` has zero sites,
+       exponents 0..9 and 240..255 and round-ups at exponent 255; the
+       normalizer bench (``make unit``); model self-tests of both limits
    * - R14
      - The tile cannot see the last slice coming from ``s_axis_tlast``, and
        a slice count that ``cfg_rst_n`` or a write could change in mid-stream

@@ -254,7 +254,31 @@ def extremes():
         high_stream.packets[n].own.exponent = own_exponent
         for spinor in site_neighbours(high_stream, n):
             spinor.exponent = min(spinor.exponent, own_exponent)
-    return 3, [low_stream, high_stream], None
+
+    # Stream 3: the neighbours of slice 0 are zero at exponent 100 and each
+    # own spinor, at exponent 40, has one component of -1 (sites 0..23, in
+    # output order) or +1 (sites 24..31) on a diagonal clover. Shifted by
+    # 60, the product leaves one output of -1 among zeros, or none at all.
+    sign_stream = random_stream(rng, 3, exponent_range(rng, 4))
+    for slice_ in (-1, 0, 1):
+        for spinor in sign_stream.window[slice_]:
+            spinor.mantissas = [0] * 24
+            spinor.exponent = 100
+    for k in range(dslash.SITES_PER_SLICE):
+        component = k % 24
+        mantissas = [0] * 24
+        mantissas[component] = -1 if k < 24 else 1
+        block, row = divmod(component // 2, 6)
+        clover = [0] * 72
+        clover[36 * block + row] = 2048
+        sign_stream.packets[k].own = dslash.Spinor(mantissas, 40)
+        sign_stream.packets[k].clover = clover
+    return 3, [low_stream, high_stream, sign_stream], None
+
+
+def long_stream():
+    rng = random.Random(11)
+    return 256, [random_stream(rng, 256, exponent_range(rng, 4))], None
 
 
 CASES = {
@@ -270,12 +294,17 @@ CASES = {
     'extremes': extremes,
 }
 
+# Written at test time only and never committed, because its files take about 10 MB.
+LONG_CASES = {
+    'long': long_stream,
+}
+
 
 # FILES
 
 def case_files(name):
     """File name and text of every file of a case."""
-    slices, streams, noise = CASES[name]()
+    slices, streams, noise = {**CASES, **LONG_CASES}[name]()
     beats = []
     last = []
     for stream in streams:
@@ -292,9 +321,9 @@ def case_files(name):
     }
 
 
-def write_cases(directory):
+def write_cases(directory, names=CASES):
     directory.mkdir(parents=True, exist_ok=True)
-    for name in CASES:
+    for name in names:
         for file_name, text in case_files(name).items():
             (directory / file_name).write_text(text)
 
@@ -309,10 +338,18 @@ def read_beats(path):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description='write the test cases')
-    parser.add_argument('--out', type=Path, default=CASES_DIR)
+    parser.add_argument('--out', type=Path)
+    parser.add_argument('--long', action='store_true', help='write only the case of 256 slices, to --out')
     arguments = parser.parse_args(argv)
-    write_cases(arguments.out)
-    print(f'wrote {len(CASES)} cases to {arguments.out}')
+    if arguments.long:
+        if arguments.out is None:
+            parser.error('--long needs --out, since its case is not committed')
+        names = LONG_CASES
+    else:
+        names = CASES
+    directory = arguments.out or CASES_DIR
+    write_cases(directory, names)
+    print(f'wrote {len(names)} case{"s" if len(names) > 1 else ""} to {directory}')
     return 0
 
 

@@ -1,14 +1,16 @@
 `timescale 1ns / 1ps
 
-module dslash_tile_tb;
+module dslash_tile_tb #(
+  // ARRAY BOUNDS
+  parameter int MAX_BEATS = 32768,
+  parameter int MAX_RESULT_BEATS = 16384,
+  parameter int MAX_SITES = 2048,
+  parameter int MAX_EDGES = 262144
+);
 
   import dslash_pkg::*;
 
   // LIMITS
-  localparam int MAX_BEATS = 32768;
-  localparam int MAX_RESULT_BEATS = 16384;
-  localparam int MAX_SITES = 2048;
-  localparam int MAX_EDGES = 262144;
   localparam int PREAMBLE_BEATS = 720;
   localparam int SITES_PER_SLICE = 32;
   localparam int BEATS_PER_RESULT = 7;
@@ -145,6 +147,7 @@ module dslash_tile_tb;
   logic [31:0] case_last_beats [0:MAX_SITES-1];
   logic [31:0] case_settings [0:4];
   string case_name = "";
+  string case_folder = "tests/cases";
   int case_slices = 1;
   int case_beat_count = 0;
   int case_result_count = 0;
@@ -315,10 +318,10 @@ module dslash_tile_tb;
     forever begin
       wait (load_request);
       name = load_name;
-      stem = $sformatf("tests/cases/%s", name);
+      stem = $sformatf("%s/%s", case_folder, name);
       if (!file_exists({stem, ".cfg.hex"}) || !file_exists({stem, ".in.hex"}) ||
           !file_exists({stem, ".out.hex"}) || !file_exists({stem, ".last.hex"})) begin
-        fail($sformatf("case %s is missing from tests/cases", name));
+        fail($sformatf("case %s is missing from %s", name, case_folder));
         finish_bench();
       end
       case_name = name;
@@ -1561,6 +1564,29 @@ module dslash_tile_tb;
     print_figures();
   endtask
 
+  // SLICES is written 0 for this stream, and the stalls are sparse so that
+  // the run stays within the edge history.
+  task automatic test_long();
+    load_case("long");
+    if (case_slices != 256) begin
+      fail($sformatf("case long: %0d slices, expected 256", case_slices));
+    end
+    stall_mode = STALLS_RANDOM;
+    hold_permille = 10;
+    max_hold = 4;
+    starve_permille = 10;
+    max_gap = 4;
+    $display("random stalls: hold %0d per mille up to %0d cycles, starvation %0d per mille up to %0d cycles",
+             hold_permille, max_hold, starve_permille, max_gap);
+    power_on(case_slices, 1'b1);
+    wait_pass_done();
+    report_pass(1'b1);
+    check_registers_after_run(0);
+    expect_register(ADDRESS_SLICES, 32'h0, 32'hFFFF_FFFF, "SLICES after a stream of 256 slices");
+    $display("edges used: %0d of %0d", edge_count, MAX_EDGES);
+    print_figures();
+  endtask
+
   task automatic test_xcheck();
     logic [31:0] data;
     int address_edge;
@@ -1592,6 +1618,9 @@ module dslash_tile_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (random_state == 0) begin
       random_state = 32'h1;
@@ -1618,6 +1647,8 @@ module dslash_tile_tb;
         next_case = "ties";
       end else if (test_name == "fullscale") begin
         next_case = "rebuild";
+      end else if (test_name == "boundary") begin
+        next_case = "extremes";
       end
     end
     if (stream_mode >= 0) begin
@@ -1628,6 +1659,8 @@ module dslash_tile_tb;
       test_cfg_rst();
     end else if (test_name == "regs") begin
       test_regs();
+    end else if (test_name == "long") begin
+      test_long();
     end else if (test_name == "xcheck") begin
       test_xcheck();
     end else begin
