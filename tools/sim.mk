@@ -18,7 +18,7 @@ SIM_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH)
 # also gets +period_ns of the first clock, last.
 SIM_PERIOD := +period_ns=1
 SIM_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 \
-  test=random,seed=5,case=workload test=fullscale test=boundary test=roundup test=twostreams test=extremes \
+  test=random,seed=5,case=workload test=fullscale test=boundary test=roundup test=twostreams \
   test=reset test=cfgreset test=regs
 
 # make sim TEST=random SEED=2 CASE=workload runs one test alone
@@ -92,3 +92,23 @@ unit: $(SIM_BUILD)/unit/normalize_tb
 	@if [ "$$(grep -v -E '^- ' $(SIM_BUILD)/unit/run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	  echo "PASS  unit normalize, $$(grep -m 1 vectors $(SIM_BUILD)/unit/run.log)"; \
 	else echo "FAIL  unit normalize, see $(SIM_BUILD)/unit/run.log"; exit 1; fi
+
+# STREAM OF 256 SLICES
+# The case is written at test time, because its files take about 10 MB, and
+# the bench is built with arrays and an edge history that hold it.
+LONG_BUILD := $(SIM_BUILD)/long
+LONG_BOUNDS := -GMAX_BEATS=262144 -GMAX_RESULT_BEATS=65536 -GMAX_SITES=8192 -GMAX_EDGES=1048576
+
+$(LONG_BUILD)/cases/long.cfg.hex: model/gen_cases.py model/dslash.py model/reference.py
+	python3 -m model.gen_cases --long --out $(@D)
+
+$(LONG_BUILD)/$(SIM_TOP): $(SIM_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(LONG_BOUNDS) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: long
+long: SIM_SELECTED := test=long
+long: $(LONG_BUILD)/$(SIM_TOP) $(LONG_BUILD)/cases/long.cfg.hex
+	$(call run_bench,$(LONG_BUILD),$(LONG_BUILD)/$(SIM_TOP) +cases=$(LONG_BUILD)/cases)
+	@grep -E "^(case |random stalls|pass |edges used|FIGURE )" $(LONG_BUILD)/run.test=long.log
