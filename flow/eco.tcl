@@ -26,16 +26,31 @@ set block [ord::get_db_block]
 set setup_miss [expr {[worst_slack max] < 0}]
 set hold_miss [expr {[worst_slack min] < 0}]
 
+# SLEW
+# Sign-off judges slew on the scan enable's nets in every mode, while the
+# case analysis here leaves them without one, so scan_en is freed for the
+# slew check and its repair. It also holds macro inputs, which have no
+# limit in their views, to the cells' 320 ps.
+unset_case_analysis [get_ports scan_en]
+set_max_transition 320 [current_design]
+with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set slew_misses [regexp -all -line {VIOLATED} $slew_text]
+puts "eco: $slew_misses pins over 320 ps of slew"
+
 # REPAIR
 # Only cells that the repair adds or resizes may move. Every other cell
 # is locked while they are legalized.
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $slew_misses} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     remove_fillers
     global_route -start_incremental
+    if {$slew_misses} {
+        repair_design
+    }
+    set_case_analysis 0 [get_ports scan_en]
     if {$setup_miss} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
@@ -69,7 +84,7 @@ if {$setup_miss || $hold_miss} {
     }
     puts "eco: $added cells added"
 } else {
-    puts "eco: setup and hold met on the extracted layout, nothing to change"
+    puts "eco: setup, hold and slew met on the extracted layout, nothing to change"
 }
 
 write_db build/eco/dslash_tile.odb
