@@ -33,7 +33,7 @@ are estimates.
 Outline and pins
 ----------------
 
-The block is 164.592 x 247.320 um, taller north to south. The input stream
+The block is 165.456 x 248.400 um, taller north to south. The input stream
 (``s_axis_*``) is on the west edge south of the bank block, the result
 stream and ``res_hold`` on the east edge, and the AXI4-Lite port, both
 clocks, both resets and scan on the south edge. Signal pins are on M4 and
@@ -53,10 +53,10 @@ the registers, from the routed block's extraction (``make clock-report``):
 =========  ======  =================  =================
 clock      corner  mean (ps)          range (ps)
 =========  ======  =================  =================
-clk        SS      300.0              245.6 to 358.5
-cfg_clk    SS      301.0              299.8 to 304.2
-clk        FF      182.0              152.2 to 236.5
-cfg_clk    FF      175.7              174.8 to 177.2
+clk        SS      283.7              222.0 to 324.1
+cfg_clk    SS      277.4              276.8 to 277.7
+clk        FF      172.0              137.0 to 220.0
+cfg_clk    FF      162.6              162.0 to 163.2
 =========  ======  =================  =================
 
 The SRAMs' clock pins hang on the register tree, not on a tree of their
@@ -80,6 +80,15 @@ Budgets count from the mean clock arrival at the block's registers.
 ``res_hold`` and starvation are registered before they freeze the block,
 and a result beat is never sent in the cycle after ``res_hold`` was high.
 
+Resets
+------
+
+``rst_n`` must also reset the logic that sends the input stream and the
+logic that takes the results, in the same ``clk`` cycle as the block. After
+it both sides start over: the source from the first beat of a stream, the
+sink with beat 0 of a result. A source that goes on with an abandoned
+stream shows up as STATUS.FRAMING once that stream's last beat arrives.
+
 Power
 -----
 
@@ -93,7 +102,7 @@ Scan
 
 Eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. In
 shift mode ``scan_en`` is high, both clocks run at 10 ns and the clock
-gates pass the clock. Every chain holds 1,323 flops. The 50 cfg_clk flops
+gates pass the clock. Every chain holds 1,329 or 1,330 flops. The 50 cfg_clk flops
 close one chain behind a lockup latch, so shift crosses from clk to cfg_clk
 safely. The scan flops have only an inverted output, so a chain of odd
 length inverts its data. ``build/stitch/chains.txt`` lists each chain.

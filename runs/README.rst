@@ -13,6 +13,8 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 04    270b867             sign-off        +34.2     0        +7.5      0 (40)    0      9,005 cells
 05    056307b             routing ×3      +27.9 **  0        +6.9 **   0         0      --
 06    31543e3             sign-off        +39.7     0        +6.8      0 (38)    0      9,011 cells
+07    f4cb64b             sign-off        +43.1     0        +6.5      0         0      9,169 cells
+08    c7847b0             sign-off        +43.1     0        +9.4      0         0      9,204 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 \* synthesis's own estimate of the layout, before any repair.
