@@ -56,3 +56,12 @@ The project's own checks on this layout all passed: scan shift through all
 eight chains, the four-state check, the floorplan check, the cell report
 (58,564 cells, 2.9% SLVT) and the clock report (no port register beyond
 30 ps at SS or FF), so ``signoff/pending`` is empty and has been removed.
+
+Rebuild from a clean checkout: ``make signoff`` in a fresh clone of commit
+408cd38, with an empty ``build/``, took 27 minutes. Synthesis and the ECO
+gave the same counts (47,334 cells; 59 slew pins, 428 cells added), and
+sign-off gave SIGNOFF PASS with 28 checks, among them record (every figure
+equal to ``runs/signoff.csv``; lock was not applicable outside the
+project's home). The project's own checks then passed, and ``make
+signoff`` exited 0. ``make ci`` in another fresh clone with an empty
+``HOME`` (``.ci/run``) passed in 9.6 minutes.

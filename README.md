@@ -42,7 +42,9 @@ Sign-off figures are from the recorded run at commit c7847b0
 
 The design is signed off: the whole sign-off run gives SIGNOFF PASS in both
 modes at SS and FF (run 08), and the project's own checks pass on the same
-layout, so `make signoff` ends without an error. The RTL was frozen at
+layout, so `make signoff` ends without an error. `make signoff` from a clean
+checkout of 408cd38 rebuilt the same layout in 27 minutes, with every
+recorded figure equal. The RTL was frozen at
 commit d00c520 and has changed once since, in the normalizer (commit
 f4cb64b): the output exponent now stays in 0..255, a zero result takes
 exponent 0 and mantissas saturate at the top (review case R13 in
