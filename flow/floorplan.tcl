@@ -12,11 +12,14 @@ link_design dslash_tile
 read_sdc constraints/func.sdc
 
 # OUTLINE
-# The core holds cells and macros at 54% and is 1.5 times as tall as it
-# is wide. Flops count at the area of their scan twin, which replaces them
-# right after this stage.
-set utilization 0.54
-set aspect 1.5
+# The outline was fixed at RTL freeze and the chip reserves it for each
+# tile, so it is given here as figures, on the 0.432 um site grid and the
+# 0.54 um row grid. The specification's Outline paragraph derives it. The
+# utilization that the netlist gives on it is printed, with flops counted
+# at the area of their scan twin, which replaces them right after this
+# stage.
+set core_width 164.592
+set core_height 247.320
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,10 +38,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {ceil($core_width * $aspect / 0.54) * 0.54}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $core_width $core_height] \

@@ -24,6 +24,9 @@ proc microns {box} {
 }
 
 # TARGETS
+# The outline fixed at RTL freeze, which the chip reserves for each tile.
+set frozen_width 164.592
+set frozen_height 247.320
 set utilization_target 0.54
 set utilization_margin 0.04
 set halo 2.0
@@ -58,6 +61,20 @@ foreach inst [$block getInsts] {
         incr slvt_cells
     }
 }
+
+# OUTLINE
+# The die and the core must both be the frozen outline, from the origin.
+lassign [microns [$block getDieArea]] die_left die_bottom die_right die_top
+set frozen 1
+foreach {value expected} [list $die_left 0 $die_bottom 0 $die_right $frozen_width $die_top $frozen_height \
+        $core_left 0 $core_bottom 0 $core_right $frozen_width $core_top $frozen_height] {
+    if {abs($value - $expected) > 0.0005} {
+        set frozen 0
+    }
+}
+judge $frozen [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $frozen_width $frozen_height]
 
 # UTILIZATION
 set utilization [expr {$area / $core_area}]

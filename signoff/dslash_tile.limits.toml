@@ -95,3 +95,9 @@ max = 264
 [[goal]]
 figure = "bench_latency_over_product_cycles"
 max = 14
+
+# OUTLINE
+# Fixed at RTL freeze: 164.592 x 247.320 um, 3:2, north-south long.
+[[goal]]
+figure = "die_area_um2"
+max = 40707
