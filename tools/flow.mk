@@ -67,7 +67,7 @@ build/place/dslash_tile.odb: build/place/inputs.sha256
 # EQUIVALENCE
 # eqcheck takes no path through a link and no input in its own folder, so
 # it runs in the real build folder with its inputs one level below.
-EQ_DIR = $(realpath build)/eqcheck
+EQ_DIR = $(realpath build)/equivalence
 EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) \
@@ -75,10 +75,10 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.g
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-build/eqcheck/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml build/place/dslash_tile.odb FORCE
+build/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml build/place/dslash_tile.odb FORCE
 	$(write_stamp)
 
-build/eqcheck/passed: build/eqcheck/inputs.sha256
+build/equivalence/passed: build/equivalence/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $@
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top dslash_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
