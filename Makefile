@@ -10,13 +10,13 @@ include tools/flow.mk
 PLACED_DEF := build/place/dslash_tile.def
 
 # FLOW STAGES
-.PHONY: synth floorplan pdn scan place eqcheck
+.PHONY: synth floorplan pdn scan place equivalence
 synth: build/synth/dslash_tile.v
 floorplan: build/floorplan/dslash_tile.odb
 pdn: build/pdn/dslash_tile.odb
 scan: build/scan/dslash_tile.odb
 place: build/place/dslash_tile.odb
-eqcheck: build/eqcheck/passed
+equivalence: build/equivalence/passed
 
 # CHECKS
 .PHONY: early check-floorplan ci-flow ci signoff-bench model-check
@@ -28,7 +28,7 @@ check-floorplan: build/place/dslash_tile.odb
 	  > build/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " build/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" build/place/check_floorplan.log
 
-ci-flow: place check-floorplan eqcheck early
+ci-flow: place check-floorplan equivalence early
 
 model-check:
 	python3 -m model.check
@@ -37,7 +37,7 @@ signoff-bench:
 	signoff run signoff/dslash_tile.toml --only lock,design,bench,coverage,mutants
 
 ci: model-check unit long signoff-bench xcheck ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci passed: $^"
 
 # WHOLE BUILD AND SIGN-OFF
 .PHONY: all signoff own-checks
@@ -67,4 +67,4 @@ build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tc
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/eqcheck
+	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/equivalence

@@ -31,7 +31,7 @@ multiplier stage and the accumulators, all between +71 and +81 ps. The
 ``signoff run --early`` on the placed DEF passes sdc, constrained,
 exceptions and the tap rule in both modes and corners. The placed
 netlist, with scan flops and ``scan_en`` held low, is proved equal to the
-RTL (``make eqcheck``, about a minute).
+RTL (``make equivalence``, about a minute).
 
 Equivalence first ended with no verdict on every setup tried (free
 registers: the checker asked for the reset; with both resets named: out of
