@@ -33,7 +33,7 @@ are estimates.
 Outline and pins
 ----------------
 
-The block is 165.456 x 248.400 um, taller north to south. The input stream
+The block is 164.592 x 247.320 um, taller north to south. The input stream
 (``s_axis_*``) is on the west edge south of the bank block, the result
 stream and ``res_hold`` on the east edge, and the AXI4-Lite port, both
 clocks, both resets and scan on the south edge. Signal pins are on M4 and

@@ -416,15 +416,18 @@ staging macros' pins, and the lanes and the normalizer fill the east side,
 ending at the output pins.
 
 Outline
-   Synthesis gives 8,095 um2 of cells, counting each flop at the area of
-   its scan twin, and the six macros are 13,981 um2 (four of 33.25 x 84 um
-   and two of 16.72 x 84 um). At 54% the core is 40,881 um2. At 1.5 times
-   as tall as wide that is 165.09 x 247.6 um, which rounds up to the site
-   and row grid as 165.456 x 248.400 um (41,099 um2). The die is the
-   core. The 4,607 taps and end caps add about 135 um2, so cells, taps and
-   macros start at 54.0% of the core. The outline follows the synthesized
-   area, so it was fixed at RTL freeze and grew by 1% with the exponent
-   limits of "Output".
+   The outline was derived at RTL freeze and has been fixed since, because
+   the chip reserves one outline for each of its 32 tiles. At freeze,
+   synthesis gave 7,898 um2 of cells, counting each flop at the area of its
+   scan twin, and the six macros are 13,981 um2 (four of 33.25 x 84 um and
+   two of 16.72 x 84 um). At 54% the core is 40,517 um2. At 1.5 times as
+   tall as wide that is 164.35 x 246.5 um, which rounds up to the site and
+   row grid as 164.592 x 247.320 um (40,707 um2). The die is the core. The
+   floorplan gives these figures, not a derivation, and its check fails on
+   any other die. The exponent limits of "Output" raised the cells to
+   8,095 um2, so cells and macros now fill 54.2% of the outline. The 4,587
+   taps and end caps and the buffers of placement take that to 55.4% once
+   placed.
 
 Macros
    The four banks form a 2x2 block at the north end of the west side. The
