@@ -1,5 +1,5 @@
 source scripts/corners.tcl
-read_db build/route/dslash_tile.odb
+read_db build/skew/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
