@@ -4,15 +4,17 @@ POPPY ?= poppy
 BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl scripts/corners.tcl
 
 # The tree builder's own bound on skew, so that it spends none on data
-# paths; port registers are then held to 30 ps of the mean by cts.tcl.
+# paths. Port registers are re-hung near the mean by cts.tcl, and held to
+# 20 ps of it on the routed extraction by skew.tcl.
 CTS_ARGS ?= -max_skew 30
 export CTS_ARGS
 
 # FLOW STAGES
-.PHONY: stitch cts route eco final gds views
+.PHONY: stitch cts route skew eco final gds views
 stitch: build/stitch/dslash_tile.odb
 cts: build/cts/dslash_tile.odb
 route: build/route/dslash_tile.odb
+skew: build/skew/dslash_tile.odb
 eco: build/eco/dslash_tile.odb
 final: build/final/dslash_tile.def build/final/dslash_tile.gds
 gds: build/final/dslash_tile.gds
@@ -34,14 +36,26 @@ build/route/dslash_tile.odb: build/route/inputs.sha256
 	$(call run_stage,route)
 	@grep -E "DRT-9910|violations are left" $(@D)/route.log || true
 
-# The ECO round times the routed layout on its own extraction, which
-# finish.tcl makes from the routed DEF.
-build/eco/routed/dslash_tile.spef: build/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+# The port-register skew stage and the ECO round each time the layout
+# before them on its own extraction, which finish.tcl makes from its DEF.
+build/skew/routed/dslash_tile.spef: build/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
 	LAYOUT_DIR=build/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-build/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) build/route/dslash_tile.odb build/eco/routed/dslash_tile.spef FORCE
+build/skew/inputs.sha256: flow/skew.tcl scripts/clock_report.tcl $(BACKEND_COMMON) build/route/dslash_tile.odb \
+		build/skew/routed/dslash_tile.spef FORCE
+	$(write_stamp)
+build/skew/dslash_tile.odb: build/skew/inputs.sha256
+	$(call run_stage,skew)
+	@grep -E "^skew: " $(@D)/skew.log
+
+build/eco/routed/dslash_tile.spef: build/skew/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=build/skew OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+
+build/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) build/skew/dslash_tile.odb build/eco/routed/dslash_tile.spef FORCE
 	$(write_stamp)
 build/eco/dslash_tile.odb: build/eco/inputs.sha256
 	$(call run_stage,eco)
@@ -118,4 +132,4 @@ backend-checks: scan-shift clock-report cell-report
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf build/stitch build/cts build/route build/eco build/final build/views build/scan_shift
+	rm -rf build/stitch build/cts build/route build/skew build/eco build/final build/views build/scan_shift
