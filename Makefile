@@ -54,11 +54,15 @@ signoff: final views
 own-checks: backend-checks xcheck check-floorplan
 
 # PICTURES
-# doc/images/layout.png, the README's picture, is made by make doc-image.
+# The committed pictures are made by make doc-image: doc/images/layout.png
+# from the placed DEF, and doc/images/routed.png, the README's picture,
+# from the routed one.
 .PHONY: layout-image doc-image
-doc-image: build/place/dslash_tile.odb scripts/layout_image.tcl
+doc-image: build/place/dslash_tile.odb build/final/dslash_tile.def scripts/layout_image.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/doc_image.log 2>&1
+	DEF_FILE=build/final/dslash_tile.def IMAGE_FILE=doc/images/routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > build/final/doc_image.log 2>&1
 
 layout-image: build/place/dslash_tile.png
 build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tcl
