@@ -3,11 +3,7 @@ POPPY ?= poppy
 
 BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl scripts/corners.tcl
 
-# The tree builder's own bound on skew, so that it spends none on data
-# paths. Port registers are re-hung near the mean by cts.tcl, and held to
-# 20 ps of it on the routed extraction by skew.tcl.
-CTS_ARGS ?= -max_skew 30
-export CTS_ARGS
+include tools/cts.mk
 
 # FLOW STAGES
 .PHONY: stitch cts route skew eco final gds views
@@ -25,7 +21,7 @@ build/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) build/place/dslash
 build/stitch/dslash_tile.odb: build/stitch/inputs.sha256
 	$(call run_stage,stitch)
 
-build/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/backend.mk $(BACKEND_COMMON) build/stitch/dslash_tile.odb FORCE
+build/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) build/stitch/dslash_tile.odb FORCE
 	$(write_stamp)
 build/cts/dslash_tile.odb: build/cts/inputs.sha256
 	$(call run_stage,cts)
@@ -122,6 +118,14 @@ clock-report: build/final/dslash_tile.def scripts/clock_report.tcl
 	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_report.txt \
 	  $(PNR) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null; \
 	  status=$$?; cat build/final/clock_report.txt; exit $$status
+
+# The skew that the top may leave between the two clock ports, from the
+# slack of the paths between them.
+.PHONY: clock-budget
+clock-budget: build/final/dslash_tile.def scripts/clock_budget.tcl
+	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_budget.txt \
+	  $(PNR) -log build/final/clock_budget.log scripts/clock_budget.tcl > /dev/null || { tail -5 build/final/clock_budget.log; exit 1; }
+	cat build/final/clock_budget.txt
 
 cell-report: build/final/dslash_tile.def scripts/cell_report.tcl
 	DEF_FILE=build/final/dslash_tile.def REPORT_FILE=build/final/cell_report.txt \
