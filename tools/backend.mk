@@ -14,7 +14,6 @@ skew: build/skew/dslash_tile.odb
 eco: build/eco/dslash_tile.odb
 final: build/final/dslash_tile.def build/final/dslash_tile.gds
 gds: build/final/dslash_tile.gds
-views: build/views/dslash_tile_ss.lib build/views/dslash_tile_ff.lib
 
 build/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) build/place/dslash_tile.odb FORCE
 	$(write_stamp)
@@ -82,11 +81,91 @@ build/final/dslash_tile.png: build/final/dslash_tile.def scripts/layout_image.tc
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1
 
 # HAND-OFF VIEWS
-# Each timing view comes from a session with its corner alone.
-build/views/dslash_tile_%.lib: build/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
+# Each timing view comes from a session with its corner alone, and the SS
+# session also writes the LEF abstract. A view counts as built once the
+# tool that will use it has read it back.
+VIEWS := build/views
+VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff netlist gds)
+
+views: $(addsuffix .passed,$(VIEW_CHECKS))
+
+$(VIEWS)/dslash_tile_%.lib: build/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
+	@mkdir -p $(@D)/model
+	VIEW_CORNER=$* $(PNR) -log $(@D)/model/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/model/views_$*.log; exit 1; }
+
+$(VIEWS)/dslash_tile.lef: $(VIEWS)/dslash_tile_ss.lib
+	@test -f $@
+
+$(VIEWS)/dslash_tile_%.sdc: build/final/dslash_tile.def constraints/%.sdc flow/mode_sdc.tcl scripts/corners.tcl
+	@mkdir -p $(@D)/model
+	VIEW_MODE=$* $(PNR) -log $(@D)/model/sdc_$*.log flow/mode_sdc.tcl > /dev/null || { tail -20 $(@D)/model/sdc_$*.log; exit 1; }
+
+$(addprefix $(VIEWS)/dslash_tile,.gds .v .spef): $(VIEWS)/%: build/final/%
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/views_$*.log; exit 1; }
-	cp build/final/dslash_tile.v build/final/dslash_tile.spef build/final/dslash_tile.gds $(@D)/
+	cp $< $@
+
+# READ-BACK CHECKS
+# A read-back prints its ok, FAIL and list lines. It passes only when the
+# tool exits with 0 and its last line is 0 failed, so one that can't run
+# fails.
+define read_back
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2).log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL|list) " $(2).log | sed "s/^/$(1): /"; \
+	  if [ $$status -ne 0 ] || ! grep -qx "0 failed" $(2).log; then \
+	    echo "$(1): failed, see $(2).log"; exit 1; fi
+endef
+
+LEF_CHECK = DEF_FILE=build/final/dslash_tile.def LEF_FILE=$(1) $(PNR) scripts/check_lef.tcl
+LIBERTY_CHECK = VIEW_CORNER=$(1) LIBERTY_FILE=$(2) WORK_DIR=$(3) $(PNR) scripts/check_liberty.tcl
+NETLIST_CHECK = NETLIST_FILE=$(1) SPEF_FILE=$(2) SDC_FILES="$(3)" $(PNR) scripts/check_netlist.tcl
+GDS_CHECK = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(1) -rd lef_file=$(2)
+
+$(VIEWS)/checks/lef.passed: $(VIEWS)/dslash_tile.lef build/final/dslash_tile.def scripts/check_lef.tcl
+	$(call read_back,lef,$(basename $@),$(call LEF_CHECK,$<))
+	@touch $@
+
+$(VIEWS)/checks/liberty_%.passed: $(VIEWS)/dslash_tile_%.lib scripts/check_liberty.tcl scripts/corners.tcl
+	$(call read_back,liberty $*,$(basename $@),$(call LIBERTY_CHECK,$*,$<,$(@D)/top_$*))
+	@touch $@
+
+$(VIEWS)/checks/netlist.passed: $(VIEWS)/dslash_tile.v $(VIEWS)/dslash_tile.spef $(VIEWS)/dslash_tile_func.sdc \
+		$(VIEWS)/dslash_tile_shift.sdc scripts/check_netlist.tcl scripts/corners.tcl
+	$(call read_back,netlist,$(basename $@),$(call NETLIST_CHECK,$<,$(word 2,$^),$(word 3,$^) $(word 4,$^)))
+	@touch $@
+
+$(VIEWS)/checks/gds.passed: $(VIEWS)/dslash_tile.gds $(VIEWS)/dslash_tile.lef scripts/check_gds.py
+	$(call read_back,gds,$(basename $@),$(call GDS_CHECK,$<,$(word 2,$^)))
+	@touch $@
+
+# DAMAGED VIEWS
+# Each read-back must fail on a copy of its view with one known fault, and
+# on the FAIL line that names it.
+DAMAGED := $(VIEWS)/damaged
+
+$(DAMAGED)/made: $(VIEW_FILES) scripts/damage_views.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -r scripts/damage_views.py -rd views=$(VIEWS) -rd damaged=$(DAMAGED)
+	@touch $@
+
+define must_fail
+	@$(2) > $(DAMAGED)/$(1).log 2>&1; status=$$?; \
+	  grep -E "^FAIL " $(DAMAGED)/$(1).log | sed "s/^/$(1): /"; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL .*$(3)" $(DAMAGED)/$(1).log; then \
+	    echo "$(1): fails on its damaged copy"; \
+	  else echo "$(1): passed a damaged copy, see $(DAMAGED)/$(1).log"; exit 1; fi
+endef
+
+.PHONY: check-views-damaged
+check-views-damaged: $(addsuffix .passed,$(VIEW_CHECKS)) $(DAMAGED)/made
+	$(call must_fail,moved-pin,$(call LEF_CHECK,$(DAMAGED)/dslash_tile.lef),off their edge: [1-9])
+	$(call must_fail,missing-arc,$(call LIBERTY_CHECK,ss,$(DAMAGED)/dslash_tile_ss.lib,$(DAMAGED)/top_ss),without an arc: [1-9])
+	$(call must_fail,unknown-cell,$(call NETLIST_CHECK,$(DAMAGED)/dslash_tile.v,$(VIEWS)/dslash_tile.spef,),unknown to the kit)
+	$(call must_fail,truncated-spef,$(call NETLIST_CHECK,$(VIEWS)/dslash_tile.v,$(DAMAGED)/dslash_tile.spef,),dslash_tile.spef: [0-9]+ nets)
+	$(call must_fail,port-without-delay,$(call NETLIST_CHECK,$(VIEWS)/dslash_tile.v,$(VIEWS)/dslash_tile.spef,$(DAMAGED)/dslash_tile_func.sdc),ports without a delay: [^n])
+	$(call must_fail,wrong-outline,$(call GDS_CHECK,$(DAMAGED)/dslash_tile.gds,$(VIEWS)/dslash_tile.lef),outline)
+	@echo "check-views-damaged: 6 damaged copies, each read-back fails on its own"
 
 # OWN CHECKS
 # The scan shift runs on the final netlist with the kit's cell models,
