@@ -12,23 +12,43 @@ Views
 ``make views`` writes the hand-off set into ``build/views/``, from the
 routed layout.
 
-======================  ==================================================
-view                    contents
-======================  ==================================================
-``dslash_tile.gds``     layout merged with the kit's cells
-``dslash_tile.lef``     abstract: outline, pins, obstructions up to M7, M9
-                        supply pins
-``dslash_tile_ss.lib``  timing model at SS, written with SS alone loaded
-``dslash_tile_ff.lib``  timing model at FF, written with FF alone loaded
-``dslash_tile.v``       routed netlist
-``dslash_tile.spef``    parasitics of the routed block
-``dslash_tile.sdc``     the functional constraints the block was closed to
-======================  ==================================================
+=========================  ===============================================
+view                       contents
+=========================  ===============================================
+``dslash_tile.gds``        layout merged with the kit's cells
+``dslash_tile.lef``        abstract: outline, pins, obstructions on M1 to
+                           M9
+``dslash_tile_ss.lib``     timing model at SS, written with SS alone loaded
+``dslash_tile_ff.lib``     timing model at FF, written with FF alone loaded
+``dslash_tile.v``          routed netlist
+``dslash_tile.spef``       parasitics of the routed block
+``dslash_tile_func.sdc``   functional constraints the block was closed to
+``dslash_tile_shift.sdc``  scan shift constraints
+=========================  ===============================================
 
 The timing models are written from an SDC without the driving cell on the
 clock ports, so that the clock-to-output arcs hold no driver of our own.
 Paths that touch the SRAMs rest on the kit's typical-only SRAM views and
 are estimates.
+
+``make views`` ends only when every view has been read back by the tool
+that will use it. The LEF is read beside the routed DEF, and its outline
+must be the frozen die (164.592 x 247.320 um from the origin), every
+signal pin must lie on M4 or M5 on its edge, and its supply pins must be
+the layout's. Each Liberty model is timed as a cell in a small top with a
+register on every data port, on ideal clocks, so that the model's own
+clock tree delays come off its arcs. Every data port must have its arc to
+its own clock, with setup and hold met at the port registers. Only
+``scan_en`` (held low in func mode) and the 27 unread bits of
+``cfg_wdata`` and ``cfg_wstrb`` may lack one. The netlist must link
+against the kit's Liberty with no unknown cell, both SDC files must load
+on it and give every port a delay, and the SPEF must hold every net but
+those that have a driver and no load. The GDS must have the one top cell
+whose outline (layer 235/0) equals the LEF's. ``make check-views-damaged``
+runs each read-back on a copy of its view with one fault (a pin moved to
+the wrong edge, a port without arcs, an unknown cell, a SPEF cut in half,
+a port without its delay, an outline 1 um narrower) and passes only when
+every one of them fails.
 
 Outline and pins
 ----------------
