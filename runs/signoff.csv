@@ -1,15 +1,15 @@
 name,figure,value
 dslash_tile,bench_lane_cycles_per_site,264
 dslash_tile,bench_latency_over_product_cycles,1
-dslash_tile,cell_area_um2,9204.15
-dslash_tile,core_area_um2,41099.3
-dslash_tile,die_area_um2,41099.3
+dslash_tile,cell_area_um2,9293.2
+dslash_tile,core_area_um2,40706.9
+dslash_tile,die_area_um2,40706.9
 dslash_tile,excepted_endpoints,0
 dslash_tile,exceptions,2
-dslash_tile,hold_slack_ns,0.009406
+dslash_tile,hold_slack_ns,0.009265
 dslash_tile,period_ns,1
-dslash_tile,power_mw,71.8033
-dslash_tile,setup_slack_ns,0.043057
+dslash_tile,power_mw,72.0029
+dslash_tile,setup_slack_ns,0.037778
 dslash_tile,synth_cells,47328
 dslash_tile,timed_endpoints,45450
-dslash_tile,wire_length_um,545108
+dslash_tile,wire_length_um,542957
