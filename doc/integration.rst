@@ -53,12 +53,55 @@ every one of them fails.
 Outline and pins
 ----------------
 
-The block is 164.592 x 247.320 um, taller north to south. The input stream
-(``s_axis_*``) is on the west edge south of the bank block, the result
-stream and ``res_hold`` on the east edge, and the AXI4-Lite port, both
-clocks, both resets and scan on the south edge. Signal pins are on M4 and
-M5. Signals inside the block use M1 to M7. M8 and M9 carry only power, and
-the block's VDD and VSS pins are its M9 straps.
+The outline was fixed at RTL freeze and the floorplan check holds the die
+to it. Every figure in these notes is from run 09 (layout of commit
+637a3b4) unless named otherwise.
+
+=====================  ==================================================
+item                   value
+=====================  ==================================================
+outline                164.592 x 247.320 um (40,707 um2), origin at the
+                       south-west corner, die equal to the core
+orientation            taller north to south
+signal pins            324, besides ``VDD`` and ``VSS``
+pins obstructed        M1 to M9 inside the outline, besides the pins
+=====================  ==================================================
+
+================  ==================================================  =====
+edge              ports                                               layer
+================  ==================================================  =====
+west, south of    ``s_axis_tdata[127:0]``, ``s_axis_tuser[7:0]``,     M4
+the bank block    ``s_axis_tlast``, ``s_axis_tvalid``,
+                  ``s_axis_tready``
+east              ``res_data[63:0]``, ``res_valid``, ``res_hold``     M4
+south             the AXI4-Lite port (``cfg_*``), ``clk``,            M5
+                  ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,
+                  ``scan_in[7:0]``, ``scan_out[7:0]``
+================  ==================================================  =====
+
+Signals inside the block use M1 to M7, and M8 and M9 carry only the supply
+mesh, so the top should route no signal across the block.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the block's eight M9 straps each, 1.6 um wide at a
+21.6 um pitch, running the full height. The abstract also shows the M1,
+M2, M6 and M8 supply shapes that reach the die edge. The top must join
+every M9 strap. Sign-off measured the static drop with the straps held
+ideal, at the workload's activity, with 6 mW for each bank and 4 mW for
+each staging macro assumed (the SRAM views have no power data):
+
+=====  ================  ======  ===========================================
+rail   drop              limit   worst point
+=====  ================  ======  ===========================================
+VDD    0.53% (3.74 mV)   3%      a clock buffer near (113.0, 85.1) um
+VSS    0.49% (3.41 mV)   3%      ``u_bank3`` (74.9, 118.8) um
+=====  ================  ======  ===========================================
+
+The block takes 0.53% of the 3% of each rail, so the chip's grid down to
+the M9 straps may drop up to 2.47%. The figures are estimates because of
+the assumed macro power.
 
 Clocks
 ------
@@ -66,21 +109,35 @@ Clocks
 ``clk`` (1.0 ns) and ``cfg_clk`` (2.0 ns) must come from one source, with
 ``cfg_clk`` rising on every other ``clk`` rising edge. Paths between them
 are timed single-cycle at the 1 ns relation, so the two trees inside the
-block are balanced to each other, and the two ports must arrive within the
-skew that the top budgets for them. The insertion delays from the ports to
-the registers, from the routed block's extraction (``make clock-report``):
+block are balanced to each other. The insertion delays from the ports to
+the registers, on the routed extraction (``make clock-report``):
 
-=========  ======  =================  =================
-clock      corner  mean (ps)          range (ps)
-=========  ======  =================  =================
-clk        SS      283.7              222.0 to 324.1
-cfg_clk    SS      277.4              276.8 to 277.7
-clk        FF      172.0              137.0 to 220.0
-cfg_clk    FF      162.6              162.0 to 163.2
-=========  ======  =================  =================
+=========  ======  =========  ================
+clock      corner  mean (ps)  range (ps)
+=========  ======  =========  ================
+clk        SS      273.5      216.9 to 310.1
+cfg_clk    SS      273.5      272.3 to 275.1
+clk        FF      168.6      137.8 to 213.8
+cfg_clk    FF      160.1      159.2 to 161.1
+=========  ======  =========  ================
 
-The SRAMs' clock pins hang on the register tree, not on a tree of their
-own.
+The skew between the two clock ports that the top may leave follows from
+the slack of the paths between the domains (``make clock-budget``). Hold
+at FF binds in both directions:
+
+================================  ========================================
+``cfg_clk`` against ``clk``       bound
+================================  ========================================
+later by at most                  34 ps (hold from ``clk`` to ``cfg_clk``,
+                                  +34.4 ps at FF)
+earlier by at most                22 ps (hold from ``cfg_clk`` to ``clk``,
+                                  +22.6 ps at FF)
+================================  ========================================
+
+Both bounds already include the block's own 8 ps of hold uncertainty. The
+SRAMs' clock pins hang on the register tree, not on a tree of their own.
+Every port register is within 20 ps of its clock's mean arrival (worst
++16.4 ps at SS and -12.1 ps at FF), which the port budgets below rely on.
 
 Port budgets
 ------------
@@ -96,33 +153,69 @@ port                            input (ps)  output (ps)  clock
 ``rst_n``, scan                 500         500          clk
 ==============================  ==========  ===========  ========
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers, and the
+top owns the rest of each period. The minimum delay is 0 on every port.
 ``res_hold`` and starvation are registered before they freeze the block,
 and a result beat is never sent in the cycle after ``res_hold`` was high.
 
 Resets
 ------
 
-``rst_n`` must also reset the logic that sends the input stream and the
-logic that takes the results, in the same ``clk`` cycle as the block. After
-it both sides start over: the source from the first beat of a stream, the
-sink with beat 0 of a result. A source that goes on with an abandoned
-stream shows up as STATUS.FRAMING once that stream's last beat arrives.
+Both resets are synchronous and active low, each sampled by its own clock,
+and must be held low over at least one rising edge of that clock.
 
-Power
------
-
-The block is fed over its M9 straps. Static drop inside the block is held to
-3% of the supply at the workload's activity with 6 mW for each bank and
-4 mW for each staging macro. The top's own drop adds to it, so the top
-must budget what is left.
+- At power-up and after shift mode, both resets must be applied, in any
+  order, before the block is used.
+- ``rst_n`` must also reset the logic that sends the input stream and the
+  logic that takes the results, in the same ``clk`` cycle as the block.
+  After it both sides start over: the source from the first beat of a
+  stream, the sink with beat 0 of a result. A source that goes on with an
+  abandoned stream shows up as STATUS.FRAMING once that stream's last beat
+  arrives.
+- ``cfg_rst_n`` drops pending AXI4-Lite transfers and sets SLICES back to 1.
+  A stream samples SLICES with its first beat, so SLICES should be written
+  after ``cfg_rst_n`` is released and before the stream starts.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. In
-shift mode ``scan_en`` is high, both clocks run at 10 ns and the clock
-gates pass the clock. Every chain holds 1,329 or 1,330 flops. The 50 cfg_clk flops
-close one chain behind a lockup latch, so shift crosses from clk to cfg_clk
-safely. The scan flops have only an inverted output, so a chain of odd
-length inverts its data. ``build/stitch/chains.txt`` lists each chain.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, all on the south
+edge. In shift mode ``scan_en`` is high, both clocks run at 10 ns and the
+clock gates pass the clock.
+
+=====  ======  ===============================================================
+chain  flops   contents
+=====  ======  ===============================================================
+0      1,330   clk
+1      1,330   clk
+2      1,330   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
+               ``scan_lockup_2``
+3      1,329   clk
+4      1,330   clk
+5      1,329   clk
+6      1,329   clk
+7      1,329   clk
+=====  ======  ===============================================================
+
+The lockup latch is open while ``clk`` is low, so shift crosses from
+``clk`` to ``cfg_clk`` safely. The scan flops have only an inverted output,
+so a chain of odd length inverts its data. ``build/stitch/chains.txt``
+lists each chain in order.
+
+Power
+-----
+
+The workload run (``test=workload``, 5 slices, 160 sites, 11.6 us) gives
+72.00 mW at TT in sign-off's power check, 836 nJ for the run:
+
+=====================  ========
+part                   mW
+=====================  ========
+SRAM macros            49.16
+combinational logic    12.37
+registers              6.95
+clock tree             3.52
+=====================  ========
+
+Leakage is 0.86 mW of the total. The SRAM figure comes from the SRAM views
+and the assumed 6 and 4 mW a macro, and is an estimate.

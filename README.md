@@ -10,16 +10,19 @@ one flat block in ASAP7 at 1.0 GHz with six SRAM macros. The specification is
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed layout](doc/images/layout.png)
+Version 1.0. The release note is [doc/release.rst](doc/release.rst).
 
-The picture is the placed design (`make doc-image`): the four spinor banks and
-their spine on the west side, the two staging macros east of them, the lanes
-and the normalizer in the east half, input pins west, output pins east.
+![Routed layout](doc/images/routed.png)
+
+The picture is the routed block (`make doc-image`, which also draws the
+placed one as `doc/images/layout.png`): the four spinor banks and their spine
+on the west side, the two staging macros east of them, the lanes and the
+normalizer in the east half, input pins west, output pins east.
 
 ## Targets and results
 
-Sign-off figures are from the recorded run at commit c7847b0
-([runs/signoff.csv](runs/signoff.csv), run 08 in [runs/](runs/README.rst)).
+Sign-off figures are from run 09, the layout of commit 637a3b4
+([runs/signoff.csv](runs/signoff.csv), [runs/](runs/README.rst)).
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -27,46 +30,49 @@ Sign-off figures are from the recorded run at commit c7847b0
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 256-slice stream and 20,000 normalizer vectors on the RTL | met |
 | throughput | at most 264 lane-cycles a site | 264 (`test=workload`) | met |
 | latency over product cycles | at most 14 | 1 (67 cycles, every site) | met |
-| setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +43.1 ps, TNS 0 | met |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.4 ps (FF) | met |
-| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 1.48% (10.3 mV, VSS) | met |
-| SLVT share | at most 28% | 2.9% | met |
+| setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.8 ps (func, SS), TNS 0 | met |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.3 ps (FF) | met |
+| outline, fixed at RTL freeze | die at most 40,707 um2 | 164.592 x 247.320 um, 40,707 um2 | met |
+| port registers within 30 ps of the mean | SS and FF | own: +16.4 ps (SS), -12.1 ps (FF); sign-off: 16.7 ps | met |
+| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.53% (3.7 mV, VDD), 0.49% VSS | met |
+| clock slew at registers (TT) | at most 60 ps | 37.4 ps | met |
+| SLVT share | at most 28% | 2.4% | met |
 | routing layers | signals M1 to M7 | M1 to M7 | met |
-| outline | 3:2, north-south long, 54% at the start | 165.5 x 248.4 um, 54.0% | met |
-| cells | about 50,000 | 47,328 synthesized, 58,564 placed and routed | met |
-| port registers, own measurement | within 30 ps of the mean | worst 24.3 ps at SS (sign-off: 24.9 ps of port skew) | met |
-| clock slew at registers (TT) | at most 60 ps | 53.1 ps | met |
-| power, workload at TT | none | 71.80 mW | -- |
+| utilization at the start | about 54% | 54.2% of cells and macros, 55.4% placed | met |
+| cells | about 50,000 | 47,328 synthesized, 59,438 placed and routed | met |
+| power, workload at TT | none | 72.00 mW (estimate, SRAMs assumed) | -- |
 
 ## State
 
-The design is signed off: the whole sign-off run gives SIGNOFF PASS in both
-modes at SS and FF (run 08), and the project's own checks pass on the same
-layout, so `make signoff` ends without an error. `make signoff` from a clean
-checkout of 408cd38 rebuilt the same layout in 27 minutes, with every
-recorded figure equal. The RTL was frozen at
-commit d00c520 and has changed once since, in the normalizer (commit
-f4cb64b): the output exponent now stays in 0..255, a zero result takes
-exponent 0 and mantissas saturate at the top (review case R13 in
-[doc/design_review.rst](doc/design_review.rst)). The layout was rebuilt from
-synthesis for it. The ECO stage now also repairs slew on the scan enable's
-nets, which sign-off found over the limit on the first rebuilt layout
-(run 07).
+The design is signed off on the outline fixed at RTL freeze: the whole
+sign-off run gives SIGNOFF PASS in both modes at SS and FF with the outline
+goal met (run 09), and the project's own checks pass on the same layout, so
+`make signoff` ends without an error. A skew stage on the routed database
+holds every port register within 20 ps of its clock's mean on the routed
+extraction, and fails the build otherwise, so the 30 ps of the
+specification keeps a 10 ps margin on any rebuild. `make views` builds the
+hand-off views and reads each back with the tool that will use it. The RTL
+was frozen at commit d00c520 and has changed once since, in the normalizer
+(commit f4cb64b, review case R13).
 
 Open:
 
 - The RTL implements four lanes only. Three- and five-lane schedules exist in
   the model, but their cell counts are estimates from the lane's own count,
   not synthesis results (run 01).
-- Two mutants survive that change no output under any input the
-  specification allows (`dslash_input` own-slot enable, `dslash_link`
-  first-word enable); the mutant bars pass with them.
-- The port-register skew is met on this layout without a change to the
-  re-hang stage of the clock tree, which missed by up to 0.2 ps on the
-  previous one (run 05). A later layout can miss again.
-- Paths through the SRAMs, and their power, rest on the kit's typical-only
-  SRAM views and are estimates. The kit has no LVS deck: LVS traces metal
-  and vias to the cells' pins. It has no antenna rules.
+- Two mutants survive that change no output under any input, the
+  specification's error cases included (`dslash_input` own-slot enable,
+  `dslash_link` first-word enable). Run 09 gives the argument for each; the
+  mutant bars pass with them.
+- Paths through the SRAMs, their power and the IR drop rest on the kit's
+  typical-only SRAM views and the assumed macro power, and are estimates.
+  The kit has no LVS deck: LVS traces metal and vias to the cells' pins. It
+  has no antenna rules.
+- Sign-off's DRC judges a sample of the die's 10 um windows; further draws
+  are recorded in run 09.
+- The Liberty views are checked on ideal clocks, so a top must balance its
+  tree to the block's insertion delays. There is no timing model of shift
+  mode.
 
 ## Building and testing
 
@@ -82,12 +88,15 @@ flow through placement with its floorplan check, the equivalence proof of
 the placed netlist and the early sign-off of the placed DEF.
 
 `make` builds through routing, the GDS and the hand-off views
-(`build/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC).
+(`build/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of
+each mode), each read back before it counts as built.
 `make signoff` does that from a clean checkout, runs `signoff run
 signoff/dslash_tile.toml` and then the project's own checks: the scan shift
 through all eight chains, the four-state check after reset, the clock report
 (port-register skew and insertion delay), the cell report and the floorplan
-check. `make sim` runs the bench in the simulator.
+check. `make check-views-damaged` shows each read-back of the views failing
+on a damaged copy, and `make clock-budget` gives the skew the top may leave
+between the two clock ports. `make sim` runs the bench in the simulator.
 
 The project needs the sign-off command `signoff`, Python 3, OpenROAD and
 KLayout, and the synthesis, place-and-route, simulation and equivalence tools
