@@ -16,6 +16,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 07    f4cb64b             sign-off        +43.1     0        +6.5      0         0      9,169 cells
 08    c7847b0             sign-off        +43.1     0        +9.4      0         0      9,204 cells
 09    637a3b4             sign-off        +37.8     0        +9.3      0 (62)    0      9,293 cells
+10    2a773d7             release         +37.8     0        +9.3      0 (62)    0      9,293 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 \* synthesis's own estimate of the layout, before any repair.
