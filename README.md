@@ -55,6 +55,11 @@ hand-off views and reads each back with the tool that will use it. The RTL
 was frozen at commit d00c520 and has changed once since, in the normalizer
 (commit f4cb64b, review case R13).
 
+Release 1.0 is commit 2a773d7 (tag `v1.0`). Its release run
+(`signoff run signoff/dslash_tile.toml --release`) passed with nothing
+open, and `make signoff` from a clean checkout of it rebuilt the layout in
+43 minutes with every recorded figure equal (run 10).
+
 Open:
 
 - The RTL implements four lanes only. Three- and five-lane schedules exist in
