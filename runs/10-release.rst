@@ -22,6 +22,24 @@ pins as in run 09, and every figure equalled the recorded ones:
     port registers beyond 30 of their clock's mean: 0
     placed cells 59438, +18.9% against the planned 50000
 
+The views were written and read back in the same rebuild, among them::
+
+    lef: ok   outline 164.592 x 247.320 um at (0, 0), frozen die 164.592 x 247.320 um
+    lef: ok   324 signal pins, off their edge: 0
+    liberty ss: ok   179 inputs with setup and hold, 115 outputs with clock-to-output arcs, 0 on the other clock
+    liberty ff: ok   ff hold at the port registers: worst 35.7 ps at cfg_bresp[1]
+    netlist: ok   dslash_tile.spef: 63834 nets, the netlist 63834 (63939 less 105 without a load)
+    gds: ok   outline (0,0;164.592,247.32), LEF (0,0;164.592,247.32)
+
+Only ``scan_en``, held low in the functional mode, and the 27 unread bits
+of ``cfg_wdata`` and ``cfg_wstrb`` have no arc. ``make
+check-views-damaged``, run on the layout of run 09, failed each read-back
+on its damaged copy (a pin moved to the wrong edge, a port without arcs, an
+unknown cell, a SPEF cut in half, a port without its delay, an outline 1 um
+narrower) and so passed. The Liberty check times the block on ideal clocks,
+so its port figures assume a top tree balanced to the block's insertion
+delays, and arcs that touch the SRAMs rest on their typical-only views.
+
 The clone lies outside the project's usual place, so sign-off found no lock
 to compare with there. The lock was compared in the release run.
 
