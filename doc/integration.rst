@@ -75,8 +75,8 @@ the bank block    ``s_axis_tlast``, ``s_axis_tvalid``,
                   ``s_axis_tready``
 east              ``res_data[63:0]``, ``res_valid``, ``res_hold``     M4
 south             the AXI4-Lite port (``cfg_*``), ``clk``,            M5
-                  ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``,
-                  ``scan_in[7:0]``, ``scan_out[7:0]``
+                  ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
+                  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 ================  ==================================================  =====
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only the supply
