@@ -14,23 +14,25 @@ WINDOW = 10.0
 
 
 # The die is cut into equal windows of at most 10 um a side. A clip holds
-# its window's shapes and some that reach past it, and layers whose shapes
-# run far beyond it (straps, rows) are left out of its box.
+# its window's shapes and some that reach past it. Each layer whose shapes
+# stay within about one window votes for the window under its centre, by
+# its area, so that a small cell cut at the edge does not move the answer.
 def window_of(path, width, height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = None
+    votes = {}
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
-        layer_box = region.bbox().to_dtype(layout.dbu)
-        if layer_box.width() <= 1.3 * width and layer_box.height() <= 1.3 * height:
-            box = layer_box if box is None else box + layer_box
-    if box is None:
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() <= 1.3 * width and box.height() <= 1.3 * height:
+            window = (math.floor(box.center().x / width), math.floor(box.center().y / height))
+            votes[window] = votes.get(window, 0.0) + box.area()
+    if not votes:
         raise ValueError(f"{path}: no layer lies within one window")
-    return math.floor(box.center().x / width), math.floor(box.center().y / height)
+    return max(votes, key=votes.get)
 
 
 # What stands in each window, from the components' origins in the DEF.
