@@ -55,8 +55,10 @@ Known limitations
   figures are estimates too.
 - The kit has no LVS deck, so LVS traces metal and vias to the cells' pins
   and extracts no device, and it has no antenna rules.
-- Sign-off's DRC judges a sample of the die's 10 um windows in each run.
-  Further draws are recorded in run 09.
+- Sign-off's DRC judges a fifth of the die's 425 windows in each run. 23
+  draws judged 287 of them with no violation. The other 138, 89 of them
+  over the SRAM macros and 34 of fill alone, were not judged by the kit's
+  deck (run 09).
 - The three- and five-lane figures rest on the model's schedule check and
   the lane's cell count. Only four lanes were synthesized.
 - Two mutants survive that no input tells apart, the specification's error

@@ -133,6 +133,31 @@ Notes that the run printed and that limit what it shows:
 - drc ran the kit's deck on 85 of 425 windows; 87,050 markers lie in 13
   rules that stock blocks break too and are not judged. Further draws are
   recorded below.
+
+DRC draws
+---------
+
+Sign-off's DRC judges a fifth of the die's 425 windows (17 x 25 windows of
+9.68 x 9.89 um) in each run. We ran ``signoff run signoff/dslash_tile.toml
+--only drc --seed N``, each with its own ``--out``, for seeds 1 to 10, 101
+to 106 and 151 to 156 on the layout of this run. Together with the run's
+own draw that is 23 draws. ``scripts/drc_windows.py`` finds each draw's
+windows from its clips, and its output is in
+``runs/excerpts/09-drc-windows.txt``.
+
+- Every draw passed. No marker fell outside the stock rules, so nothing
+  needed a fix, and 80,677 to 87,050 markers a draw lay in those rules.
+- Together the draws judged 287 of the 425 windows.
+- The draws favour windows with logic. The first added 85 new windows and
+  the last ten only 1 to 5 each.
+- 138 windows were never drawn: 89 over the SRAM macros with no cell of
+  their own, 34 in rows of fill, decaps and taps only (most in the empty
+  south-west corner and along the north edge) and 15 with logic cells.
+- Covering them would take on the order of a hundred further draws, each
+  20 to 50 minutes of the machine, so the DRC of those windows stays open.
+  Detailed routing ended with no violation of the router's own rules over
+  the whole die in every stage. That is the router's check, not the kit's
+  deck.
 - lvs traced metal and vias to the cells' pins, since the kit has no LVS
   deck; the SRAMs are black boxes by their LEF pins.
 

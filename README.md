@@ -73,8 +73,10 @@ Open:
   typical-only SRAM views and the assumed macro power, and are estimates.
   The kit has no LVS deck: LVS traces metal and vias to the cells' pins. It
   has no antenna rules.
-- Sign-off's DRC judges a sample of the die's 10 um windows; further draws
-  are recorded in run 09.
+- Sign-off's DRC judges a fifth of the die's 425 windows in each run. 23
+  draws with further seeds judged 287 of them with no violation (run 09).
+  The 138 windows that no draw reached, 89 of them over the SRAM macros and
+  34 of fill alone, are not judged by the kit's deck.
 - The Liberty views are checked on ideal clocks, so a top must balance its
   tree to the block's insertion delays. There is no timing model of shift
   mode.
