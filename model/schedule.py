@@ -135,18 +135,22 @@ class ThreeLanes(Design):
 
 
 class FiveLanes(Design):
-    """Five sites in 264 cycles: periods of 53, 53, 53, 53 and 52 cycles.
+    """Five sites in 264 cycles: periods of 52, 53, 53, 53 and 53 cycles.
 
-    Lanes 0 to 3 run the four-lane link phase, then a clover phase of 5 (or 4)
-    cycles on columns j < 5 (or 4) of block 1, rows 0 to 3. Lane 4 runs the
-    rest of the clover products without a break, 52 (or 56) a site, so it
-    starts a site at position 3 to 7 and issues the site's last products at
-    position 2 to 6 of the next period. It has two banks of twelve
-    accumulators, one per output element, used by alternate sites, and its
-    own copy of emax per bank. The clover register loads straight from the
-    input, the own spinor register has a bank per site parity, and the clover
-    beats of a 52-cycle site come one cycle earlier so that the latency stays
-    fixed.
+    The short period comes first in each group of five, so that a stream
+    whose site count is not a multiple of five still averages at most 264
+    lane-cycles a site. Lanes 0 to 3 run the four-lane link phase, then a
+    clover phase of 5 (or 4) cycles on columns j < 5 (or 4) of block 1, rows
+    0 to 3. Lane 4 runs the rest of the clover products without a break, 52
+    (or 56) a site, starting at positions 3, 7, 6, 5 and 4 of the group's
+    periods, and issues a site's last products at position 2 to 6 of the
+    next period. It has two banks of twelve accumulators, one per output
+    element, used by alternate sites. Each bank keeps its own copy of the
+    site's largest exponent and own exponent, loaded where the shared ones
+    switch, because lane 4 still issues a site's clover products after that
+    switch. The clover register loads straight from the input, the own
+    spinor register has a bank per site parity, and the clover beats of a
+    52-cycle site come one cycle earlier so that the latency stays fixed.
     """
 
     lanes = 5
@@ -155,10 +159,16 @@ class FiveLanes(Design):
     output_start = 16
 
     def period(self, n):
-        return 52 if n % 5 == 4 else 53
+        return 52 if n % 5 == 0 else 53
 
     def clover_slot(self, n, beat):
-        return beat - 1 if n % 5 == 4 else beat
+        return beat - 1 if n % 5 == 0 else beat
+
+    def lane4_start(self, n):
+        return 3 if n % 5 == 0 else self.lane4_lead + 1 - n % 5
+
+    def lane4_exponents(self, bank):
+        return ('lane4_emax', (bank,)), ('lane4_own', (bank,))
 
     def clover_columns(self, n):
         return self.period(n) - self.link_phase
@@ -176,9 +186,6 @@ class FiveLanes(Design):
         return [(3, first), (self.lane4_lead + 3, second)]
 
 
-# The RTL implements four lanes only. The other two are generated and checked
-# the same way, to show that the stream, the banks and the latency rule hold
-# at every lane count that the requirements allow.
 DESIGNS = {3: ThreeLanes, 4: Design, 5: FiveLanes}
 
 
@@ -365,10 +372,14 @@ class Generator:
                 self.access(cycle, macro, False, 2 * index + 1, self.tag('spinor', slice_, index, 1))
                 self.load(cycle + 1, 'exponent', (direction,), self.tag('exponent', slice_, index), ('read', macro))
             reads = tuple(('exponent', (direction,)) for direction in range(8)) + (('own_exponent', ()),)
+            own = (('own_exponent', ()),)
             cycle = self.starts[n + 1] - 2
             self.load(cycle, 'emax', (), self.tag('emax', n + 1), ('registers', reads))
+            self.load(cycle, 'e_own', (), self.tag('e_own', n + 1), ('registers', own))
             if design.lanes == 5:
-                self.load(cycle, 'lane4_emax', ((n + 1) % 2,), self.tag('emax', n + 1), ('registers', reads))
+                bank = (n + 1) % 2
+                self.load(cycle, 'lane4_emax', (bank,), self.tag('emax', n + 1), ('registers', reads))
+                self.load(cycle, 'lane4_own', (bank,), self.tag('e_own', n + 1), ('registers', own))
 
         # REBUILD
         for slot in range(8):
@@ -505,12 +516,13 @@ class Generator:
                                    dslash.MINUS_ONE, False)
                 self.rebuild_take(cycle + k + 4, 3, 3, n, direction, entry)
 
-    def clover_issue(self, cycle, lane, bus, n, block, row, col, acc, load, own_bank=0, emax=('emax', ())):
+    def clover_issue(self, cycle, lane, bus, n, block, row, col, acc, load, own_bank=0,
+                     exponents=(('emax', ()), ('e_own', ()))):
         spin = 2 * block + col // 3
         color = col % 3
         reads = [('own_register', (own_bank, m)) for m in element_mantissas(spin, color)]
         reads.extend(('clover_register', (value,)) for value in clover_values(block, row, col))
-        reads.append(emax)
+        reads.extend(exponents)
         self.issue(cycle, lane, bus, self.tag('psi', n, spin, color), self.tag('C', n, block, row, col),
                    row > col, False, self.tag('own', n), True, [(acc, dslash.PLUS_ONE, load)], reads)
 
@@ -542,12 +554,12 @@ class Generator:
             for row in range(3):
                 self.clover_issue(cycle, row, 'V', n, 1, row, q, 2, False, bank)
             self.clover_issue(cycle, 3, 'R', n, 1, 3, q, 0, q == 0, bank)
-        cycle = start + design.lane4_lead - n % 5
+        cycle = start + design.lane4_start(n)
         loaded = set()
         for block, row, col in lane4_products(columns):
             acc = lane4_accumulator(n, block, row)
             self.clover_issue(cycle, 4, 'W', n, block, row, col, acc, acc not in loaded, bank,
-                              ('lane4_emax', (bank,)))
+                              design.lane4_exponents(bank))
             loaded.add(acc)
             cycle += 1
 
@@ -642,6 +654,7 @@ class Checker:
         self.check_products()
         self.check_snapshots()
         self.check_outputs()
+        self.check_throughput()
         return self.errors
 
     # STREAM ORDER
@@ -754,12 +767,16 @@ class Checker:
             tags.update(('clover', stream, n, value) for value in clover_values(block, row, col))
         if issue.shift is not None:
             tags.add(('emax', stream, issue.shift[2]))
+            if issue.shift[0] == 'own':
+                tags.add(('e_own', stream, issue.shift[2]))
         return tags
 
     def emax_inputs(self, tag):
         _, stream, n = tag
         t, k = divmod(n, SITES)
         inputs = {('own_exponent', stream, n)}
+        if tag[0] == 'e_own':
+            return inputs
         for direction in range(8):
             slice_, index = neighbour(k, t, direction)
             inputs.add(('exponent', stream, slice_, index))
@@ -886,6 +903,16 @@ class Checker:
             self.error('results leave out of site order')
         if len(set(self.latencies.values())) > 1:
             self.error(f'latency varies from {min(self.latencies.values())} to {max(self.latencies.values())}')
+
+
+    def check_throughput(self):
+        starts = self.schedule.starts
+        for stream, slices in enumerate(self.schedule.streams):
+            sites = SITES * slices
+            cycles = starts[(stream, sites)] - starts[(stream, 0)]
+            figure = self.schedule.lanes * cycles / sites
+            if figure > 264:
+                self.error(f'stream {stream} takes {figure:.4f} lane-cycles a site, over 264')
 
 
 def product_of(issue, streams):
@@ -1085,7 +1112,7 @@ def summary(schedule, latencies):
         'period': product_cycles / sites,
         'lane_cycles_per_site': schedule.lanes * product_cycles / sites,
         'latency': sorted(set(latencies.values())),
-        'bound': 264 / schedule.lanes + 14,
+        'bound': min(periods) + 14,
         'utilization': len(schedule.issues) / (schedule.lanes * product_cycles),
     }
 
@@ -1148,7 +1175,7 @@ def main(argv=None):
             report = summary(schedule, latencies)
             status = 'FAIL' if errors else 'pass'
             print(f'{status} lanes {lanes} slices {"+".join(map(str, streams))}: '
-                  f'period {report["period"]:.1f}, {report["lane_cycles_per_site"]:.0f} lane-cycles a site, '
+                  f'period {report["period"]:.3f}, {report["lane_cycles_per_site"]:.4f} lane-cycles a site, '
                   f'latency {report["latency"]} (bound {report["bound"]:.1f}), '
                   f'utilization {100 * report["utilization"]:.1f}%')
             for error in errors[:20]:

@@ -144,6 +144,57 @@ class OtherLaneCounts(unittest.TestCase):
             self.assertEqual([results[(0, n)] for n in range(len(model))], model, lanes)
 
 
+class ShortPeriodLast(schedule.FiveLanes):
+    """The five-lane schedule with the 52-cycle period last in each group."""
+
+    def period(self, n):
+        return 52 if n % 5 == 4 else 53
+
+    def clover_slot(self, n, beat):
+        return beat - 1 if n % 5 == 4 else beat
+
+    def lane4_start(self, n):
+        return self.lane4_lead - n % 5
+
+
+class SharedOwnExponent(schedule.FiveLanes):
+    """The five-lane schedule with lane 4 reading the shared own exponent."""
+
+    def lane4_exponents(self, bank):
+        return ('lane4_emax', (bank,)), ('e_own', ())
+
+
+class FiveLaneRules(unittest.TestCase):
+
+    def test_group_positions(self):
+        generated = schedule.generate(5, [1])
+        starts = [generated.starts[(0, n)] for n in range(11)]
+        self.assertEqual([b - a for a, b in zip(starts, starts[1:])], [52, 53, 53, 53, 53] * 2)
+        for n in range(10):
+            first = min(issue.cycle for issue in generated.issues
+                        if issue.lane == 4 and issue.vector[2] == n)
+            self.assertEqual(first - starts[n], (3, 7, 6, 5, 4)[n % 5])
+
+    def test_workload_figures(self):
+        for slices in range(1, 5):
+            generated = schedule.generate(5, [slices])
+            errors, latencies = schedule.check(generated)
+            self.assertEqual(errors, [], slices)
+            report = schedule.summary(generated, latencies)
+            self.assertEqual(report['latency'], [61])
+            self.assertEqual(report['bound'], 66)
+            self.assertGreaterEqual(report['lane_cycles_per_site'], 263.9)
+            self.assertLessEqual(report['lane_cycles_per_site'], 264)
+
+    def test_short_period_last_fails(self):
+        errors, latencies = schedule.check(schedule.Generator(ShortPeriodLast(), [1]).run())
+        self.assertIn('stream 0 takes 264.0625 lane-cycles a site, over 264', errors)
+
+    def test_shared_own_exponent_fails(self):
+        errors, latencies = schedule.check(schedule.Generator(SharedOwnExponent(), [1]).run())
+        self.assertTrue(any('lane 4 issue' in error and "lacks ('e_own'" in error for error in errors), errors[:3])
+
+
 class BrokenSchedules(unittest.TestCase):
     """Each schedule here breaks one rule, and the checker must say so."""
 
