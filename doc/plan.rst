@@ -34,8 +34,13 @@ third-row rebuild, 8 links x 3 entries x 2 products           48
 clover, 2 blocks x 6 x 6                                      72
 ============================================================  ========
 
-With L lanes the site period is P = 264 / L cycles. ``LANES`` in
-``dslash_pkg`` is 4, so P = 66.
+With L lanes the site period is P = 264 / L cycles on average. ``LANES``
+is a parameter of ``dslash_tile``, 3 to 5, whose default comes from the
+define ``DSLASH_LANES`` (4). Release 1.0, level ``dslash_tile``, has four
+lanes and P = 66. The five-lane derivative, level ``dslash_tile_l5``, is
+the same top module built with ``DSLASH_LANES=5`` (see "Five-lane
+derivative"). Three lanes elaborate and pass the testbench, and have no
+layout.
 
 Number formats
 --------------
@@ -342,6 +347,103 @@ of unstalled cycles after the cycle of the last input beat up to and
 including the cycle of the first result beat: 67 for every site, against
 the bound P + 14 = 80. The period is 66 cycles, so the array does
 264 lane-cycles a site.
+
+Five-lane derivative
+--------------------
+
+The derivative raises the site rate by 25% at the same clock, with the
+same ports, macros, clocks, modes, resets and port budgets. Only the
+schedule, the lane array, the link unit's operand paths and the normalizer
+differ. Everything not named here is as at four lanes.
+
+Periods
+   Five sites take 264 unstalled cycles in periods of 52, 53, 53, 53 and
+   53. Groups of five count from site 0, so site n has a 52-cycle period
+   when n mod 5 = 0. The lead-in counts as n = -1 (53 cycles) and the drain
+   as n = S for a stream of S sites. The short period comes first so that a
+   stream whose site count is not a multiple of five still averages at most
+   264 lane-cycles a site.
+
+Input
+   The slots are those of four lanes, with one change: the clover beats of
+   a 52-cycle site come one position earlier, beat 0 in the last position
+   (52) of the period before and beats 1..8 at 0..7. Clover beats go
+   straight from the input register into the clover register, one
+   position after their slot, and never reach the site stage. The own
+   spinor of site n+1 is written to the site stage at 19..21 and read back
+   at 22..24 of the same period into the own-spinor register of parity
+   (n+1) mod 2, because site n still uses its own bank until lane 4 ends.
+
+Memory ports
+   As at four lanes, with the reads that four lanes makes at 62 and 63 of
+   the period before moved to P-4 and P-3 (49 and 50, or 48 and 49 before
+   a 52-cycle period): bank t direction 0 and link stage direction 2 of
+   site n+1. The site stage takes only the own-spinor writes and reads. The
+   schedule checker runs every access of streams of one to five slices and
+   finds no macro with two accesses in a cycle.
+
+Lanes 0 to 3
+   The link phase (0..47) is that of four lanes, lane 3 rebuilding the
+   third rows. A clover phase of P - 48 cycles (5, or 4 in a 52-cycle
+   period) follows, on column q = c - 48 of block 1: lanes r = 0..2 take
+   psi_hi[q] on bus V times C1[r][q] into acc[2], and lane 3 takes the same
+   element on bus R times C1[3][q] into acc[0], which loads at q = 0.
+
+Lane 4
+   Lane 4 takes the other 52 (or 56) clover products of a site on its own
+   bus W, one a cycle without a break: block 0 whole, block 1 rows 0..3 at
+   the columns that lanes 0 to 3 leave, and block 1 rows 4 and 5. They go in
+   the order of the clover beat that holds their entry, so that every
+   clover value is used before the next site's beat replaces it. Lane 4
+   starts a site at position 3, 7, 6, 5 and 4 of the group's five periods
+   and issues its last products at position 2 to 6 of the next period. It
+   has two banks of twelve accumulators, one bank for each site parity:
+   accumulator 12 (n mod 2) + 3s + r holds out(s, r), and the first
+   product into an accumulator loads it. Each bank keeps its own copy of
+   emax and of e_own, loaded at the end of position P-2, where the shared
+   copies switch to the next site. Lane 4 still issues a site's last
+   products after that switch. With the shared e_own, 157 of the 1,692
+   lane-4 products of a one-slice stream would be aligned by the next
+   site's exponent (review D1). The accumulate loop reads the next product's
+   accumulator a cycle early into a base register and takes the adder's
+   result straight back when two products in a row share an accumulator,
+   so the loop never passes a 24-way select (review D3).
+
+Normalizer
+   At the end of position 3 of the next period the normalizer takes
+   out(s, r) = lane r acc[s] for lanes 0 to 3, with lane 3 acc[0] added to
+   out(3, 0). At the end of position 10 it adds lane 4's bank of the site.
+   The stages then follow as at four lanes, one position apart from 11,
+   and the seven result beats leave at positions 16..22. The normalizer's
+   emax is the site's until position P-2 of the next period.
+
+Latency and throughput
+   The last input beat of a site is its clover beat 8, at position 8 (7 in
+   a 52-cycle period). The first result beat is at position 16 of the next
+   period, so the latency is 61 unstalled cycles for every site, against
+   the bound of the shorter period plus 14, 66. Five sites take 264
+   cycles. A one-slice stream of 32 sites takes 1,689 product cycles, so
+   263.91 lane-cycles a site, and two, three and four slices give 263.98,
+   263.96 and 263.98. The testbench prints the figure unrounded.
+
+Size and outline
+   About 62,000 synthesized cells are planned: the four-lane 47,328, a
+   fifth lane, lane 4's 24 accumulators against a lane's four, the second
+   own-spinor bank, the accumulator and clover selects and the
+   normalizer's wider sums. The outline is 3:2, north-south long, at 54%
+   starting utilization, derived from the derivative's synthesis at its
+   own RTL freeze. The floorplan keeps the west-to-east order and places
+   lane 4 next to the normalizer, since lane 4's results reach the
+   normalizer last.
+
+Three lanes
+   A period is 88 cycles. A direction takes eight cycles, six of link
+   products and two in which each lane forms one third-row entry from bus
+   V and bus R into a fifth accumulator, and the clover phase takes 24
+   cycles on bus V (64..87). The bank reads move to 8d - 4, the link reads
+   to 8d - 14, the prefetch to 54 + d and the last four link slots to
+   35..38. The latency is 89 against a bound of 102, at 264 lane-cycles a
+   site.
 
 Stall and freeze
 ----------------
