@@ -517,6 +517,36 @@ between the banks and send the narrow bus V east, the link unit sits at the
 staging macros' pins, and the lanes and the normalizer fill the east side,
 ending at the output pins.
 
+Size
+   The statement of work asks for about 50,000 placed cells, and the plan
+   counted the synthesized logic and the buffers of placement. Release 1.0
+   has 47,328 cells from synthesis and 50,258 once placed, but 59,438 in
+   the routed block, 18.9% over, because hold repair at the fast corner
+   adds 8,160 buffers. Of these, 5,580 serve only scan-in pins, where a
+   chain hop from one flop's output to the next flop's scan input has no
+   logic to hold it, and most of the rest sit in front of registers that
+   take another register's value straight, such as the normalizer's
+   snapshot. The planned size of the routed four-lane block is therefore
+   about 60,000 placed cells, 50,000 of them before the clock trees.
+
+   ==================================  ======  =======
+   origin (run 09, routed)             cells   share
+   ==================================  ======  =======
+   from synthesis                      47,067  79.2%
+   hold buffers                        8,160   13.7%
+   repair buffers and inverters        2,447   4.1%
+   clock tree buffers                  621     1.0%
+   scan enable tree and lockup latch   594     1.0%
+   port buffers                        278     0.5%
+   repair re-mapped gates              170     0.3%
+   tie cells                           101     0.2%
+   placed cells                        59,438
+   ==================================  ======  =======
+
+   Taps and end caps (4,587), fill and decaps and the six macros are not
+   counted. ``scripts/cell_breakdown.py`` makes the table from the routed
+   DEF and the synthesized netlist.
+
 Outline
    The outline was derived at RTL freeze and has been fixed since, because
    the chip reserves one outline for each of its 32 tiles. At freeze,
