@@ -129,8 +129,9 @@ once. Its beats are taken when the previous stream's drain period has ended.
 
 A beat is transferred in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. The tile raises ``s_axis_tready`` only in the
-input slots of its schedule ("Input slots" in the specification) and while it
-owes a beat. A slot in which no beat is offered makes the tile owe that beat,
+input slots of its schedule ("Input slots" in the specification, and "Input"
+under "Five-lane derivative" for ``dslash_tile_l5``) and while it owes a
+beat. A slot in which no beat is offered makes the tile owe that beat,
 and the tile then stalls until the beat arrives. The tile does not rely on
 ``s_axis_tvalid`` staying high until its beat is taken.
 
@@ -164,8 +165,9 @@ after it raises ``res_hold`` (in the same cycle) and none after that until the
 cycle after ``res_hold`` falls.
 
 The latency from a site's last input beat to its first result beat is 67
-cycles that are not stalled, the same for every site ("Latency and
-throughput" in the specification).
+cycles that are not stalled at four lanes (``dslash_tile``) and 61 at five
+(``dslash_tile_l5``), the same for every site ("Latency and throughput" and
+"Five-lane derivative" in the specification).
 
 Registers
 ---------

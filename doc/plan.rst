@@ -352,9 +352,12 @@ Five-lane derivative
 --------------------
 
 The derivative raises the site rate by 25% at the same clock, with the
-same ports, macros, clocks, modes, resets and port budgets. Only the
-schedule, the lane array, the link unit's operand paths and the normalizer
-differ. Everything not named here is as at four lanes.
+same ports, registers, macros, clocks, modes, resets and port budgets.
+The sequencer, the input unit, the gather, the projector, the link unit,
+the lane array and the normalizer change, and everything not named here is
+as at four lanes. The ID register reads the same at both levels: the chip
+knows which level it places in each slot, so no lane count is given in the
+register map.
 
 Periods
    Five sites take 264 unstalled cycles in periods of 52, 53, 53, 53 and
@@ -362,12 +365,31 @@ Periods
    when n mod 5 = 0. The lead-in counts as n = -1 (53 cycles) and the drain
    as n = S for a stream of S sites. The short period comes first so that a
    stream whose site count is not a multiple of five still averages at most
-   264 lane-cycles a site.
+   264 lane-cycles a site. Every position that four lanes ties to the end
+   of the period moves with P:
+
+   ===========================================  ======  ======  ======
+   event                                        P = 66  P = 53  P = 52
+   ===========================================  ======  ======  ======
+   bank t read, direction 0 of site n+1         62, 63  49, 50  48, 49
+   link stage read, link 2 of site n+1          62, 63  49, 50  48, 49
+   exponents of site n+1 in hand, emax formed   63      50      49
+   emax, e_own and lane 4's copies switch       64      51      50
+   link register loads link 2 of site n+1       64      51      50
+   first operands of site n+1 prepared          65      52      51
+   ===========================================  ======  ======  ======
+
+   The running maximum of the prefetched exponents ends at 49, as at four
+   lanes, so a 52-cycle period has no spare cycle before emax is formed.
 
 Input
    The slots are those of four lanes, with one change: the clover beats of
    a 52-cycle site come one position earlier, beat 0 in the last position
-   (52) of the period before and beats 1..8 at 0..7. Clover beats go
+   (52) of the period before and beats 1..8 at 0..7. The lead-in therefore
+   carries site 0's clover beat 0, and a period before a 52-cycle site
+   carries up to 34 beats. The last beat of a stream, with ``s_axis_tlast``
+   high, is at position 7 when the last site has a 52-cycle period (32T - 1
+   mod 5 = 0, so T mod 5 = 3). Clover beats go
    straight from the input register into the clover register, one
    position after their slot, and never reach the site stage. The own
    spinor of site n+1 is written to the site stage at 19..21 and read back
@@ -375,12 +397,11 @@ Input
    (n+1) mod 2, because site n still uses its own bank until lane 4 ends.
 
 Memory ports
-   As at four lanes, with the reads that four lanes makes at 62 and 63 of
-   the period before moved to P-4 and P-3 (49 and 50, or 48 and 49 before
-   a 52-cycle period): bank t direction 0 and link stage direction 2 of
-   site n+1. The site stage takes only the own-spinor writes and reads. The
-   schedule checker runs every access of streams of one to five slices and
-   finds no macro with two accesses in a cycle.
+   As at four lanes, with the reads that four lanes makes at 62 and 63
+   moved to P-4 and P-3 of the same period, as the table above gives. The
+   site stage takes only the own-spinor writes and reads. The schedule
+   checker runs every access of streams of one to five slices and finds no
+   macro with two accesses in a cycle.
 
 Lanes 0 to 3
    The link phase (0..47) is that of four lanes, lane 3 rebuilding the
@@ -391,7 +412,10 @@ Lanes 0 to 3
 
 Lane 4
    Lane 4 takes the other 52 (or 56) clover products of a site on its own
-   bus W, one a cycle without a break: block 0 whole, block 1 rows 0..3 at
+   bus W, one a cycle without a break. It runs across the link phase, so
+   it can't take the element that bus V broadcasts to lanes 0 to 2, and
+   needs an own-spinor element of its own, as lane 3 does on bus R. Its
+   products are block 0 whole, block 1 rows 0..3 at
    the columns that lanes 0 to 3 leave, and block 1 rows 4 and 5. They go in
    the order of the clover beat that holds their entry, so that every
    clover value is used before the next site's beat replaces it. Lane 4
@@ -404,15 +428,15 @@ Lane 4
    copies switch to the next site. Lane 4 still issues a site's last
    products after that switch. With the shared e_own, 157 of the 1,692
    lane-4 products of a one-slice stream would be aligned by the next
-   site's exponent (review D1). The accumulate loop reads the next product's
+   site's exponent. The accumulate loop reads the next product's
    accumulator a cycle early into a base register and takes the adder's
    result straight back when two products in a row share an accumulator,
-   so the loop never passes a 24-way select (review D3).
+   so the loop never passes a 24-way select.
 
 Normalizer
    At the end of position 3 of the next period the normalizer takes
-   out(s, r) = lane r acc[s] for lanes 0 to 3, with lane 3 acc[0] added to
-   out(3, 0). At the end of position 10 it adds lane 4's bank of the site.
+   out(s, r) = lane r acc[s] for r = 0..2 and s = 0..3, with lane 3
+   acc[0] added to out(3, 0). At the end of position 10 it adds lane 4's bank of the site.
    The stages then follow as at four lanes, one position apart from 11,
    and the seven result beats leave at positions 16..22. The normalizer's
    emax is the site's until position P-2 of the next period.
@@ -424,15 +448,21 @@ Latency and throughput
    the bound of the shorter period plus 14, 66. Five sites take 264
    cycles. A one-slice stream of 32 sites takes 1,689 product cycles, so
    263.91 lane-cycles a site, and two, three and four slices give 263.98,
-   263.96 and 263.98. The testbench prints the figure unrounded.
+   263.96 and 263.98. The testbench measures the figure as lanes times the
+   sum of the site periods over the site count, and prints it unrounded.
+   Its latency figure is the latency less the shorter period, 9 against
+   14.
 
 Size and outline
    About 62,000 synthesized cells are planned: the four-lane 47,328, a
    fifth lane, lane 4's 24 accumulators against a lane's four, the second
    own-spinor bank, the accumulator and clover selects and the
-   normalizer's wider sums. The outline is 3:2, north-south long, at 54%
-   starting utilization, derived from the derivative's synthesis at its
-   own RTL freeze. The floorplan keeps the west-to-east order and places
+   normalizer's wider sums. At the four-lane ratio that is about 10,600
+   um2 of cells and about 78,000 placed cells in the routed block. The
+   outline is 3:2, north-south long, at 54% starting utilization, derived
+   from the derivative's synthesis at its own RTL freeze (about 174 x 261
+   um). It is about 12% larger than the four-lane outline and does not fit
+   a four-lane slot of the chip, so the derivative needs slots of its own. The floorplan keeps the west-to-east order and places
    lane 4 next to the normalizer, since lane 4's results reach the
    normalizer last.
 
