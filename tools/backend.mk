@@ -7,76 +7,76 @@ include tools/cts.mk
 
 # FLOW STAGES
 .PHONY: stitch cts route skew eco final gds views
-stitch: build/stitch/dslash_tile.odb
-cts: build/cts/dslash_tile.odb
-route: build/route/dslash_tile.odb
-skew: build/skew/dslash_tile.odb
-eco: build/eco/dslash_tile.odb
-final: build/final/dslash_tile.def build/final/dslash_tile.gds
-gds: build/final/dslash_tile.gds
+stitch: $(BUILD)/stitch/dslash_tile.odb
+cts: $(BUILD)/cts/dslash_tile.odb
+route: $(BUILD)/route/dslash_tile.odb
+skew: $(BUILD)/skew/dslash_tile.odb
+eco: $(BUILD)/eco/dslash_tile.odb
+final: $(BUILD)/final/dslash_tile.def $(BUILD)/final/dslash_tile.gds
+gds: $(BUILD)/final/dslash_tile.gds
 
-build/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) build/place/dslash_tile.odb FORCE
+$(BUILD)/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) $(BUILD)/place/dslash_tile.odb FORCE
 	$(write_stamp)
-build/stitch/dslash_tile.odb: build/stitch/inputs.sha256
+$(BUILD)/stitch/dslash_tile.odb: $(BUILD)/stitch/inputs.sha256
 	$(call run_stage,stitch)
 
-build/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) build/stitch/dslash_tile.odb FORCE
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/stitch/dslash_tile.odb FORCE
 	$(write_stamp)
-build/cts/dslash_tile.odb: build/cts/inputs.sha256
+$(BUILD)/cts/dslash_tile.odb: $(BUILD)/cts/inputs.sha256
 	$(call run_stage,cts)
 
-build/route/inputs.sha256: flow/route.tcl $(BACKEND_COMMON) build/cts/dslash_tile.odb FORCE
+$(BUILD)/route/inputs.sha256: flow/route.tcl $(BACKEND_COMMON) $(BUILD)/cts/dslash_tile.odb FORCE
 	$(write_stamp)
-build/route/dslash_tile.odb: build/route/inputs.sha256
+$(BUILD)/route/dslash_tile.odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,route)
 	@grep -E "DRT-9910|violations are left" $(@D)/route.log || true
 
 # The port-register skew stage and the ECO round each time the layout
 # before them on its own extraction, which finish.tcl makes from its DEF.
-build/skew/routed/dslash_tile.spef: build/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+$(BUILD)/skew/routed/dslash_tile.spef: $(BUILD)/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=build/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=$(BUILD)/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-build/skew/inputs.sha256: flow/skew.tcl scripts/clock_report.tcl $(BACKEND_COMMON) build/route/dslash_tile.odb \
-		build/skew/routed/dslash_tile.spef FORCE
+$(BUILD)/skew/inputs.sha256: flow/skew.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(BUILD)/route/dslash_tile.odb \
+		$(BUILD)/skew/routed/dslash_tile.spef FORCE
 	$(write_stamp)
-build/skew/dslash_tile.odb: build/skew/inputs.sha256
+$(BUILD)/skew/dslash_tile.odb: $(BUILD)/skew/inputs.sha256
 	$(call run_stage,skew)
 	@grep -E "^skew: " $(@D)/skew.log
 
-build/eco/routed/dslash_tile.spef: build/skew/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+$(BUILD)/eco/routed/dslash_tile.spef: $(BUILD)/skew/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=build/skew OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=$(BUILD)/skew OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-build/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) build/skew/dslash_tile.odb build/eco/routed/dslash_tile.spef FORCE
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) $(BUILD)/skew/dslash_tile.odb $(BUILD)/eco/routed/dslash_tile.spef FORCE
 	$(write_stamp)
-build/eco/dslash_tile.odb: build/eco/inputs.sha256
+$(BUILD)/eco/dslash_tile.odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,eco)
 
 # FINAL FILES
-build/final/dslash_tile.def: build/eco/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+$(BUILD)/final/dslash_tile.def: $(BUILD)/eco/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=build/eco OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=$(BUILD)/eco OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 	touch $@
 	cat $(@D)/timing_summary.txt
 
-build/final/dslash_tile.v build/final/dslash_tile.spef: build/final/dslash_tile.def
+$(BUILD)/final/dslash_tile.v $(BUILD)/final/dslash_tile.spef: $(BUILD)/final/dslash_tile.def
 	@test -f $@
 
 ASAP7_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
 ASAP7_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-build/final/dslash_tile.gds: build/final/dslash_tile.def scripts/stream_gds.py
+$(BUILD)/final/dslash_tile.gds: $(BUILD)/final/dslash_tile.def scripts/stream_gds.py
 	$(KLAYOUT) -r scripts/stream_gds.py -rd def_file=$< -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(ASAP7_LEFS)" \
 	  -rd cell_gds="$(ASAP7_GDS)" > $(@D)/stream_gds.log 2>&1 || { tail -5 $(@D)/stream_gds.log; exit 1; }
 	tail -1 $(@D)/stream_gds.log
 
-build/final/dslash_tile.png: build/final/dslash_tile.def scripts/layout_image.tcl
+$(BUILD)/final/dslash_tile.png: $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1
 
@@ -84,24 +84,24 @@ build/final/dslash_tile.png: build/final/dslash_tile.def scripts/layout_image.tc
 # Each timing view comes from a session with its corner alone, and the SS
 # session also writes the LEF abstract. A view counts as built once the
 # tool that will use it has read it back.
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff netlist gds)
 
 views: $(addsuffix .passed,$(VIEW_CHECKS))
 
-$(VIEWS)/dslash_tile_%.lib: build/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
+$(VIEWS)/dslash_tile_%.lib: $(BUILD)/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
 	@mkdir -p $(@D)/model
 	VIEW_CORNER=$* $(PNR) -log $(@D)/model/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/model/views_$*.log; exit 1; }
 
 $(VIEWS)/dslash_tile.lef: $(VIEWS)/dslash_tile_ss.lib
 	@test -f $@
 
-$(VIEWS)/dslash_tile_%.sdc: build/final/dslash_tile.def constraints/%.sdc flow/mode_sdc.tcl scripts/corners.tcl
+$(VIEWS)/dslash_tile_%.sdc: $(BUILD)/final/dslash_tile.def constraints/%.sdc flow/mode_sdc.tcl scripts/corners.tcl
 	@mkdir -p $(@D)/model
 	VIEW_MODE=$* $(PNR) -log $(@D)/model/sdc_$*.log flow/mode_sdc.tcl > /dev/null || { tail -20 $(@D)/model/sdc_$*.log; exit 1; }
 
-$(addprefix $(VIEWS)/dslash_tile,.gds .v .spef): $(VIEWS)/%: build/final/%
+$(addprefix $(VIEWS)/dslash_tile,.gds .v .spef): $(VIEWS)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -117,12 +117,12 @@ define read_back
 	    echo "$(1): failed, see $(2).log"; exit 1; fi
 endef
 
-LEF_CHECK = DEF_FILE=build/final/dslash_tile.def LEF_FILE=$(1) $(PNR) scripts/check_lef.tcl
+LEF_CHECK = DEF_FILE=$(BUILD)/final/dslash_tile.def LEF_FILE=$(1) $(PNR) scripts/check_lef.tcl
 LIBERTY_CHECK = VIEW_CORNER=$(1) LIBERTY_FILE=$(2) WORK_DIR=$(3) $(PNR) scripts/check_liberty.tcl
 NETLIST_CHECK = NETLIST_FILE=$(1) SPEF_FILE=$(2) SDC_FILES="$(3)" $(PNR) scripts/check_netlist.tcl
 GDS_CHECK = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(1) -rd lef_file=$(2)
 
-$(VIEWS)/checks/lef.passed: $(VIEWS)/dslash_tile.lef build/final/dslash_tile.def scripts/check_lef.tcl
+$(VIEWS)/checks/lef.passed: $(VIEWS)/dslash_tile.lef $(BUILD)/final/dslash_tile.def scripts/check_lef.tcl
 	$(call read_back,lef,$(basename $@),$(call LEF_CHECK,$<))
 	@touch $@
 
@@ -171,11 +171,11 @@ check-views-damaged: $(addsuffix .passed,$(VIEW_CHECKS)) $(DAMAGED)/made
 # The scan shift runs on the final netlist with the kit's cell models,
 # renamed for the L and SL libraries in a run-time copy.
 ASAP7_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-SCAN_NETLIST ?= build/final/dslash_tile.v
+SCAN_NETLIST ?= $(BUILD)/final/dslash_tile.v
 
 .PHONY: scan-shift clock-report cell-report backend-checks
-scan-shift: build/scan_shift/passed
-build/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
+scan-shift: $(BUILD)/scan_shift/passed
+$(BUILD)/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
 	@mkdir -p $(@D)
 	for vt in L SL; do \
 	  for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do \
@@ -184,35 +184,35 @@ build/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_MODELS)/empty.v; \
 	done > $@
 
-build/scan_shift/passed: $(SCAN_NETLIST) build/stitch/chain_lengths.hex build/scan_shift/cells.v \
+$(BUILD)/scan_shift/passed: $(SCAN_NETLIST) $(BUILD)/stitch/chain_lengths.hex $(BUILD)/scan_shift/cells.v \
 		tb/scan/scan_shift_tb.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
 	rm -f $@
-	$(POPPY) sim -nospecify build/scan_shift/cells.v tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
-	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=build/stitch/chain_lengths.hex \
+	$(POPPY) sim -nospecify $(BUILD)/scan_shift/cells.v tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
+	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(BUILD)/stitch/chain_lengths.hex \
 	  > $(@D)/scan_shift.log 2>&1 || { grep -v warning $(@D)/scan_shift.log | tail -12; exit 1; }
 	grep "^scan shift" $(@D)/scan_shift.log
 	touch $@
 
-clock-report: build/final/dslash_tile.def scripts/clock_report.tcl
-	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_report.txt \
-	  $(PNR) -log build/final/clock_report.log scripts/clock_report.tcl > /dev/null; \
-	  status=$$?; cat build/final/clock_report.txt; exit $$status
+clock-report: $(BUILD)/final/dslash_tile.def scripts/clock_report.tcl
+	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef REPORT_FILE=$(BUILD)/final/clock_report.txt \
+	  $(PNR) -log $(BUILD)/final/clock_report.log scripts/clock_report.tcl > /dev/null; \
+	  status=$$?; cat $(BUILD)/final/clock_report.txt; exit $$status
 
 # The skew that the top may leave between the two clock ports, from the
 # slack of the paths between them.
 .PHONY: clock-budget
-clock-budget: build/final/dslash_tile.def scripts/clock_budget.tcl
-	DEF_FILE=build/final/dslash_tile.def SPEF_FILE=build/final/dslash_tile.spef REPORT_FILE=build/final/clock_budget.txt \
-	  $(PNR) -log build/final/clock_budget.log scripts/clock_budget.tcl > /dev/null || { tail -5 build/final/clock_budget.log; exit 1; }
-	cat build/final/clock_budget.txt
+clock-budget: $(BUILD)/final/dslash_tile.def scripts/clock_budget.tcl
+	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef REPORT_FILE=$(BUILD)/final/clock_budget.txt \
+	  $(PNR) -log $(BUILD)/final/clock_budget.log scripts/clock_budget.tcl > /dev/null || { tail -5 $(BUILD)/final/clock_budget.log; exit 1; }
+	cat $(BUILD)/final/clock_budget.txt
 
-cell-report: build/final/dslash_tile.def scripts/cell_report.tcl
-	DEF_FILE=build/final/dslash_tile.def REPORT_FILE=build/final/cell_report.txt \
-	  $(PNR) -log build/final/cell_report.log scripts/cell_report.tcl > /dev/null
-	cat build/final/cell_report.txt
+cell-report: $(BUILD)/final/dslash_tile.def scripts/cell_report.tcl
+	DEF_FILE=$(BUILD)/final/dslash_tile.def REPORT_FILE=$(BUILD)/final/cell_report.txt \
+	  $(PNR) -log $(BUILD)/final/cell_report.log scripts/cell_report.tcl > /dev/null
+	cat $(BUILD)/final/cell_report.txt
 
 backend-checks: scan-shift clock-report cell-report
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf build/stitch build/cts build/route build/skew build/eco build/final build/views build/scan_shift
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/skew $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/scan_shift

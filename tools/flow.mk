@@ -14,7 +14,7 @@ TOOL_VERSIONS = $(SYNTH) --version; laypnr -version
 # so a new date on an unchanged file redoes nothing.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "lanes $(LANES)"; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -22,12 +22,13 @@ FORCE:
 .PHONY: FORCE
 
 # SYNTHESIS
-build/synth/inputs.sha256: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+# The level's lane count reaches the RTL as the define DSLASH_LANES.
+$(BUILD)/synth/inputs.sha256: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(write_stamp)
 
-build/synth/dslash_tile.v: build/synth/inputs.sha256
+$(BUILD)/synth/dslash_tile.v: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(PLATFORM_DIR) $(@D) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) tools/synth.tcl $(PLATFORM_DIR) $(@D) constraints/func.sdc $(LANES) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(@D)/results.txt > $(@D)/summary.txt
 	@grep -E "FLOW-040|FLOW-042|OUT-0|ERROR" $(@D)/synth.log >> $(@D)/summary.txt || true
 	@test -s $@
@@ -42,32 +43,32 @@ define run_stage
 	  { echo "$(1): a constraint names nothing"; rm -f $@; exit 1; }
 endef
 
-FLOW_COMMON := flow/libraries.tcl constraints/func.sdc
+FLOW_COMMON := flow/level.tcl $(LEVEL_SETTINGS) flow/libraries.tcl constraints/func.sdc
 
-build/floorplan/inputs.sha256: flow/floorplan.tcl $(FLOW_COMMON) build/synth/dslash_tile.v FORCE
+$(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/synth/dslash_tile.v FORCE
 	$(write_stamp)
-build/floorplan/dslash_tile.odb: build/floorplan/inputs.sha256
+$(BUILD)/floorplan/dslash_tile.odb: $(BUILD)/floorplan/inputs.sha256
 	$(call run_stage,floorplan)
 
-build/pdn/inputs.sha256: flow/pdn.tcl $(FLOW_COMMON) build/floorplan/dslash_tile.odb FORCE
+$(BUILD)/pdn/inputs.sha256: flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/floorplan/dslash_tile.odb FORCE
 	$(write_stamp)
-build/pdn/dslash_tile.odb: build/pdn/inputs.sha256
+$(BUILD)/pdn/dslash_tile.odb: $(BUILD)/pdn/inputs.sha256
 	$(call run_stage,pdn)
 
-build/scan/inputs.sha256: flow/scan.tcl $(FLOW_COMMON) build/pdn/dslash_tile.odb FORCE
+$(BUILD)/scan/inputs.sha256: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/pdn/dslash_tile.odb FORCE
 	$(write_stamp)
-build/scan/dslash_tile.odb: build/scan/inputs.sha256
+$(BUILD)/scan/dslash_tile.odb: $(BUILD)/scan/inputs.sha256
 	$(call run_stage,scan)
 
-build/place/inputs.sha256: flow/place.tcl flow/parasitics.tcl $(FLOW_COMMON) build/scan/dslash_tile.odb FORCE
+$(BUILD)/place/inputs.sha256: flow/place.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BUILD)/scan/dslash_tile.odb FORCE
 	$(write_stamp)
-build/place/dslash_tile.odb: build/place/inputs.sha256
+$(BUILD)/place/dslash_tile.odb: $(BUILD)/place/inputs.sha256
 	$(call run_stage,place)
 
 # EQUIVALENCE
 # eqcheck takes no path through a link and no input in its own folder, so
 # it runs in the real build folder with its inputs one level below.
-EQ_DIR = $(realpath build)/equivalence
+EQ_DIR = $(realpath build)/$(LEVEL)/equivalence
 EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) \
@@ -75,17 +76,17 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.g
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-build/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml build/place/dslash_tile.odb FORCE
+$(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml $(BUILD)/place/dslash_tile.odb FORCE
 	$(write_stamp)
 
-build/equivalence/passed: build/equivalence/inputs.sha256
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $@
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top dslash_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top dslash_tile -D DSLASH_LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	PLACED_DB=build/place/dslash_tile.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	PLACED_DB=$(BUILD)/place/dslash_tile.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(PNR) -log $(EQ_DIR)/netlist.log tools/eq_netlist.tcl > /dev/null
-	cp -r build/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed "s|LIBERTY_FILES|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	tail -1 $(EQ_DIR)/eqcheck.log

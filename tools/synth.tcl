@@ -1,5 +1,5 @@
-lassign $argv platform out sdc
-set sources [lrange $argv 3 end]
+lassign $argv platform out sdc lanes
+set sources [lrange $argv 4 end]
 set nldm $platform/lib/NLDM
 
 # LIBRARIES
@@ -37,7 +37,7 @@ set_dont_use {
 set_thread_count 4
 
 # DESIGN
-read_rtl -top dslash_tile -ignore_assertions {*}$sources
+read_rtl -top dslash_tile -define DSLASH_LANES=$lanes -ignore_assertions {*}$sources
 
 # Registers stay one for one with the RTL, holding the RTL's value, so
 # that the equivalence check and the scan swap see every flop.
