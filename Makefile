@@ -3,30 +3,43 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
+# LEVEL
+# Each level builds into build/LEVEL from one set of scripts, with its
+# settings in flow/levels and its sign-off configuration in signoff.
+LEVEL ?= dslash_tile
+BUILD := build/$(LEVEL)
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+LANES := $(shell sed -n 's/^set lanes \([0-9]\{1,\}\)$$/\1/p' $(LEVEL_SETTINGS) 2>/dev/null)
+ifeq ($(LANES),)
+$(error level $(LEVEL) has no lane count in $(LEVEL_SETTINGS))
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+export LEVEL
+
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/backend.mk
 
-PLACED_DEF := build/place/dslash_tile.def
+PLACED_DEF := $(BUILD)/place/dslash_tile.def
 
 # FLOW STAGES
 .PHONY: synth floorplan pdn scan place equivalence
-synth: build/synth/dslash_tile.v
-floorplan: build/floorplan/dslash_tile.odb
-pdn: build/pdn/dslash_tile.odb
-scan: build/scan/dslash_tile.odb
-place: build/place/dslash_tile.odb
-equivalence: build/equivalence/passed
+synth: $(BUILD)/synth/dslash_tile.v
+floorplan: $(BUILD)/floorplan/dslash_tile.odb
+pdn: $(BUILD)/pdn/dslash_tile.odb
+scan: $(BUILD)/scan/dslash_tile.odb
+place: $(BUILD)/place/dslash_tile.odb
+equivalence: $(BUILD)/equivalence/passed
 
 # CHECKS
 .PHONY: early check-floorplan ci-flow ci signoff-bench model-check
-early: build/place/dslash_tile.odb
-	signoff run signoff/dslash_tile.toml --early $(PLACED_DEF)
+early: $(BUILD)/place/dslash_tile.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-check-floorplan: build/place/dslash_tile.odb
+check-floorplan: $(BUILD)/place/dslash_tile.odb
 	DEF_FILE=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
-	  > build/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " build/place/check_floorplan.log; exit 1; }
-	grep -E "^(ok|FAIL) |failed$$" build/place/check_floorplan.log
+	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
+	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
 
 ci-flow: place check-floorplan equivalence early
 
@@ -34,7 +47,7 @@ model-check:
 	python3 -m model.check
 
 signoff-bench:
-	signoff run signoff/dslash_tile.toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: model-check unit long signoff-bench xcheck ci-flow
 	@echo "ci passed: $^"
@@ -47,7 +60,7 @@ all: final views
 # verdict, so that one run shows every miss.
 signoff: final views
 	status=0; \
-	signoff run signoff/dslash_tile.toml || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -56,19 +69,21 @@ own-checks: backend-checks xcheck check-floorplan
 # PICTURES
 # The committed pictures are made by make doc-image: doc/images/layout.png
 # from the placed DEF, and doc/images/routed.png, the README's picture,
-# from the routed one.
-.PHONY: layout-image doc-image
-doc-image: build/place/dslash_tile.odb build/final/dslash_tile.def scripts/layout_image.tcl
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/doc_image.log 2>&1
-	DEF_FILE=build/final/dslash_tile.def IMAGE_FILE=doc/images/routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_image.tcl > build/final/doc_image.log 2>&1
+# from the routed one. Another level's pictures take its name in front.
+IMAGE_PREFIX := $(if $(filter dslash_tile,$(LEVEL)),,$(LEVEL)_)
 
-layout-image: build/place/dslash_tile.png
-build/place/dslash_tile.png: build/place/dslash_tile.odb scripts/layout_image.tcl
+.PHONY: layout-image doc-image
+doc-image: $(BUILD)/place/dslash_tile.odb $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/$(IMAGE_PREFIX)layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/doc_image.log 2>&1
+	DEF_FILE=$(BUILD)/final/dslash_tile.def IMAGE_FILE=doc/images/$(IMAGE_PREFIX)routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/final/doc_image.log 2>&1
+
+layout-image: $(BUILD)/place/dslash_tile.png
+$(BUILD)/place/dslash_tile.png: $(BUILD)/place/dslash_tile.odb scripts/layout_image.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_image.tcl > build/place/layout_image.log 2>&1
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/place build/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence

@@ -1,5 +1,6 @@
+source flow/level.tcl
 source scripts/corners.tcl
-read_db build/stitch/dslash_tile.odb
+read_db $build/stitch/dslash_tile.odb
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
@@ -152,8 +153,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-file mkdir build/cts
-report_clock_latency -digits 1 > build/cts/latency_before_repair.rpt
+file mkdir $build/cts
+report_clock_latency -digits 1 > $build/cts/latency_before_repair.rpt
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0
@@ -250,19 +251,19 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_latency -digits 1 > build/cts/latency.rpt
-report_clock_skew -digits 1 > build/cts/skew.rpt
-report_cts -out_file build/cts/cts.rpt
-report_design_area > build/cts/area.rpt
-report_worst_slack -max -digits 1 > build/cts/timing.rpt
-report_tns -max -digits 1 >> build/cts/timing.rpt
-report_worst_slack -min -digits 1 >> build/cts/timing.rpt
-report_tns -min -digits 1 >> build/cts/timing.rpt
+report_clock_latency -digits 1 > $build/cts/latency.rpt
+report_clock_skew -digits 1 > $build/cts/skew.rpt
+report_cts -out_file $build/cts/cts.rpt
+report_design_area > $build/cts/area.rpt
+report_worst_slack -max -digits 1 > $build/cts/timing.rpt
+report_tns -max -digits 1 >> $build/cts/timing.rpt
+report_worst_slack -min -digits 1 >> $build/cts/timing.rpt
+report_tns -min -digits 1 >> $build/cts/timing.rpt
 foreach corner {ss ff} {
-    report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 >> build/cts/timing.rpt
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> build/cts/timing.rpt
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1 >> $build/cts/timing.rpt
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> $build/cts/timing.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> build/cts/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/cts/timing.rpt
 
-write_db build/cts/dslash_tile.odb
-write_def build/cts/dslash_tile.def
+write_db $build/cts/dslash_tile.odb
+write_def $build/cts/dslash_tile.def

@@ -1,21 +1,22 @@
+source flow/level.tcl
 source scripts/corners.tcl
-read_db build/skew/dslash_tile.odb
+read_db $build/skew/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
-file mkdir build/eco
+file mkdir $build/eco
 
 # EXTRACTED TIMING
 foreach corner $::corners {
-    read_spef -corner $corner build/eco/routed/dslash_tile.spef
+    read_spef -corner $corner $build/eco/routed/dslash_tile.spef
 }
-report_worst_slack -max -digits 1 > build/eco/before.rpt
-report_tns -max -digits 1 >> build/eco/before.rpt
-report_worst_slack -min -digits 1 >> build/eco/before.rpt
-report_tns -min -digits 1 >> build/eco/before.rpt
-report_check_types -max_slew -max_capacitance -violators >> build/eco/before.rpt
+report_worst_slack -max -digits 1 > $build/eco/before.rpt
+report_tns -max -digits 1 >> $build/eco/before.rpt
+report_worst_slack -min -digits 1 >> $build/eco/before.rpt
+report_tns -min -digits 1 >> $build/eco/before.rpt
+report_check_types -max_slew -max_capacitance -violators >> $build/eco/before.rpt
 
 proc worst_slack {side} {
     with_output_to_variable text [list report_worst_slack -$side -digits 3]
@@ -71,7 +72,7 @@ if {$setup_miss || $hold_miss || $slew_misses} {
     }
     global_route -end_incremental
 
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/eco/drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/eco/drc.rpt -verbose 1
     filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
         DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
@@ -87,6 +88,6 @@ if {$setup_miss || $hold_miss || $slew_misses} {
     puts "eco: setup, hold and slew met on the extracted layout, nothing to change"
 }
 
-write_db build/eco/dslash_tile.odb
-write_def build/eco/dslash_tile.def
-write_verilog build/eco/dslash_tile.v
+write_db $build/eco/dslash_tile.odb
+write_def $build/eco/dslash_tile.def
+write_verilog $build/eco/dslash_tile.v

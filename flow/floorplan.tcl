@@ -1,3 +1,4 @@
+source flow/level.tcl
 set platform $::env(PLATFORM_DIR)
 
 # DESIGN
@@ -7,19 +8,17 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 source flow/libraries.tcl
-read_verilog build/synth/dslash_tile.v
+read_verilog $build/synth/dslash_tile.v
 link_design dslash_tile
 read_sdc constraints/func.sdc
 
 # OUTLINE
-# The outline was fixed at RTL freeze and the chip reserves it for each
-# tile, so it is given here as figures, on the 0.432 um site grid and the
-# 0.54 um row grid. The specification's Outline paragraph derives it. The
-# utilization that the netlist gives on it is printed, with flops counted
-# at the area of their scan twin, which replaces them right after this
-# stage.
-set core_width 164.592
-set core_height 247.320
+# The outline was fixed at the level's RTL freeze and the chip reserves it
+# for each tile, so the level's settings give it as figures, on the
+# 0.432 um site grid and the 0.54 um row grid. The specification's Outline
+# paragraph derives it. The utilization that the netlist gives on it is
+# printed, with flops counted at the area of their scan twin, which
+# replaces them right after this stage.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -68,7 +67,6 @@ lassign [macros_of fakeram_256x128] link_stage site_stage
 set bank_master [$db findMaster fakeram7_256x256]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set macro_height [expr {double([$bank_master getHeight]) / $dbu}]
-set spine 25.0
 
 # Macro corners sit on a 0.432 um grid, common to the sites and the M4 and
 # M5 tracks, so the placer keeps them where they are put. Macros never
@@ -99,6 +97,6 @@ tapcell -distance 25 \
     -halo_width_x $halo -halo_width_y $halo \
     -row_min_width 14
 
-file mkdir build/floorplan
-write_db build/floorplan/dslash_tile.odb
-write_def build/floorplan/dslash_tile.def
+file mkdir $build/floorplan
+write_db $build/floorplan/dslash_tile.odb
+write_def $build/floorplan/dslash_tile.def

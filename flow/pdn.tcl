@@ -1,5 +1,6 @@
+source flow/level.tcl
 source flow/libraries.tcl
-read_db build/floorplan/dslash_tile.odb
+read_db $build/floorplan/dslash_tile.odb
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -59,6 +60,6 @@ set_io_pin_constraint -pin_names [get_ports res_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports {cfg_* clk rst_n scan_*}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
-file mkdir build/pdn
-write_db build/pdn/dslash_tile.odb
-write_def build/pdn/dslash_tile.def
+file mkdir $build/pdn
+write_db $build/pdn/dslash_tile.odb
+write_def $build/pdn/dslash_tile.def

@@ -1,5 +1,6 @@
+source flow/level.tcl
 source flow/libraries.tcl
-read_db build/scan/dslash_tile.odb
+read_db $build/scan/dslash_tile.odb
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -63,12 +64,12 @@ if {$unsupplied} {
 
 # REPORTS
 estimate_parasitics -placement
-file mkdir build/place
-report_design_area > build/place/area.rpt
-report_worst_slack -max -digits 1 > build/place/timing.rpt
-report_tns -digits 1 >> build/place/timing.rpt
-report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> build/place/timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 >> build/place/timing.rpt
+file mkdir $build/place
+report_design_area > $build/place/area.rpt
+report_worst_slack -max -digits 1 > $build/place/timing.rpt
+report_tns -digits 1 >> $build/place/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $build/place/timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 >> $build/place/timing.rpt
 
-write_db build/place/dslash_tile.odb
-write_def build/place/dslash_tile.def
+write_db $build/place/dslash_tile.odb
+write_def $build/place/dslash_tile.def

@@ -1,5 +1,6 @@
+source flow/level.tcl
 source flow/libraries.tcl
-read_db build/pdn/dslash_tile.odb
+read_db $build/pdn/dslash_tile.odb
 
 # SCAN FLOPS
 # Every flop is rebuilt as its scan twin of the same drive and threshold,
@@ -41,6 +42,6 @@ puts "scan flops: [llength $flops]"
 # The new cells join the supply nets by the grid's own rules.
 global_connect
 
-file mkdir build/scan
-write_db build/scan/dslash_tile.odb
-write_def build/scan/dslash_tile.def
+file mkdir $build/scan
+write_db $build/scan/dslash_tile.odb
+write_def $build/scan/dslash_tile.def

@@ -1,12 +1,13 @@
+source flow/level.tcl
 source scripts/corners.tcl
-read_db build/route/dslash_tile.odb
+read_db $build/route/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
 source scripts/clock_report.tcl
-file mkdir build/skew
+file mkdir $build/skew
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -162,7 +163,7 @@ proc groups_of {offsets tree} {
 # tried again for the pin. Touched nets are routed again and extracted.
 # The layout is written before each extraction.
 foreach corner $::corners {
-    read_spef -corner $corner build/skew/routed/dslash_tile.spef
+    read_spef -corner $corner $build/skew/routed/dslash_tile.spef
 }
 define_process_corner -ext_model_index 0 rules
 set tree [clock_tree_nets]
@@ -260,19 +261,19 @@ for {set round 1} {$round <= 8} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/skew/drc.rpt -verbose 1
-    write_db build/skew/dslash_tile.odb
-    write_def build/skew/dslash_tile.def
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/skew/drc.rpt -verbose 1
+    write_db $build/skew/dslash_tile.odb
+    write_def $build/skew/dslash_tile.def
 
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef build/skew/check.spef
+    write_spef $build/skew/check.spef
     foreach corner $::corners {
-        read_spef -corner $corner build/skew/check.spef
+        read_spef -corner $corner $build/skew/check.spef
     }
 }
 if {!$moved} {
-    write_db build/skew/dslash_tile.odb
-    write_def build/skew/dslash_tile.def
+    write_db $build/skew/dslash_tile.odb
+    write_def $build/skew/dslash_tile.def
 }
 
 # CHECK
@@ -281,7 +282,7 @@ lassign [worst_offset $offsets] worst worst_name
 set remaining [beyond $offsets $stage_limit]
 puts [format "skew: %d pins moved, worst %+.1f ps (%s), %d beyond %.0f ps" \
     $moved $worst $worst_name [llength $remaining] $stage_limit]
-set report [open build/skew/skew.rpt w]
+set report [open $build/skew/skew.rpt w]
 dict for {name entry} $offsets {
     puts $report [format "%-8s %+6.1f %+6.1f %s" [dict get $entry clock] [dict get $entry ss] [dict get $entry ff] $name]
 }

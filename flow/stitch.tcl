@@ -1,5 +1,6 @@
+source flow/level.tcl
 source flow/libraries.tcl
-read_db build/place/dslash_tile.odb
+read_db $build/place/dslash_tile.odb
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 
@@ -234,9 +235,9 @@ proc output_net {inst} {
     return $net
 }
 
-file mkdir build/stitch
-set report [open build/stitch/chains.txt w]
-set lengths_file [open build/stitch/chain_lengths.hex w]
+file mkdir $build/stitch
+set report [open $build/stitch/chains.txt w]
+set lengths_file [open $build/stitch/chain_lengths.hex w]
 for {set index 0} {$index < $chains} {incr index} {
     set order [dict get $orders $index]
 
@@ -379,11 +380,11 @@ estimate_parasitics -placement
 repair_design
 
 # REPORTS
-report_design_area > build/stitch/area.rpt
-report_worst_slack -max -digits 1 > build/stitch/timing.rpt
-report_tns -digits 1 >> build/stitch/timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> build/stitch/timing.rpt
+report_design_area > $build/stitch/area.rpt
+report_worst_slack -max -digits 1 > $build/stitch/timing.rpt
+report_tns -digits 1 >> $build/stitch/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/stitch/timing.rpt
 
-write_db build/stitch/dslash_tile.odb
-write_def build/stitch/dslash_tile.def
-write_verilog build/stitch/dslash_tile.v
+write_db $build/stitch/dslash_tile.odb
+write_def $build/stitch/dslash_tile.def
+write_verilog $build/stitch/dslash_tile.v

@@ -24,14 +24,16 @@ proc microns {box} {
 }
 
 # TARGETS
-# The outline fixed at RTL freeze, which the chip reserves for each tile.
-set frozen_width 164.592
-set frozen_height 247.320
+# The outline fixed at the level's RTL freeze, which the chip reserves for
+# each tile, and the spine come from the level's settings.
+source flow/level.tcl
+set frozen_width $core_width
+set frozen_height $core_height
+set spine_width $spine
 set utilization_target 0.54
 set utilization_margin 0.04
 set halo 2.0
 set least_row 14.0
-set spine_width 25.0
 set slvt_share_limit 0.28
 set top_signal_layer 7
 

@@ -3,9 +3,9 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/synth/dslash_tile.v"
-def = "build/final/dslash_tile.def"
-gds = "build/final/dslash_tile.gds"
+synth = "build/dslash_tile/synth/dslash_tile.v"
+def = "build/dslash_tile/final/dslash_tile.def"
+gds = "build/dslash_tile/final/dslash_tile.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,8 @@
+# LANES of the RTL, given to synthesis as DSLASH_LANES
+set lanes 4
+
+# FLOORPLAN
+# Outline frozen at RTL freeze, on the 0.432 um site and 0.54 um row grid
+set core_width 164.592
+set core_height 247.320
+set spine 25.0
