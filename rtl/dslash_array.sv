@@ -1,7 +1,9 @@
 // Multiply-accumulate array: issue decode and the four lanes.
 module dslash_array
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic stall,
@@ -22,6 +24,8 @@ module dslash_array
   output logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
   output logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im
 );
+
+  localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
 
   // POSITION FIELDS
   // Positions 66 and above issue nothing.
@@ -140,6 +144,7 @@ module dslash_array
     localparam bit REBUILD = lane == LANES - 1;
 
     dslash_lane #(
+      .LANES(LANES),
       .LANE(lane)
     ) u_lane (
       .clk(clk),

@@ -1,7 +1,9 @@
 // Neighbour gather from the spinor banks and the site's largest exponent.
 module dslash_gather
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic stall,

@@ -1,7 +1,9 @@
 // Input stream sink that packs beats into bank and staging words.
 module dslash_input
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic stall,

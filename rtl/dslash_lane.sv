@@ -2,6 +2,7 @@
 module dslash_lane
   import dslash_pkg::*;
 #(
+  parameter int LANES = `DSLASH_LANES,
   parameter int LANE = 0
 ) (
   input  logic clk,

@@ -1,7 +1,9 @@
 // Link unit: lane matrix entries, third-row rebuild, clover and own spinor operands.
 module dslash_link
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic [3:0] stall,         // ports and operands, clover, links, own spinor and rows
@@ -55,6 +57,7 @@ module dslash_link
   output logic [LANES-1:0] matrix_neg
 );
 
+  localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
   localparam int CLOVER_STEPS = PERIOD - LINK_CYCLES;
 
   // CLOVER EXPANSION

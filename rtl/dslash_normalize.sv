@@ -1,7 +1,9 @@
 // Lane sums, output exponent, rounding and the result beats.
 module dslash_normalize
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic stall,

@@ -1,8 +1,12 @@
 // Sizes, formats and the spin basis shared by the tile's units.
+`ifndef DSLASH_LANES
+`define DSLASH_LANES 4
+`endif
+
 package dslash_pkg;
 
   // SIZING
-  localparam int LANES = 4;
+  localparam int LANES = `DSLASH_LANES;   // the testbenches' lane count; units take their own parameter
   localparam int PERIOD = 264 / LANES;
   localparam int LINK_CYCLES = 48;
   localparam int ACC_WIDTH = 48;

@@ -1,7 +1,9 @@
 // Half-spinor projector that drives vector bus V.
 module dslash_project
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic stall,

@@ -1,7 +1,9 @@
 // Sequencer: stream state, period position, stall flags and their copies.
 module dslash_sched
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -41,6 +43,7 @@ module dslash_sched
   output logic norm_start
 );
 
+  localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
   localparam int PREAMBLE_BEATS = 720;
   localparam int RING_LAST_BASE = 240;
 

@@ -1,7 +1,9 @@
 // Wilson-clover Dirac operator tile.
 module dslash_tile
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic cfg_clk,
@@ -44,6 +46,10 @@ module dslash_tile
   output logic [7:0] scan_out
 );
 
+  if (LANES < 3 || LANES > 5) begin : g_lanes_check
+    $error("dslash_tile: LANES must be 3, 4 or 5, not %0d", LANES);
+  end
+
   // Chains are stitched after placement.
   assign scan_out = 8'd0;
 
@@ -76,7 +82,9 @@ module dslash_tile
   logic [7:0] next_base;
   logic norm_start;
 
-  dslash_sched u_sched (
+  dslash_sched #(
+    .LANES(LANES)
+  ) u_sched (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -122,7 +130,9 @@ module dslash_tile
   logic [127:0] stage_wdata;
   logic [7:0] own_exponent;
 
-  dslash_input u_input (
+  dslash_input #(
+    .LANES(LANES)
+  ) u_input (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[1]),
@@ -163,7 +173,9 @@ module dslash_tile
   logic [7:0] e_own;
   logic [7:0] norm_emax;
 
-  dslash_gather u_gather (
+  dslash_gather #(
+    .LANES(LANES)
+  ) u_gather (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[2]),
@@ -202,7 +214,9 @@ module dslash_tile
   logic [5:0] bus_v_shift;
   logic bus_v_scale;
 
-  dslash_project u_project (
+  dslash_project #(
+    .LANES(LANES)
+  ) u_project (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[3]),
@@ -242,7 +256,9 @@ module dslash_tile
   logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
   logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
 
-  dslash_link u_link (
+  dslash_link #(
+    .LANES(LANES)
+  ) u_link (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[7:4]),
@@ -287,7 +303,9 @@ module dslash_tile
   );
 
   // ARRAY
-  dslash_array u_array (
+  dslash_array #(
+    .LANES(LANES)
+  ) u_array (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[8]),
@@ -310,7 +328,9 @@ module dslash_tile
   );
 
   // NORMALIZER
-  dslash_normalize u_normalize (
+  dslash_normalize #(
+    .LANES(LANES)
+  ) u_normalize (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[9]),
