@@ -2,7 +2,8 @@
 module dslash_array
   import dslash_pkg::*;
 #(
-  parameter int LANES = `DSLASH_LANES
+  parameter int LANES = `DSLASH_LANES,
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -17,12 +18,26 @@ module dslash_array
   input  logic signed [16:0] bus_r_im,
   input  logic [5:0] bus_r_shift,
   input  logic bus_r_scale,
-  input  logic [LANES-1:0][15:0] matrix_re,
-  input  logic [LANES-1:0][15:0] matrix_im,
-  input  logic [LANES-1:0] matrix_conj,
-  input  logic [LANES-1:0] matrix_neg,
-  output logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
-  output logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im
+  input  logic [LINK_LANES-1:0][15:0] matrix_re,
+  input  logic [LINK_LANES-1:0][15:0] matrix_im,
+  input  logic [LINK_LANES-1:0] matrix_conj,
+  input  logic [LINK_LANES-1:0] matrix_neg,
+  output logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
+  output logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+
+  // LANE 4
+  input  logic signed [16:0] bus_w_re,
+  input  logic signed [16:0] bus_w_im,
+  input  logic [5:0] bus_w_shift,
+  input  logic bus_w_scale,
+  input  logic [15:0] lane4_matrix_re,
+  input  logic [15:0] lane4_matrix_im,
+  input  logic lane4_matrix_conj,
+  input  logic lane4_write,
+  input  logic [4:0] lane4_target,
+  input  logic lane4_load,
+  output logic [23:0][ACC_WIDTH-1:0] bank_re,
+  output logic [23:0][ACC_WIDTH-1:0] bank_im
 );
 
   localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
@@ -72,7 +87,8 @@ module dslash_array
   // VECTOR LANES 0..2
   // Port A takes the upper spin and port B the lower spin that the
   // reconstruction names. In the clover phase only port A runs, into
-  // acc[0] and acc[1] alternately and then acc[2].
+  // acc[0] and acc[1] alternately and then acc[2], or acc[2] alone at
+  // five lanes.
   logic [3:0] vector_write;
   logic [1:0] vector_a_target;
   logic vector_b_active;
@@ -86,7 +102,7 @@ module dslash_array
   always_comb begin
     if (link_phase) begin
       vector_a_target = {1'b0, spin};
-    end else if (clover_step < 5'd12) begin
+    end else if (clover_step < 5'd12 && LANES != 5) begin
       vector_a_target = {1'b0, clover_step[0]};
     end else begin
       vector_a_target = 2'd2;
@@ -105,7 +121,8 @@ module dslash_array
 
   // REBUILD LANE 3
   // In the link phase term 0 of a cross product loads acc[3] and term 1
-  // subtracts from it. In the clover phase acc[q mod 3] loads for q < 3.
+  // subtracts from it. In the clover phase acc[q mod 3] loads for q < 3,
+  // or at five lanes acc[0] loads at q = 0.
   logic [3:0] rebuild_write;
   logic [1:0] rebuild_target;
   logic [1:0] rebuild_phase;
@@ -116,6 +133,10 @@ module dslash_array
       rebuild_target = 2'd3;
       rebuild_phase = step[0] ? PHASE_MINUS_ONE : PHASE_PLUS_ONE;
       rebuild_load = ~step[0];
+    end else if (LANES == 5) begin
+      rebuild_target = 2'd0;
+      rebuild_phase = PHASE_PLUS_ONE;
+      rebuild_load = clover_step == 5'd0;
     end else begin
       rebuild_target = clover_column;
       rebuild_phase = PHASE_PLUS_ONE;
@@ -131,17 +152,17 @@ module dslash_array
   end
 
   // LANES
-  // The decode above follows the four-lane schedule.
-  if (LANES != 4) begin : g_lanes_check
-    $error("dslash_array supports LANES = 4 only");
+  // The decode above follows the four- and five-lane schedules.
+  if (LANES == 3) begin : g_lanes_check
+    $error("dslash_array: the three-lane schedule (rebuild on lanes 0..2, clover on bus V) is not built");
   end
 
   logic [1:0] vector_b_phase;
 
   assign vector_b_phase = reconstruction_phase(direction, spin);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam bit REBUILD = lane == LANES - 1;
+  for (genvar lane = 0; lane < LINK_LANES; lane++) begin : g_lane
+    localparam bit REBUILD = lane == LINK_LANES - 1;
 
     dslash_lane #(
       .LANES(LANES),
@@ -158,6 +179,7 @@ module dslash_array
       .issue_b_target(partner[0]),
       .issue_b_phase(vector_b_phase),
       .issue_load(REBUILD ? rebuild_load : vector_load),
+      .issue_bank_target(5'd0),
       .vector_re(REBUILD ? bus_r_re : bus_v_re),
       .vector_im(REBUILD ? bus_r_im : bus_v_im),
       .vector_shift(REBUILD ? bus_r_shift : bus_v_shift),
@@ -167,8 +189,47 @@ module dslash_array
       .matrix_conj(matrix_conj[lane]),
       .matrix_neg(matrix_neg[lane]),
       .acc_re(acc_re[lane]),
-      .acc_im(acc_im[lane])
+      .acc_im(acc_im[lane]),
+      .bank_re(),
+      .bank_im()
     );
+  end
+
+  // LANE 4
+  // Bus W carries the own spinor element, and every issue control comes from the link unit.
+  if (LANES == 5) begin : g_lane4
+    dslash_lane #(
+      .LANES(LANES),
+      .LANE(4)
+    ) u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .stall(stall),
+      .scan_en(scan_en),
+      .issue_write({3'd0, lane4_write}),
+      .issue_a_target(2'd0),
+      .issue_a_phase(PHASE_PLUS_ONE),
+      .issue_b_active(1'b0),
+      .issue_b_target(1'b0),
+      .issue_b_phase(PHASE_PLUS_ONE),
+      .issue_load(lane4_load),
+      .issue_bank_target(lane4_target),
+      .vector_re(bus_w_re),
+      .vector_im(bus_w_im),
+      .vector_shift(bus_w_shift),
+      .vector_scale(bus_w_scale),
+      .matrix_re(lane4_matrix_re),
+      .matrix_im(lane4_matrix_im),
+      .matrix_conj(lane4_matrix_conj),
+      .matrix_neg(1'b0),
+      .acc_re(),
+      .acc_im(),
+      .bank_re(bank_re),
+      .bank_im(bank_im)
+    );
+  end else begin : g_no_lane4
+    assign bank_re = '0;
+    assign bank_im = '0;
   end
 
 endmodule

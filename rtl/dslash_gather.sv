@@ -20,6 +20,7 @@ module dslash_gather
   input  logic [4:0] site_k,
   input  logic [1:0] next_t,        // slice of site n+1, mod 4
   input  logic [4:0] next_k,
+  input  logic short_period,
 
   // WRITE REQUEST FROM THE INPUT
   input  logic bank_write,
@@ -37,7 +38,8 @@ module dslash_gather
   output logic [255:0] bank_word,
   output logic [7:0] emax,
   output logic [7:0] e_own,
-  output logic [7:0] norm_emax
+  output logic [7:0] norm_emax,
+  output logic [1:0][5:0] clover_shift   // five lanes: lane 4's own-product shift, one per site parity
 );
 
   // NEIGHBOUR INDEX
@@ -63,9 +65,19 @@ module dslash_gather
     endcase
   endfunction
 
+  // PERIOD END
+  // Positions tied to the end of the period P: 66 at four lanes, 52 or 53 at five.
+  logic [6:0] period_length;
+
+  if (LANES == 5) begin : g_five_length
+    assign period_length = short_period ? 7'd52 : 7'd53;
+  end else begin : g_length
+    assign period_length = 7'd66;
+  end
+
   // READ DECODE
   // Reads are decoded two positions ahead: site n's directions 1..7 at 6d-4 and 6d-3, the prefetch of site n+1 at 40+d
-  // and its direction 0 at 62 and 63. The decode is registered, and the neighbour's bank and address are formed from
+  // and its direction 0 at P-4 and P-3. The decode is registered, and the neighbour's bank and address are formed from
   // it one position ahead.
   logic read;
   logic read_next_site;
@@ -84,11 +96,16 @@ module dslash_gather
       read_next_site = 1'b1;
       read_direction = position[2:0] + 3'd2;
       read_word = 1'b1;
-    end else if (position == 7'd60 || position == 7'd61) begin
+    end else if (LANES != 5 && (position == 7'd60 || position == 7'd61)) begin
       read = has_next;
       read_next_site = 1'b1;
       read_direction = 3'd0;
       read_word = position[0];
+    end else if (LANES == 5 && (position == period_length - 7'd6 || position == period_length - 7'd5)) begin
+      read = has_next;
+      read_next_site = 1'b1;
+      read_direction = 3'd0;
+      read_word = (position == period_length - 7'd5);
     end
   end
 
@@ -211,11 +228,15 @@ module dslash_gather
   end
 
   // SITE EXPONENTS
-  // Both switch at the end of position 64, so position 65 already prepares the next site's first element.
+  // Both switch at the end of position P-2, so position P-1 already prepares the next site's first element.
   logic switch_enable;
   logic switch_clk;
 
-  assign switch_enable = (~stall & (in_leadin | in_site) & (position == 7'd64)) | ~rst_n;
+  if (LANES == 5) begin : g_five_switch
+    assign switch_enable = (~stall & (in_leadin | in_site) & (position == period_length - 7'd2)) | ~rst_n;
+  end else begin : g_switch
+    assign switch_enable = (~stall & (in_leadin | in_site) & (position == 7'd64)) | ~rst_n;
+  end
 
   dslash_clock_gate u_switch_gate (
     .clk(clk),
@@ -228,6 +249,43 @@ module dslash_gather
     emax <= emax_next_q;
     e_own <= own_exponent;
     norm_emax <= emax;
+  end
+
+  // LANE 4 SHIFTS
+  // Lane 4 issues a site's last clover products after the switch, so it keeps the shift emax - e_own of each site
+  // parity. Site n+1's copy loads with the switch, while site n's copy still serves.
+  if (LANES == 5) begin : g_five_shift
+    logic [7:0] distance;
+    logic [5:0] shift;
+    logic [1:0][5:0] shift_q;
+
+    assign distance = emax_next_q - own_exponent;
+    assign shift = (distance > 8'd63) ? 6'd63 : distance[5:0];
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic enable;
+      logic gclk;
+      logic [5:0] value_q;
+
+      assign enable = (switch_enable & (next_k[0] == 1'(parity))) | ~rst_n;
+
+      dslash_clock_gate u_shift_gate (
+        .clk(clk),
+        .enable(enable),
+        .scan_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        value_q <= shift;
+      end
+
+      assign shift_q[parity] = value_q;
+    end
+
+    assign clover_shift = shift_q;
+  end else begin : g_no_shift
+    assign clover_shift = '0;
   end
 
   // CHECKS

@@ -25,6 +25,7 @@ module dslash_input
   input  logic last_site,
   input  logic [7:0] site_base,
   input  logic [7:0] next_base,
+  input  logic short_period,
 
   // WRITE REQUESTS FOR THE NEXT POSITION
   output logic bank_write,
@@ -36,6 +37,7 @@ module dslash_input
   output logic site_write,
   output logic [7:0] site_write_addr,
   output logic [127:0] stage_wdata,
+  output logic [8:0] clover_load,   // five lanes: clover register words that load from stage_wdata
 
   // STATUS
   output logic [7:0] own_exponent,
@@ -73,7 +75,11 @@ module dslash_input
   logic [3:0] link_word;
 
   assign fill_slot = slot & (in_preamble | (position >= 7'd9 && position <= 7'd17));
-  assign clover_slot = slot & in_site & (position <= 7'd8);
+  if (LANES == 5) begin : g_five_clover_slot
+    assign clover_slot = slot & ((in_site & (position <= 7'd8)) | (position == 7'd52));
+  end else begin : g_clover_slot
+    assign clover_slot = slot & in_site & (position <= 7'd8);
+  end
   assign own_slot = slot & ~in_preamble & (position >= 7'd18 && position <= 7'd20);
 
   always_comb begin
@@ -151,8 +157,13 @@ module dslash_input
   assign bank_write_index = fill_bank_q;
   assign bank_write_addr = {fill_index_q, fill_beat_q == 2'd2};
 
-  assign site_write = clover_slot | own_slot;
-  assign site_write_addr = clover_slot ? site_base + 8'(position) : next_base + 8'(position - 7'd9);
+  if (LANES == 5) begin : g_five_site_write
+    assign site_write = own_slot;
+    assign site_write_addr = next_base + 8'(position - 7'd9);
+  end else begin : g_site_write
+    assign site_write = clover_slot | own_slot;
+    assign site_write_addr = clover_slot ? site_base + 8'(position) : next_base + 8'(position - 7'd9);
+  end
 
   assign link_write = link_slot;
   assign link_write_addr = next_base + 8'(link_word);
@@ -180,7 +191,7 @@ module dslash_input
       check_q <= 1'b0;
     end else begin
       word1_q <= fill_slot & (fill_beat_q == 2'd2);
-      expect_last_q <= in_site & last_site & (position == 7'd8);
+      expect_last_q <= in_site & last_site & (position == ((LANES == 5 && short_period) ? 7'd7 : 7'd8));
       check_q <= slot;
     end
   end
@@ -191,6 +202,29 @@ module dslash_input
   // FRAMING
   // The beat of the previous slot is checked in the cycle that writes it.
   assign framing_error = ~stall & check_q & (last_q ^ expect_last_q);
+
+  // CLOVER BEATS
+  // At five lanes each clover beat goes from the input register straight to its clover register word, in the cycle
+  // after its slot. The beat of the slot at position 52 is beat 0 of a short site, whose positions 0..7 carry beats
+  // 1..8.
+  if (LANES == 5) begin : g_five_clover
+    logic [3:0] beat;
+    logic [8:0] load_q;
+
+    assign beat = (position == 7'd52) ? 4'd0 : 4'(position) + 4'(short_period);
+
+    always_ff @(posedge control_clk) begin
+      if (!rst_n) begin
+        load_q <= 9'd0;
+      end else begin
+        load_q <= clover_slot ? 9'd1 << beat : 9'd0;
+      end
+    end
+
+    assign clover_load = load_q;
+  end else begin : g_staged_clover
+    assign clover_load = 9'd0;
+  end
 
   // OWN EXPONENT
   // The own spinor's third beat is in the input register at position 21.

@@ -18,6 +18,7 @@ module dslash_lane
   input  logic issue_b_target,          // 0: acc[2], 1: acc[3]
   input  logic [1:0] issue_b_phase,
   input  logic issue_load,
+  input  logic [4:0] issue_bank_target,  // banked lane: accumulator 0..23
 
   // OPERANDS
   input  logic signed [16:0] vector_re,
@@ -30,10 +31,14 @@ module dslash_lane
   input  logic matrix_neg,
 
   output logic [3:0][ACC_WIDTH-1:0] acc_re,
-  output logic [3:0][ACC_WIDTH-1:0] acc_im
+  output logic [3:0][ACC_WIDTH-1:0] acc_im,
+  output logic [23:0][ACC_WIDTH-1:0] bank_re,
+  output logic [23:0][ACC_WIDTH-1:0] bank_im
 );
 
-  localparam bit TWO_PORTS = LANE < LANES - 1;
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES;
+  localparam bit TWO_PORTS = LANE < LINK_LANES - 1;
+  localparam bit BANKED = LANE == 4;
   localparam int COMBINED_WIDTH = 34;
   localparam int ALIGNED_WIDTH = 37;
 
@@ -316,7 +321,7 @@ module dslash_lane
     assign write_im = {4{sum_a_im}};
   end
 
-  for (genvar index = 0; index < 4; index++) begin : g_acc
+  for (genvar index = 0; index < (BANKED ? 0 : 4); index++) begin : g_acc
     logic [ACC_WIDTH-1:0] value_re_q;
     logic [ACC_WIDTH-1:0] value_im_q;
     logic acc_gclk;
@@ -335,6 +340,78 @@ module dslash_lane
 
     assign acc_re[index] = value_re_q;
     assign acc_im[index] = value_im_q;
+  end
+
+  // BANKED ACCUMULATORS
+  // Lane 4 has 24 accumulators, so its loop does not read through a 24-way select. The next product's accumulator is
+  // read one cycle early into a base register, and when it is the one that the product ahead writes in that cycle,
+  // the adder's result is taken instead.
+  if (BANKED) begin : g_bank
+    logic [4:0] multiply_target_q;
+    logic [4:0] combine_target_q;
+    logic [4:0] align_target_q;
+    logic [ACC_WIDTH-1:0] base_re_q;
+    logic [ACC_WIDTH-1:0] base_im_q;
+    logic [ACC_WIDTH-1:0] sum_re;
+    logic [ACC_WIDTH-1:0] sum_im;
+    logic [23:0][ACC_WIDTH-1:0] value_re;
+    logic [23:0][ACC_WIDTH-1:0] value_im;
+    logic bypass;
+
+    always_ff @(posedge multiply_gclk) begin
+      multiply_target_q <= issue_bank_target;
+    end
+
+    always_ff @(posedge combine_gclk) begin
+      combine_target_q <= multiply_target_q;
+    end
+
+    assign sum_re = base_re_q + extended_re;
+    assign sum_im = base_im_q + extended_im;
+    assign bypass = align_write_q[0] & (align_target_q == combine_target_q);
+
+    always_ff @(posedge align_gclk) begin
+      align_target_q <= combine_target_q;
+      if (combine_load_q) begin
+        base_re_q <= '0;
+        base_im_q <= '0;
+      end else if (bypass) begin
+        base_re_q <= sum_re;
+        base_im_q <= sum_im;
+      end else begin
+        base_re_q <= value_re[combine_target_q];
+        base_im_q <= value_im[combine_target_q];
+      end
+    end
+
+    for (genvar index = 0; index < 24; index++) begin : g_acc
+      logic [ACC_WIDTH-1:0] value_re_q;
+      logic [ACC_WIDTH-1:0] value_im_q;
+      logic acc_gclk;
+
+      dslash_clock_gate u_gate_acc (
+        .clk(clk),
+        .enable((align_write_q[0] & (align_target_q == 5'(index)) & ~stall) | ~rst_n),
+        .scan_en(scan_en),
+        .gclk(acc_gclk)
+      );
+
+      always_ff @(posedge acc_gclk) begin
+        value_re_q <= sum_re;
+        value_im_q <= sum_im;
+      end
+
+      assign value_re[index] = value_re_q;
+      assign value_im[index] = value_im_q;
+    end
+
+    assign bank_re = value_re;
+    assign bank_im = value_im;
+    assign acc_re = '0;
+    assign acc_im = '0;
+  end else begin : g_no_bank
+    assign bank_re = '0;
+    assign bank_im = '0;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 module dslash_link
   import dslash_pkg::*;
 #(
-  parameter int LANES = `DSLASH_LANES
+  parameter int LANES = `DSLASH_LANES,
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -19,12 +20,18 @@ module dslash_link
   input  logic last_slice,
   input  logic [7:0] site_base,
   input  logic [7:0] next_base,
+  input  logic short_period,        // five lanes: site n's period is 52 cycles
+  input  logic [2:0] site_phase,    // five lanes: n mod 5
+  input  logic site_parity,         // n mod 2
+  input  logic next_parity,         // (n+1) mod 2
 
   // WRITE REQUESTS FROM THE INPUT
   input  logic link_write,
   input  logic [7:0] link_write_addr,
   input  logic site_write,
   input  logic [7:0] site_write_addr,
+  input  logic [127:0] stage_wdata,
+  input  logic [8:0] clover_load,   // five lanes: clover words taken straight from the input
 
   // STAGING PORTS
   output logic link_ce,
@@ -41,6 +48,7 @@ module dslash_link
   input  logic [ACC_WIDTH-1:0] rebuild_im,
   input  logic [7:0] emax,
   input  logic [7:0] e_own,
+  input  logic [1:0][5:0] clover_shift,
 
   // OPERANDS
   output logic signed [16:0] clover_v_re,
@@ -51,14 +59,27 @@ module dslash_link
   output logic signed [16:0] bus_r_im,
   output logic [5:0] bus_r_shift,
   output logic bus_r_scale,
-  output logic [LANES-1:0][15:0] matrix_re,
-  output logic [LANES-1:0][15:0] matrix_im,
-  output logic [LANES-1:0] matrix_conj,
-  output logic [LANES-1:0] matrix_neg
+  output logic [LINK_LANES-1:0][15:0] matrix_re,
+  output logic [LINK_LANES-1:0][15:0] matrix_im,
+  output logic [LINK_LANES-1:0] matrix_conj,
+  output logic [LINK_LANES-1:0] matrix_neg,
+
+  // LANE 4
+  output logic signed [16:0] bus_w_re,
+  output logic signed [16:0] bus_w_im,
+  output logic [5:0] bus_w_shift,
+  output logic bus_w_scale,
+  output logic [15:0] lane4_matrix_re,
+  output logic [15:0] lane4_matrix_im,
+  output logic lane4_matrix_conj,
+  output logic lane4_write,
+  output logic [4:0] lane4_target,
+  output logic lane4_load
 );
 
   localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
-  localparam int CLOVER_STEPS = PERIOD - LINK_CYCLES;
+  localparam int CLOVER_STEPS = (LANES == 5) ? 5 : PERIOD - LINK_CYCLES;
+  localparam int OWN_WORDS = (LANES == 5) ? 6 : 3;
 
   // CLOVER EXPANSION
   // Value index of the real part of block entry (row, col). The imaginary part follows it, and a diagonal entry has
@@ -76,12 +97,15 @@ module dslash_link
   endfunction
 
   // Block, row and column that lane serves at clover step q.
+  // At five lanes lanes 0..3 take column q of block 1, rows 0..3.
   function automatic int clover_block(input int lane, input int q);
-    clover_block = (lane < 3 && q < 12) ? 0 : 1;
+    clover_block = (lane < 3 && q < 12 && LANES != 5) ? 0 : 1;
   endfunction
 
   function automatic int clover_row(input int lane, input int q);
-    if (lane == 3) begin
+    if (LANES == 5) begin
+      clover_row = lane;
+    end else if (lane == 3) begin
       clover_row = 3 + q % 3;
     end else if (q < 12) begin
       clover_row = 3 * (q % 2) + lane;
@@ -91,7 +115,9 @@ module dslash_link
   endfunction
 
   function automatic int clover_col(input int lane, input int q);
-    if (lane == 3) begin
+    if (LANES == 5) begin
+      clover_col = q;
+    end else if (lane == 3) begin
       clover_col = q / 3;
     end else if (q < 12) begin
       clover_col = q / 2;
@@ -103,6 +129,16 @@ module dslash_link
   function automatic int clover_entry(input int lane, input int q);
     clover_entry = clover_index(clover_block(lane, q), clover_row(lane, q), clover_col(lane, q));
   endfunction
+
+  // PERIOD END
+  // Positions tied to the end of the period P: 66 at four lanes, 52 or 53 at five.
+  logic [6:0] period_length;
+
+  if (LANES == 5) begin : g_five_length
+    assign period_length = short_period ? 7'd52 : 7'd53;
+  end else begin : g_length
+    assign period_length = 7'd66;
+  end
 
   // PORT DECODE
   // Reads of both staging macros are decoded two positions ahead and registered, so that the port registers only
@@ -119,43 +155,67 @@ module dslash_link
   assign ahead = position + 7'd2;
 
   // Link L sits in words floor(3L/2) and the next. Links 3..7 of site n are read at 6L-16 and 6L-15, links 0..2 of
-  // site n+1 at 32, 38 and 62.
+  // site n+1 at 32, 38 and P-4.
+  logic link_end_first;
+  logic link_end_second;
+
   assign link_site_slot = ahead inside {7'd2, 7'd3, 7'd8, 7'd9, 7'd14, 7'd15, 7'd20, 7'd21, 7'd26, 7'd27};
-  assign link_next_slot = ahead inside {7'd32, 7'd33, 7'd38, 7'd39, 7'd62, 7'd63};
+
+  if (LANES == 5) begin : g_five_link_slot
+    assign link_end_first = ahead == period_length - 7'd4;
+    assign link_end_second = ahead == period_length - 7'd3;
+    assign link_next_slot = (ahead inside {7'd32, 7'd33, 7'd38, 7'd39}) | link_end_first | link_end_second;
+  end else begin : g_link_slot
+    assign link_end_first = 1'b0;
+    assign link_end_second = 1'b0;
+    assign link_next_slot = ahead inside {7'd32, 7'd33, 7'd38, 7'd39, 7'd62, 7'd63};
+  end
 
   always_comb begin
-    case (ahead)
-      7'd2: link_word = 4'd4;
-      7'd3: link_word = 4'd5;
-      7'd8: link_word = 4'd6;
-      7'd9: link_word = 4'd7;
-      7'd14: link_word = 4'd7;
-      7'd15: link_word = 4'd8;
-      7'd20: link_word = 4'd9;
-      7'd21: link_word = 4'd10;
-      7'd26: link_word = 4'd10;
-      7'd27: link_word = 4'd11;
-      7'd33: link_word = 4'd1;
-      7'd38: link_word = 4'd1;
-      7'd39: link_word = 4'd2;
-      7'd62: link_word = 4'd3;
-      7'd63: link_word = 4'd4;
-      default: link_word = 4'd0;
-    endcase
+    if (link_end_first) begin
+      link_word = 4'd3;
+    end else if (link_end_second) begin
+      link_word = 4'd4;
+    end else begin
+      case (ahead)
+        7'd2: link_word = 4'd4;
+        7'd3: link_word = 4'd5;
+        7'd8: link_word = 4'd6;
+        7'd9: link_word = 4'd7;
+        7'd14: link_word = 4'd7;
+        7'd15: link_word = 4'd8;
+        7'd20: link_word = 4'd9;
+        7'd21: link_word = 4'd10;
+        7'd26: link_word = 4'd10;
+        7'd27: link_word = 4'd11;
+        7'd33: link_word = 4'd1;
+        7'd38: link_word = 4'd1;
+        7'd39: link_word = 4'd2;
+        7'd62: link_word = 4'd3;
+        7'd63: link_word = 4'd4;
+        default: link_word = 4'd0;
+      endcase
+    end
   end
 
   assign link_read = (link_site_slot & in_site) | (link_next_slot & has_next);
   assign link_read_addr = (link_next_slot ? next_base : site_base) + 8'(link_word);
 
-  // Clover words at 10..18 and own spinor words 9..11 at 22..24.
-  always_comb begin
-    site_read = 1'b0;
-    site_read_addr = site_base + 8'(ahead - 7'd10);
-    if (ahead >= 7'd10 && ahead <= 7'd18) begin
-      site_read = in_site;
-    end else if (ahead >= 7'd22 && ahead <= 7'd24) begin
-      site_read = in_site;
-      site_read_addr = site_base + 8'(ahead - 7'd13);
+  // Clover words at 10..18 and own spinor words 9..11 at 22..24. At five lanes only the own spinor is staged, and it
+  // is read for site n+1 right after its write.
+  if (LANES == 5) begin : g_five_site_read
+    assign site_read = has_next & (ahead >= 7'd22) & (ahead <= 7'd24);
+    assign site_read_addr = next_base + 8'(ahead - 7'd13);
+  end else begin : g_site_read
+    always_comb begin
+      site_read = 1'b0;
+      site_read_addr = site_base + 8'(ahead - 7'd10);
+      if (ahead >= 7'd10 && ahead <= 7'd18) begin
+        site_read = in_site;
+      end else if (ahead >= 7'd22 && ahead <= 7'd24) begin
+        site_read = in_site;
+        site_read_addr = site_base + 8'(ahead - 7'd13);
+      end
     end
   end
 
@@ -216,10 +276,17 @@ module dslash_link
 
   assign in_turn = in_site | has_next;
 
-  assign first_word = (in_site & (position inside {7'd3, 7'd9, 7'd15, 7'd21, 7'd27}))
-    | (in_turn & (position inside {7'd33, 7'd39, 7'd63}));
-  assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
-    | (in_turn & (position inside {7'd34, 7'd40, 7'd64}));
+  if (LANES == 5) begin : g_five_words
+    assign first_word = (in_site & (position inside {7'd3, 7'd9, 7'd15, 7'd21, 7'd27}))
+      | (in_turn & ((position inside {7'd33, 7'd39}) | (position == period_length - 7'd3)));
+    assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
+      | (in_turn & ((position inside {7'd34, 7'd40}) | (position == period_length - 7'd2)));
+  end else begin : g_words
+    assign first_word = (in_site & (position inside {7'd3, 7'd9, 7'd15, 7'd21, 7'd27}))
+      | (in_turn & (position inside {7'd33, 7'd39, 7'd63}));
+    assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
+      | (in_turn & (position inside {7'd34, 7'd40, 7'd64}));
+  end
   assign odd_link = position inside {7'd4, 7'd16, 7'd28, 7'd40};
 
   assign first_word_enable = (~stall[2] & first_word) | ~rst_n;
@@ -285,16 +352,21 @@ module dslash_link
   end
 
   // CLOVER AND OWN SPINOR
-  // Clover words of site n come back at 11..19 and its own spinor at 23..25.
+  // Clover words of site n come back at 11..19 and its own spinor at 23..25. At five lanes the clover words come
+  // from the input register, and the own spinor of site n+1 comes back at 23..25 into the bank of its parity.
   logic [8:0][127:0] clover_q;
-  logic [2:0][127:0] own_q;
+  logic [OWN_WORDS-1:0][127:0] own_q;
 
   for (genvar i = 0; i < 9; i++) begin : g_clover
     logic enable;
     logic gclk;
     logic [127:0] word_q;
 
-    assign enable = (~stall[1] & in_site & (position == 7'(11 + i))) | ~rst_n;
+    if (LANES == 5) begin : g_direct
+      assign enable = (~stall[1] & clover_load[i]) | ~rst_n;
+    end else begin : g_staged
+      assign enable = (~stall[1] & in_site & (position == 7'(11 + i))) | ~rst_n;
+    end
 
     dslash_clock_gate u_clover_gate (
       .clk(clk),
@@ -304,18 +376,22 @@ module dslash_link
     );
 
     always_ff @(posedge gclk) begin
-      word_q <= site_rdata;
+      word_q <= (LANES == 5) ? stage_wdata : site_rdata;
     end
 
     assign clover_q[i] = word_q;
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_own
+  for (genvar i = 0; i < OWN_WORDS; i++) begin : g_own
     logic enable;
     logic gclk;
     logic [127:0] word_q;
 
-    assign enable = (~stall[3] & in_site & (position == 7'(23 + i))) | ~rst_n;
+    if (LANES == 5) begin : g_banked
+      assign enable = (~stall[3] & has_next & (next_parity == 1'(i / 3)) & (position == 7'(23 + i % 3))) | ~rst_n;
+    end else begin : g_single
+      assign enable = (~stall[3] & in_site & (position == 7'(23 + i))) | ~rst_n;
+    end
 
     dslash_clock_gate u_own_gate (
       .clk(clk),
@@ -459,13 +535,13 @@ module dslash_link
   logic [2:0][8:0] entry_q;
   logic [2:0] rebuild_a_q;          // row 0 entry on bus R
   logic [2:0] rebuild_b_q;          // row 1 entry at lane 3
-  logic [LANES-1:0][CLOVER_STEPS-1:0] clover_step_q;  // one copy a lane, for fan-out
+  logic [LINK_LANES-1:0][CLOVER_STEPS-1:0] clover_step_q;  // one copy a lane, for fan-out
   logic [5:0] own_high_q;           // psi_hi element on bus R
   logic decode_enable;
   logic decode_clk;
 
   always_comb begin
-    if (position >= 7'd64) begin
+    if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
       issue_direction = 4'd0;
     end else if (step >= 3'd4) begin
       issue_direction = direction + 4'd1;
@@ -474,7 +550,14 @@ module dslash_link
     end
   end
 
-  assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  // At five lanes the period ends at step 2 to 4 of direction 8, so its last two positions name steps 0 and 1 of the
+  // next period's direction 0 directly.
+  if (LANES == 5) begin : g_five_issue_step
+    assign issue_step = (position >= period_length - 7'd2) ? 3'(position == period_length - 7'd1)
+                      : (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  end else begin : g_issue_step
+    assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  end
   assign column = (issue_step >= 3'd3) ? 2'(issue_step - 3'd3) : 2'(issue_step);
   assign clover_step = 5'(position - 7'd46);
 
@@ -515,8 +598,8 @@ module dslash_link
       end
       rebuild_a_q <= 3'd1 << rebuild_a;
       rebuild_b_q <= 3'd1 << rebuild_b;
-      clover_step_q <= {LANES{CLOVER_STEPS'(1) << clover_step}};
-      own_high_q <= 6'd1 << (clover_step / 5'd3);
+      clover_step_q <= {LINK_LANES{CLOVER_STEPS'(1) << clover_step}};
+      own_high_q <= (LANES == 5) ? 6'd1 << clover_step : 6'd1 << (clover_step / 5'd3);
     end
   end
 
@@ -527,9 +610,9 @@ module dslash_link
   logic [2:0][31:0] rebuilt_row;
   logic [LANES-1:0][15:0] link_re;
   logic [LANES-1:0][15:0] link_im;
-  logic [LANES-1:0][15:0] clover_re;
-  logic [LANES-1:0][15:0] clover_im;
-  logic [LANES-1:0] clover_conj;
+  logic [LINK_LANES-1:0][15:0] clover_re;
+  logic [LINK_LANES-1:0][15:0] clover_im;
+  logic [LINK_LANES-1:0] clover_conj;
   logic [31:0] rebuild_vector;
   logic [31:0] own_vector;
   logic [15:0] vector_re;
@@ -540,7 +623,11 @@ module dslash_link
 
   assign newest_pointer = {pointer_q[0], pointer_q[2:1]};
   assign clover_values = clover_q;
-  assign own_elements = own_q;
+  if (LANES == 5) begin : g_five_site_own
+    assign own_elements = site_parity ? own_q[5:3] : own_q[2:0];
+  end else begin : g_site_own
+    assign own_elements = own_q;
+  end
 
   always_comb begin
     oldest_link = '0;
@@ -573,7 +660,7 @@ module dslash_link
   end
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
       clover_re[lane] = '0;
       clover_im[lane] = '0;
       clover_conj[lane] = 1'b0;
@@ -589,7 +676,8 @@ module dslash_link
     end
   end
 
-  // Lane 3 takes the rebuild's row 0 entry in the link phase and psi_hi[q div 3] in the clover phase.
+  // Lane 3 takes the rebuild's row 0 entry in the link phase and psi_hi[q div 3] in the clover phase, or psi_hi[q] at
+  // five lanes.
   always_comb begin
     own_vector = '0;
     for (int j = 0; j < 6; j++) begin
@@ -622,7 +710,7 @@ module dslash_link
   );
 
   always_ff @(posedge operand_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
       if (link_phase_q) begin
         matrix_re[lane] <= link_re[lane];
         matrix_im[lane] <= link_im[lane];
@@ -643,7 +731,7 @@ module dslash_link
 
   // CLOVER ELEMENT FOR BUS V
   // Registered one cycle before the projector's bus register, which takes it in the clover phase. At step q, lanes 0..2
-  // take psi_lo[q div 2] for q < 12 and psi_hi[q - 12] after.
+  // take psi_lo[q div 2] for q < 12 and psi_hi[q - 12] after, or psi_hi[q] at five lanes.
   logic [6:0] clover_v_issue;
   logic [3:0] clover_v_element;
   logic [15:0][31:0] own_padded;
@@ -652,9 +740,13 @@ module dslash_link
 
   assign own_padded = {128'd0, own_elements};
   assign clover_v_issue = position + 7'd2;
-  assign clover_v_element = (clover_v_issue < 7'd60) ? 4'((clover_v_issue - 7'd48) >> 1) : 4'(clover_v_issue - 7'd54);
-
-  assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= 7'd63)) | ~rst_n;
+  if (LANES == 5) begin : g_five_clover_v
+    assign clover_v_element = 4'(clover_v_issue - 7'd42);
+    assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= period_length - 7'd3)) | ~rst_n;
+  end else begin : g_clover_v
+    assign clover_v_element = (clover_v_issue < 7'd60) ? 4'((clover_v_issue - 7'd48) >> 1) : 4'(clover_v_issue - 7'd54);
+    assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= 7'd63)) | ~rst_n;
+  end
 
   dslash_clock_gate u_clover_v_gate (
     .clk(clk),
@@ -668,6 +760,204 @@ module dslash_link
     clover_v_im <= 17'(signed'(own_padded[clover_v_element][31:16]));
     clover_v_shift <= own_shift;
     clover_v_scale <= 1'b1;
+  end
+
+  // LANE 4 PRODUCTS
+  localparam int STEPS = 56;
+  localparam int KEYS = 42;                        // 21 distinct entries a block
+
+  typedef logic [STEPS-1:0][7:0] product_table_t;  // load, block, row, column
+
+  // Index of entry (row, col) among the block's 21: diagonal first, then the upper triangle by rows.
+  function automatic int entry_key(input int block, input int row, input int col);
+    int low;
+    int high;
+    low = (row < col) ? row : col;
+    high = (row < col) ? col : row;
+    if (row == col) begin
+      entry_key = 21 * block + row;
+    end else begin
+      entry_key = 21 * block + 6 + low * (11 - low) / 2 + high - low - 1;
+    end
+  endfunction
+
+  function automatic product_table_t product_table(input int columns);
+    int index;
+    logic [11:0] loaded;
+    index = 0;
+    loaded = '0;
+    product_table = '0;
+    for (int beat = 0; beat < 9; beat++) begin
+      for (int block = 0; block < 2; block++) begin
+        for (int row = 0; row < 6; row++) begin
+          for (int col = 0; col < 6; col++) begin
+            if (clover_index(block, row, col) / 8 == beat && !(block == 1 && row < 4 && col < columns)) begin
+              product_table[index] = {~loaded[6 * block + row], 1'(block), 3'(row), 3'(col)};
+              loaded[6 * block + row] = 1'b1;
+              index++;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // LANE 4
+  // Lane 4 takes the clover products that lanes 0..3 leave, in the order of their entries' clover beats, then by
+  // block, row and column: 56 a site with a 52-cycle period, 52 otherwise. Site n starts at position 3 when n mod 5 is
+  // 0 and at 8 - (n mod 5) otherwise, so that each site follows the last without a gap. Its products go to bank n mod
+  // 2, accumulator 6 block + row, and the first product to each accumulator loads it. Products are decoded two
+  // positions ahead like the other lanes' operands.
+  if (LANES == 5) begin : g_lane4
+    localparam product_table_t SHORT_TABLE = product_table(4);
+    localparam product_table_t LONG_TABLE = product_table(5);
+
+    // SITE COUNTER
+    // The counter starts a site in the cycle before its first decode, which is also the cycle of the previous
+    // site's last decode.
+    logic [2:0] start_position;
+    logic begin_site;
+    logic active_q;
+    logic [5:0] step_q;
+    logic bank_q;
+    logic short_q;
+    logic last_step;
+
+    assign start_position = (site_phase == 3'd0) ? 3'd0 : 3'd5 - site_phase;
+    assign begin_site = in_site & (position == 7'(start_position));
+    assign last_step = step_q == (short_q ? 6'd55 : 6'd51);
+
+    always_ff @(posedge decode_clk) begin
+      if (!rst_n) begin
+        active_q <= 1'b0;
+        step_q <= 6'd0;
+        bank_q <= 1'b0;
+        short_q <= 1'b0;
+      end else if (begin_site) begin
+        active_q <= 1'b1;
+        step_q <= 6'd0;
+        bank_q <= site_parity;
+        short_q <= short_period;
+      end else if (active_q) begin
+        active_q <= ~last_step;
+        step_q <= step_q + 6'd1;
+      end
+    end
+
+    // DECODE
+    logic [7:0] product;
+    logic [2:0] row;
+    logic [2:0] col;
+    logic block;
+    logic [4:0] element;
+    logic valid_q;
+    logic [KEYS-1:0] key_q;
+    logic [23:0] own_select_q;
+    logic conj_q;
+    logic select_bank_q;
+    logic [4:0] target_q;
+    logic load_q;
+
+    always_comb begin
+      product = '0;
+      for (int k = 0; k < STEPS; k++) begin
+        if (step_q == 6'(k)) begin
+          product = short_q ? SHORT_TABLE[k] : LONG_TABLE[k];
+        end
+      end
+    end
+
+    assign block = product[6];
+    assign row = product[5:3];
+    assign col = product[2:0];
+    assign element = 5'(6 * block) + 5'(col);
+
+    always_ff @(posedge decode_clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        key_q <= '0;
+        own_select_q <= '0;
+        conj_q <= 1'b0;
+        select_bank_q <= 1'b0;
+        target_q <= 5'd0;
+        load_q <= 1'b0;
+      end else begin
+        valid_q <= active_q;
+        for (int key = 0; key < KEYS; key++) begin
+          key_q[key] <= 1'b0;
+        end
+        for (int b = 0; b < 2; b++) begin
+          for (int r = 0; r < 6; r++) begin
+            for (int c = 0; c < 6; c++) begin
+              if (block == 1'(b) && row == 3'(r) && col == 3'(c)) begin
+                key_q[entry_key(b, r, c)] <= 1'b1;
+              end
+            end
+          end
+        end
+        own_select_q <= 24'd1 << (12 * bank_q + element);
+        conj_q <= row > col;
+        select_bank_q <= bank_q;
+        target_q <= 5'(12 * bank_q) + 5'(6 * block) + 5'(row);
+        load_q <= product[7];
+      end
+    end
+
+    // OPERANDS
+    logic [23:0][31:0] own_all;
+    logic [31:0] matrix_value;
+    logic [31:0] own_element;
+
+    assign own_all = own_q;
+
+    always_comb begin
+      matrix_value = '0;
+      for (int key = 0; key < KEYS; key++) begin
+        if (key % 21 < 6) begin
+          matrix_value = matrix_value | ({16'd0, clover_values[36 * (key / 21) + key % 21]} & {32{key_q[key]}});
+        end else begin
+          matrix_value = matrix_value | ({clover_values[36 * (key / 21) + 2 * (key % 21) - 5],
+                            clover_values[36 * (key / 21) + 2 * (key % 21) - 6]} & {32{key_q[key]}});
+        end
+      end
+      own_element = '0;
+      for (int e = 0; e < 24; e++) begin
+        own_element = own_element | (own_all[e] & {32{own_select_q[e]}});
+      end
+    end
+
+    always_ff @(posedge operand_clk) begin
+      lane4_matrix_re <= matrix_value[15:0];
+      lane4_matrix_im <= matrix_value[31:16];
+      lane4_matrix_conj <= conj_q;
+      bus_w_re <= 17'(signed'(own_element[15:0]));
+      bus_w_im <= 17'(signed'(own_element[31:16]));
+      bus_w_shift <= clover_shift[select_bank_q];
+      bus_w_scale <= 1'b1;
+    end
+
+    always_ff @(posedge operand_clk) begin
+      if (!rst_n) begin
+        lane4_write <= 1'b0;
+        lane4_target <= 5'd0;
+        lane4_load <= 1'b0;
+      end else begin
+        lane4_write <= valid_q;
+        lane4_target <= target_q;
+        lane4_load <= load_q;
+      end
+    end
+  end else begin : g_no_lane4
+    assign bus_w_re = '0;
+    assign bus_w_im = '0;
+    assign bus_w_shift = '0;
+    assign bus_w_scale = 1'b0;
+    assign lane4_matrix_re = '0;
+    assign lane4_matrix_im = '0;
+    assign lane4_matrix_conj = 1'b0;
+    assign lane4_write = 1'b0;
+    assign lane4_target = '0;
+    assign lane4_load = 1'b0;
   end
 
   // CHECKS

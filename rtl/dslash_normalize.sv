@@ -2,7 +2,8 @@
 module dslash_normalize
   import dslash_pkg::*;
 #(
-  parameter int LANES = `DSLASH_LANES
+  parameter int LANES = `DSLASH_LANES,
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,8 +11,12 @@ module dslash_normalize
   input  logic scan_en,
   input  logic norm_start,
   input  logic [7:0] norm_emax,
-  input  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
-  input  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
+  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+  input  logic norm_second,             // five lanes: lane 4's snapshot
+  input  logic norm_bank,               // five lanes: lane 4's bank of the site
+  input  logic [23:0][ACC_WIDTH-1:0] bank_re,
+  input  logic [23:0][ACC_WIDTH-1:0] bank_im,
   output logic [63:0] res_data,
   output logic res_valid,
   output logic result_sent
@@ -29,6 +34,7 @@ module dslash_normalize
   localparam int EXPONENT_OFFSET = 14;
 
   // STAGE CONTROL
+  // At five lanes the stages start from the second snapshot, so every position below is 7 later.
   logic snapshot_valid_q;               // position 4
   logic magnitude_valid_q;              // position 5
   logic shift_valid_q;                  // position 6
@@ -58,7 +64,7 @@ module dslash_normalize
       out_valid_q <= 1'b0;
       beat_q <= '0;
     end else begin
-      snapshot_valid_q <= norm_start;
+      snapshot_valid_q <= (LANES == 5) ? norm_second : norm_start;
       magnitude_valid_q <= snapshot_valid_q;
       shift_valid_q <= magnitude_valid_q;
       round_valid_q <= shift_valid_q;
@@ -75,7 +81,8 @@ module dslash_normalize
 
   // LANE SUMS
   // Output (s, r) is mantissa (3s + r)*2 + part. Spins 0..2 come from lane
-  // r alone, spin 3 adds lane 3's clover sum to lane r's link sum.
+  // r alone, spin 3 adds lane 3's clover sum to lane r's link sum. At five
+  // lanes lane 3 holds a clover sum for (3, 0) only.
   logic [VALUES-1:0][VALUE_WIDTH-1:0] lane_sum;
 
   for (genvar row = 0; row < 3; row++) begin : g_row
@@ -83,25 +90,53 @@ module dslash_normalize
       assign lane_sum[(spin * 3 + row) * 2] = acc_re[row][spin][VALUE_WIDTH-1:0];
       assign lane_sum[(spin * 3 + row) * 2 + 1] = acc_im[row][spin][VALUE_WIDTH-1:0];
     end
-    assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0] + acc_re[3][row][VALUE_WIDTH-1:0];
-    assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0] + acc_im[3][row][VALUE_WIDTH-1:0];
+    if (LANES == 5 && row != 0) begin : g_link_only
+      assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0];
+      assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0];
+    end else begin : g_with_lane3
+      assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0] + acc_re[3][row][VALUE_WIDTH-1:0];
+      assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0] + acc_im[3][row][VALUE_WIDTH-1:0];
+    end
   end
 
   // SNAPSHOT, END OF POSITION 3
+  // At five lanes a second snapshot at the end of position 10 adds lane 4's
+  // accumulators of the site's bank.
   logic [VALUES-1:0][VALUE_WIDTH-1:0] value_q;
   logic [7:0] emax_q;
+  logic snapshot_start;
   logic snapshot_gclk;
+
+  assign snapshot_start = (LANES == 5) ? norm_start | norm_second : norm_start;
 
   dslash_clock_gate u_gate_snapshot (
     .clk(clk),
-    .enable((norm_start & ~stall) | ~rst_n),
+    .enable((snapshot_start & ~stall) | ~rst_n),
     .scan_en(scan_en),
     .gclk(snapshot_gclk)
   );
 
-  always_ff @(posedge snapshot_gclk) begin
-    value_q <= lane_sum;
-    emax_q <= norm_emax;
+  if (LANES == 5) begin : g_two_snapshots
+    logic [VALUES-1:0][VALUE_WIDTH-1:0] clover_sum;
+
+    for (genvar element = 0; element < 12; element++) begin : g_element
+      assign clover_sum[2 * element] = value_q[2 * element]
+        + (norm_bank ? bank_re[12 + element][VALUE_WIDTH-1:0] : bank_re[element][VALUE_WIDTH-1:0]);
+      assign clover_sum[2 * element + 1] = value_q[2 * element + 1]
+        + (norm_bank ? bank_im[12 + element][VALUE_WIDTH-1:0] : bank_im[element][VALUE_WIDTH-1:0]);
+    end
+
+    always_ff @(posedge snapshot_gclk) begin
+      value_q <= norm_second ? clover_sum : lane_sum;
+      if (norm_start) begin
+        emax_q <= norm_emax;
+      end
+    end
+  end else begin : g_one_snapshot
+    always_ff @(posedge snapshot_gclk) begin
+      value_q <= lane_sum;
+      emax_q <= norm_emax;
+    end
   end
 
   // LARGEST MAGNITUDE

@@ -13,6 +13,7 @@ module dslash_project
   input  logic [6:0] position,
   input  logic [3:0] direction,
   input  logic [2:0] step,
+  input  logic short_period,
 
   // NEIGHBOUR AND EXPONENT
   input  logic [255:0] bank_word,
@@ -44,8 +45,18 @@ module dslash_project
   logic spinor_enable;
   logic spinor_clk;
 
-  assign word0_data = ((position <= 7'd39) && (step == 3'd3)) || (position == 7'd63);
-  assign word1_data = ((position <= 7'd40) && (step == 3'd4)) || (position == 7'd64);
+  // Site n+1's direction 0 comes back at P-3 and P-2: 63 and 64 at four lanes, 49..51 at five.
+  logic [6:0] period_length;
+
+  if (LANES == 5) begin : g_five_length
+    assign period_length = short_period ? 7'd52 : 7'd53;
+    assign word0_data = ((position <= 7'd39) && (step == 3'd3)) || (position == period_length - 7'd3);
+    assign word1_data = ((position <= 7'd40) && (step == 3'd4)) || (position == period_length - 7'd2);
+  end else begin : g_length
+    assign period_length = 7'd66;
+    assign word0_data = ((position <= 7'd39) && (step == 3'd3)) || (position == 7'd63);
+    assign word1_data = ((position <= 7'd40) && (step == 3'd4)) || (position == 7'd64);
+  end
 
   assign word0_enable = (~stall & word0_data) | ~rst_n;
 
@@ -94,7 +105,7 @@ module dslash_project
   logic decode_clk;
 
   always_comb begin
-    if (position >= 7'd64) begin
+    if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
       issue_direction = 4'd0;
     end else if (step >= 3'd4) begin
       issue_direction = direction + 4'd1;
@@ -103,7 +114,14 @@ module dslash_project
     end
   end
 
-  assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  // At five lanes the period ends at step 2 to 4 of direction 8, so its last two positions name steps 0 and 1 of the
+  // next period's direction 0 directly.
+  if (LANES == 5) begin : g_five_issue_step
+    assign issue_step = (position >= period_length - 7'd2) ? 3'(position == period_length - 7'd1)
+                      : (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  end else begin : g_issue_step
+    assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  end
   assign spin = (issue_step >= 3'd3);
   assign column = 2'(spin ? issue_step - 3'd3 : issue_step);
   assign phase = projection_phase(issue_direction[2:0], spin);

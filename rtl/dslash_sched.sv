@@ -40,7 +40,10 @@ module dslash_sched
   output logic last_slice,          // site n lies on slice T-1
   output logic [7:0] site_base,     // staging ring base of site n
   output logic [7:0] next_base,     // staging ring base of site n+1
-  output logic norm_start
+  output logic norm_start,
+  output logic norm_second,         // five lanes: lane 4's snapshot
+  output logic short_period,        // five lanes: site n's period is 52 cycles
+  output logic [2:0] site_phase     // five lanes: n mod 5
 );
 
   localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
@@ -147,7 +150,17 @@ module dslash_sched
   assign in_drain = state_q[3];
 
   assign preamble_end = in_preamble & slot_q & (preamble_count_q == 10'(PREAMBLE_BEATS - 1));
-  assign period_end = ~in_preamble & (position_q == 7'(PERIOD - 1));
+  // PERIOD LENGTH
+  // Five lanes count n mod 5 from the lead-in, which is n = -1, and the period of a site with n mod 5 = 0 is one
+  // cycle short.
+  logic short_q;
+  logic [2:0] phase_q;
+
+  if (LANES == 5) begin : g_five_period
+    assign period_end = ~in_preamble & (position_q == (short_q ? 7'd51 : 7'd52));
+  end else begin : g_period
+    assign period_end = ~in_preamble & (position_q == 7'(PERIOD - 1));
+  end
   assign stream_end = in_drain & period_end;
 
   // SITE COUNTERS
@@ -185,18 +198,38 @@ module dslash_sched
   assign following = position_q + 7'd1;
   assign fill_beats = next_last_slice_q ? 4'd0 : (next_k_q[0] ? 4'd6 : 4'd9);
 
-  always_comb begin
-    period_slot = 1'b0;
-    if (following <= 7'd8) begin
-      period_slot = in_site;
-    end else if (following <= 7'd17) begin
-      period_slot = has_next_q & ({following - 7'd9} < {3'd0, fill_beats});
-    end else if (following <= 7'd24) begin
-      period_slot = has_next_q;
-    end else if (following >= 7'd27 && following <= 7'd30) begin
-      period_slot = has_next_q;
-    end else if (following >= 7'd33 && following <= 7'd36) begin
-      period_slot = has_next_q;
+  if (LANES == 5) begin : g_five_slots
+    // A short site's clover beat 0 takes the last position of the period before.
+    always_comb begin
+      period_slot = 1'b0;
+      if (following <= 7'd8) begin
+        period_slot = in_site & (~short_q | (following <= 7'd7));
+      end else if (following <= 7'd17) begin
+        period_slot = has_next_q & ({following - 7'd9} < {3'd0, fill_beats});
+      end else if (following <= 7'd24) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd27 && following <= 7'd30) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd33 && following <= 7'd36) begin
+        period_slot = has_next_q;
+      end else if (following == 7'd52) begin
+        period_slot = has_next_q & (phase_q == 3'd4);
+      end
+    end
+  end else begin : g_slots
+    always_comb begin
+      period_slot = 1'b0;
+      if (following <= 7'd8) begin
+        period_slot = in_site;
+      end else if (following <= 7'd17) begin
+        period_slot = has_next_q & ({following - 7'd9} < {3'd0, fill_beats});
+      end else if (following <= 7'd24) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd27 && following <= 7'd30) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd33 && following <= 7'd36) begin
+        period_slot = has_next_q;
+      end
     end
   end
 
@@ -277,6 +310,36 @@ module dslash_sched
       end
     end
   end
+
+  // FIVE-LANE PHASE
+  logic norm_second_q;
+
+  if (LANES == 5) begin : g_five_phase
+    always_ff @(posedge schedule_clk) begin
+      if (!rst_n) begin
+        phase_q <= 3'd4;
+        short_q <= 1'b0;
+        norm_second_q <= 1'b0;
+      end else begin
+        if (preamble_end) begin
+          phase_q <= 3'd4;
+          short_q <= 1'b0;
+        end else if (period_end) begin
+          phase_q <= (phase_q == 3'd4) ? 3'd0 : phase_q + 3'd1;
+          short_q <= (phase_q == 3'd4);
+        end
+        norm_second_q <= ~in_preamble & after_site_q & (following == 7'd10);
+      end
+    end
+  end else begin : g_four_phase
+    assign phase_q = 3'd0;
+    assign short_q = 1'b0;
+    assign norm_second_q = 1'b0;
+  end
+
+  assign norm_second = norm_second_q;
+  assign short_period = short_q;
+  assign site_phase = phase_q;
 
   // Site n+1 is set to site 0 when the lead-in starts, and every period end moves it into site n.
   always_ff @(posedge schedule_clk) begin

@@ -2,7 +2,8 @@
 module dslash_tile
   import dslash_pkg::*;
 #(
-  parameter int LANES = `DSLASH_LANES
+  parameter int LANES = `DSLASH_LANES,
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -81,6 +82,9 @@ module dslash_tile
   logic [7:0] site_base;
   logic [7:0] next_base;
   logic norm_start;
+  logic norm_second;
+  logic short_period;
+  logic [2:0] site_phase;
 
   dslash_sched #(
     .LANES(LANES)
@@ -115,7 +119,10 @@ module dslash_tile
     .last_slice(last_slice),
     .site_base(site_base),
     .next_base(next_base),
-    .norm_start(norm_start)
+    .norm_start(norm_start),
+    .norm_second(norm_second),
+    .short_period(short_period),
+    .site_phase(site_phase)
   );
 
   // INPUT
@@ -129,6 +136,7 @@ module dslash_tile
   logic [7:0] site_write_addr;
   logic [127:0] stage_wdata;
   logic [7:0] own_exponent;
+  logic [8:0] clover_load;
 
   dslash_input #(
     .LANES(LANES)
@@ -150,6 +158,7 @@ module dslash_tile
     .last_site(last_site),
     .site_base(site_base),
     .next_base(next_base),
+    .short_period(short_period),
     .bank_write(bank_write),
     .bank_write_index(bank_write_index),
     .bank_write_addr(bank_write_addr),
@@ -159,6 +168,7 @@ module dslash_tile
     .site_write(site_write),
     .site_write_addr(site_write_addr),
     .stage_wdata(stage_wdata),
+    .clover_load(clover_load),
     .own_exponent(own_exponent),
     .framing_error(framing_error)
   );
@@ -172,6 +182,7 @@ module dslash_tile
   logic [7:0] emax;
   logic [7:0] e_own;
   logic [7:0] norm_emax;
+  logic [1:0][5:0] clover_shift;
 
   dslash_gather #(
     .LANES(LANES)
@@ -190,6 +201,7 @@ module dslash_tile
     .site_k(site_k),
     .next_t(next_t),
     .next_k(next_k),
+    .short_period(short_period),
     .bank_write(bank_write),
     .bank_write_index(bank_write_index),
     .bank_write_addr(bank_write_addr),
@@ -201,7 +213,8 @@ module dslash_tile
     .bank_word(bank_word),
     .emax(emax),
     .e_own(e_own),
-    .norm_emax(norm_emax)
+    .norm_emax(norm_emax),
+    .clover_shift(clover_shift)
   );
 
   // PROJECTOR
@@ -224,6 +237,7 @@ module dslash_tile
     .position(position),
     .direction(direction),
     .step(step),
+    .short_period(short_period),
     .bank_word(bank_word),
     .emax(emax),
     .clover_v_re(clover_v_re),
@@ -249,12 +263,24 @@ module dslash_tile
   logic signed [16:0] bus_r_im;
   logic [5:0] bus_r_shift;
   logic bus_r_scale;
-  logic [LANES-1:0][15:0] matrix_re;
-  logic [LANES-1:0][15:0] matrix_im;
-  logic [LANES-1:0] matrix_conj;
-  logic [LANES-1:0] matrix_neg;
-  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
-  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+  logic [LINK_LANES-1:0][15:0] matrix_re;
+  logic [LINK_LANES-1:0][15:0] matrix_im;
+  logic [LINK_LANES-1:0] matrix_conj;
+  logic [LINK_LANES-1:0] matrix_neg;
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+  logic signed [16:0] bus_w_re;
+  logic signed [16:0] bus_w_im;
+  logic [5:0] bus_w_shift;
+  logic bus_w_scale;
+  logic [15:0] lane4_matrix_re;
+  logic [15:0] lane4_matrix_im;
+  logic lane4_matrix_conj;
+  logic lane4_write;
+  logic [4:0] lane4_target;
+  logic lane4_load;
+  logic [23:0][ACC_WIDTH-1:0] bank_re;
+  logic [23:0][ACC_WIDTH-1:0] bank_im;
 
   dslash_link #(
     .LANES(LANES)
@@ -272,10 +298,16 @@ module dslash_tile
     .last_slice(last_slice),
     .site_base(site_base),
     .next_base(next_base),
+    .short_period(short_period),
+    .site_phase(site_phase),
+    .site_parity(site_k[0]),
+    .next_parity(next_k[0]),
     .link_write(link_write),
     .link_write_addr(link_write_addr),
     .site_write(site_write),
     .site_write_addr(site_write_addr),
+    .stage_wdata(stage_wdata),
+    .clover_load(clover_load),
     .link_ce(link_ce),
     .link_we(link_we),
     .link_addr(link_addr),
@@ -288,6 +320,7 @@ module dslash_tile
     .rebuild_im(acc_im[3][3]),
     .emax(emax),
     .e_own(e_own),
+    .clover_shift(clover_shift),
     .clover_v_re(clover_v_re),
     .clover_v_im(clover_v_im),
     .clover_v_shift(clover_v_shift),
@@ -299,7 +332,17 @@ module dslash_tile
     .matrix_re(matrix_re),
     .matrix_im(matrix_im),
     .matrix_conj(matrix_conj),
-    .matrix_neg(matrix_neg)
+    .matrix_neg(matrix_neg),
+    .bus_w_re(bus_w_re),
+    .bus_w_im(bus_w_im),
+    .bus_w_shift(bus_w_shift),
+    .bus_w_scale(bus_w_scale),
+    .lane4_matrix_re(lane4_matrix_re),
+    .lane4_matrix_im(lane4_matrix_im),
+    .lane4_matrix_conj(lane4_matrix_conj),
+    .lane4_write(lane4_write),
+    .lane4_target(lane4_target),
+    .lane4_load(lane4_load)
   );
 
   // ARRAY
@@ -324,7 +367,19 @@ module dslash_tile
     .matrix_conj(matrix_conj),
     .matrix_neg(matrix_neg),
     .acc_re(acc_re),
-    .acc_im(acc_im)
+    .acc_im(acc_im),
+    .bus_w_re(bus_w_re),
+    .bus_w_im(bus_w_im),
+    .bus_w_shift(bus_w_shift),
+    .bus_w_scale(bus_w_scale),
+    .lane4_matrix_re(lane4_matrix_re),
+    .lane4_matrix_im(lane4_matrix_im),
+    .lane4_matrix_conj(lane4_matrix_conj),
+    .lane4_write(lane4_write),
+    .lane4_target(lane4_target),
+    .lane4_load(lane4_load),
+    .bank_re(bank_re),
+    .bank_im(bank_im)
   );
 
   // NORMALIZER
@@ -339,6 +394,10 @@ module dslash_tile
     .norm_emax(norm_emax),
     .acc_re(acc_re),
     .acc_im(acc_im),
+    .norm_second(norm_second),
+    .norm_bank(~site_k[0]),
+    .bank_re(bank_re),
+    .bank_im(bank_im),
     .res_data(res_data),
     .res_valid(res_valid),
     .result_sent(result_sent)
