@@ -969,6 +969,30 @@ module dslash_link
   // The pointer stays one-hot.
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot(pointer_q));
+
+  if (LANES == 5) begin : g_five_checks
+    // A site starts on lane 4 only when the site before it has its last product decoded, or none is left.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (g_lane4.begin_site & ~stall[0]) |-> !g_lane4.active_q || g_lane4.last_step);
+
+    // Each site runs without a gap into the next while the schedule has sites.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (g_lane4.active_q & g_lane4.last_step & in_site & ~stall[0]) |-> g_lane4.begin_site);
+
+    // The own spinor bank that loads is not one that lane 4 decodes or selects from.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (~stall[3] & has_next & (position >= 7'd23) & (position <= 7'd25))
+        |-> !(g_lane4.active_q && g_lane4.bank_q == next_parity)
+          && !(g_lane4.valid_q && g_lane4.select_bank_q == next_parity));
+
+    // Lanes 0..3 read the own spinor of site n, which is never the bank that loads.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (in_site & has_next) |-> site_parity != next_parity);
+
+    // At most one clover word loads in a cycle.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(clover_load));
+  end
 `endif
 
 endmodule

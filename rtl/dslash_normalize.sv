@@ -116,20 +116,24 @@ module dslash_normalize
     .gclk(snapshot_gclk)
   );
 
+  // The bank is taken at the first snapshot, one copy an element, so that
+  // the second meets no select from the sequencer.
   if (LANES == 5) begin : g_two_snapshots
     logic [VALUES-1:0][VALUE_WIDTH-1:0] clover_sum;
+    logic [11:0] bank_q;
 
     for (genvar element = 0; element < 12; element++) begin : g_element
       assign clover_sum[2 * element] = value_q[2 * element]
-        + (norm_bank ? bank_re[12 + element][VALUE_WIDTH-1:0] : bank_re[element][VALUE_WIDTH-1:0]);
+        + (bank_q[element] ? bank_re[12 + element][VALUE_WIDTH-1:0] : bank_re[element][VALUE_WIDTH-1:0]);
       assign clover_sum[2 * element + 1] = value_q[2 * element + 1]
-        + (norm_bank ? bank_im[12 + element][VALUE_WIDTH-1:0] : bank_im[element][VALUE_WIDTH-1:0]);
+        + (bank_q[element] ? bank_im[12 + element][VALUE_WIDTH-1:0] : bank_im[element][VALUE_WIDTH-1:0]);
     end
 
     always_ff @(posedge snapshot_gclk) begin
       value_q <= norm_second ? clover_sum : lane_sum;
       if (norm_start) begin
         emax_q <= norm_emax;
+        bank_q <= {12{norm_bank}};
       end
     end
   end else begin : g_one_snapshot

@@ -425,6 +425,12 @@ module dslash_sched
   // The state is one-hot.
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot(state_q));
+
+  if (LANES == 5) begin : g_five_checks
+    // The short period is the one of sites with n mod 5 = 0, and the lead-in counts as n = -1.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (short_q == (phase_q == 3'd0)) && (phase_q <= 3'd4) && (!in_leadin || phase_q == 3'd4));
+  end
 `endif
 
 endmodule

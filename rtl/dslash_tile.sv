@@ -515,6 +515,38 @@ module dslash_tile
   assert property (@(posedge clk) disable iff (!rst_n)
     stall[0] |-> !(u_bank0.u_macro.ce_in | u_bank1.u_macro.ce_in | u_bank2.u_macro.ce_in | u_bank3.u_macro.ce_in
       | u_link_stage.u_macro.ce_in | u_site_stage.u_macro.ce_in));
+
+  if (LANES == 5) begin : g_five_checks
+    logic [4:0] multiply_target;
+    logic [4:0] combine_target;
+    logic [4:0] align_target;
+    logic multiply_valid;
+    logic combine_valid;
+    logic align_valid;
+    logic second_bank;
+
+    assign multiply_target = u_array.g_lane4.u_lane.g_bank.multiply_target_q;
+    assign combine_target = u_array.g_lane4.u_lane.g_bank.combine_target_q;
+    assign align_target = u_array.g_lane4.u_lane.g_bank.align_target_q;
+    assign multiply_valid = u_array.g_lane4.u_lane.multiply_write_q[0];
+    assign combine_valid = u_array.g_lane4.u_lane.combine_write_q[0];
+    assign align_valid = u_array.g_lane4.u_lane.align_write_q[0];
+    assign second_bank = ~site_k[0];
+
+    // Lane 4 has nothing left for the bank that the second snapshot reads: no product in its pipeline and none
+    // issued in that cycle.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (norm_second & ~stall[0]) |-> !(multiply_valid && (multiply_target >= 5'd12) == second_bank)
+        && !(combine_valid && (combine_target >= 5'd12) == second_bank)
+        && !(align_valid && (align_target >= 5'd12) == second_bank)
+        && !(lane4_write && (lane4_target >= 5'd12) == second_bank));
+
+    // The shift of a bank is loaded while lane 4 neither decodes nor selects for that bank.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (u_gather.switch_enable & rst_n & ~stall[0])
+        |-> !(u_link.g_lane4.active_q && u_link.g_lane4.bank_q == next_k[0])
+          && !(u_link.g_lane4.valid_q && u_link.g_lane4.select_bank_q == next_k[0]));
+  end
 `endif
 
 endmodule
