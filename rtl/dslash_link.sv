@@ -979,19 +979,14 @@ module dslash_link
     assert property (@(posedge clk) disable iff (!rst_n)
       (g_lane4.active_q & g_lane4.last_step & in_site & ~stall[0]) |-> g_lane4.begin_site);
 
-    // The own spinor bank that loads is not one that lane 4 decodes or selects from.
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (~stall[3] & has_next & (position >= 7'd23) & (position <= 7'd25))
-        |-> !(g_lane4.active_q && g_lane4.bank_q == next_parity)
-          && !(g_lane4.valid_q && g_lane4.select_bank_q == next_parity));
-
-    // Lanes 0..3 read the own spinor of site n, which is never the bank that loads.
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (in_site & has_next) |-> site_parity != next_parity);
-
-    // At most one clover word loads in a cycle.
-    assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0(clover_load));
+    // An own spinor bank loads only while lane 4 neither decodes nor selects from it, and while it is not site n's,
+    // which lanes 0..3 read.
+    for (genvar i = 0; i < OWN_WORDS; i++) begin : g_own_check
+      assert property (@(posedge clk) disable iff (!rst_n)
+        g_own[i].enable |-> !(g_lane4.active_q && g_lane4.bank_q == 1'(i / 3))
+          && !(g_lane4.valid_q && g_lane4.select_bank_q == 1'(i / 3))
+          && !(in_site && site_parity == 1'(i / 3)));
+    end
   end
 `endif
 

@@ -542,10 +542,12 @@ module dslash_tile
         && !(lane4_write && (lane4_target >= 5'd12) == second_bank));
 
     // The shift of a bank is loaded while lane 4 neither decodes nor selects for that bank.
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (u_gather.switch_enable & rst_n & ~stall[0])
-        |-> !(u_link.g_lane4.active_q && u_link.g_lane4.bank_q == next_k[0])
-          && !(u_link.g_lane4.valid_q && u_link.g_lane4.select_bank_q == next_k[0]));
+    for (genvar parity = 0; parity < 2; parity++) begin : g_shift_check
+      assert property (@(posedge clk) disable iff (!rst_n)
+        u_gather.g_five_shift.g_parity[parity].enable
+          |-> !(u_link.g_lane4.active_q && u_link.g_lane4.bank_q == 1'(parity))
+            && !(u_link.g_lane4.valid_q && u_link.g_lane4.select_bank_q == 1'(parity)));
+    end
   end
 `endif
 
