@@ -87,3 +87,22 @@ $(BUILD)/place/dslash_tile.png: $(BUILD)/place/dslash_tile.odb scripts/layout_im
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence
+
+# RELEASE 1.0 NETLIST
+# Release 1.0's sources are synthesized by their own makefile, and the
+# four-lane netlist of this tree must equal theirs byte for byte. With the
+# equivalence check of this RTL against its netlist, that proves the RTL at
+# LANES = 4 equal to release 1.0's.
+RELEASE_COMMIT := 2a773d7
+RELEASE_DIR := build/release-1.0
+
+$(RELEASE_DIR)/build/synth/dslash_tile.v:
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
+	$(MAKE) -C $(RELEASE_DIR) build/synth/dslash_tile.v > $(RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -5 $(RELEASE_DIR)/synth.log; exit 1; }
+
+.PHONY: compare-release
+compare-release: $(RELEASE_DIR)/build/synth/dslash_tile.v build/dslash_tile/synth/dslash_tile.v
+	@cmp $^ && echo "ok   four-lane netlist equals release 1.0's ($(RELEASE_COMMIT))" \
+	  || { echo "FAIL four-lane netlist differs from release 1.0's ($(RELEASE_COMMIT))"; exit 1; }
