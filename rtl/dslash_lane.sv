@@ -39,13 +39,14 @@ module dslash_lane
   localparam int LINK_LANES = (LANES == 5) ? 4 : LANES;
   localparam bit TWO_PORTS = LANE < LINK_LANES - 1;
   localparam bit BANKED = LANE == 4;
+  localparam int WRITES = BANKED ? 1 : 4;   // a banked lane carries one valid bit
   localparam int COMBINED_WIDTH = 34;
   localparam int ALIGNED_WIDTH = 37;
 
   // CONTROL PIPELINE
-  logic [3:0] multiply_write_q;
-  logic [3:0] combine_write_q;
-  logic [3:0] align_write_q;
+  logic [WRITES-1:0] multiply_write_q;
+  logic [WRITES-1:0] combine_write_q;
+  logic [WRITES-1:0] align_write_q;
   logic control_gclk;
 
   dslash_clock_gate u_gate_control (
@@ -61,7 +62,7 @@ module dslash_lane
       combine_write_q <= '0;
       align_write_q <= '0;
     end else begin
-      multiply_write_q <= issue_write;
+      multiply_write_q <= issue_write[WRITES-1:0];
       combine_write_q <= multiply_write_q;
       align_write_q <= combine_write_q;
     end
