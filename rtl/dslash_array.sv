@@ -3,7 +3,8 @@ module dslash_array
   import dslash_pkg::*;
 #(
   parameter int LANES = `DSLASH_LANES,
-  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES,
+  localparam int ACCS = (LANES == 3) ? 5 : 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -22,8 +23,8 @@ module dslash_array
   input  logic [LINK_LANES-1:0][15:0] matrix_im,
   input  logic [LINK_LANES-1:0] matrix_conj,
   input  logic [LINK_LANES-1:0] matrix_neg,
-  output logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
-  output logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+  output logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_re,
+  output logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_im,
 
   // LANE 4
   input  logic signed [16:0] bus_w_re,
@@ -152,16 +153,12 @@ module dslash_array
   end
 
   // LANES
-  // The decode above follows the four- and five-lane schedules.
-  if (LANES == 3) begin : g_lanes_check
-    $error("dslash_array: the three-lane schedule (rebuild on lanes 0..2, clover on bus V) is not built");
-  end
-
+  // The decode above follows the four- and five-lane schedules, and the three-lane one has its own below.
   logic [1:0] vector_b_phase;
 
   assign vector_b_phase = reconstruction_phase(direction, spin);
 
-  for (genvar lane = 0; lane < LINK_LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < ((LANES == 3) ? 0 : LINK_LANES); lane++) begin : g_lane
     localparam bit REBUILD = lane == LINK_LANES - 1;
 
     dslash_lane #(
@@ -193,6 +190,105 @@ module dslash_array
       .bank_re(),
       .bank_im()
     );
+  end
+
+  // THREE LANES
+  // A direction takes 8 positions: 0..5 as at four lanes on lanes 0..2, then 6 and 7 rebuild the newest link's third
+  // row into acc[4] of each lane. Lane j sums entry j, and lane 1 at position 6 and lane 0 at position 7 take bus R.
+  // From position 64 the clover phase runs q = 0..23: lane r takes block q div 12, row 3h + r and column c, with
+  // q mod 12 = 2c + h, into acc[2 block + h]. Port B writes acc[3], so spin 3's clover products go through it.
+  if (LANES == 3) begin : g_three
+    logic link_phase_three;
+    logic rebuild_three;
+    logic [2:0] direction_three;
+    logic [2:0] step_three;
+    logic spin_three;
+    logic [1:0] column_three;
+    logic [1:0] partner_three;
+    logic [4:0] clover_three;
+    logic [2:0] clover_target;
+    logic [2:0][4:0] write;
+    logic [2:0][2:0] a_target;
+    logic [2:0][1:0] a_phase;
+    logic [2:0] load;
+    logic [2:0] use_r;
+    logic b_active;
+    logic b_target;
+    logic [1:0] b_phase;
+
+    assign direction_three = issue_pos[5:3];
+    assign step_three = issue_pos[2:0];
+    assign link_phase_three = (issue_pos < 7'd64) && (step_three < 3'd6);
+    assign rebuild_three = (issue_pos < 7'd64) && (step_three >= 3'd6);
+    assign spin_three = step_three >= 3'd3;
+    assign column_three = spin_three ? 2'(step_three - 3'd3) : 2'(step_three);
+    assign partner_three = partner_spin(direction_three, spin_three);
+    assign clover_three = 5'(issue_pos - 7'd64);
+    assign clover_target = (clover_three >= 5'd12) ? {2'b01, clover_three[0]} : {2'b00, clover_three[0]};
+    assign b_active = link_phase_three | (~rebuild_three & (clover_target == 3'd3));
+    assign b_target = link_phase_three ? partner_three[0] : 1'b1;
+    assign b_phase = link_phase_three ? reconstruction_phase(direction_three, spin_three) : PHASE_PLUS_ONE;
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        write[r] = '0;
+        a_target[r] = 3'd0;
+        a_phase[r] = PHASE_PLUS_ONE;
+        load[r] = 1'b0;
+        use_r[r] = 1'b0;
+        if (link_phase_three) begin
+          a_target[r] = {2'b00, spin_three};
+          write[r][3'(spin_three)] = 1'b1;
+          write[r][3'(partner_three)] = 1'b1;
+          load[r] = (direction_three == 3'd0) && (column_three == 2'd0);
+        end else if (rebuild_three) begin
+          a_target[r] = 3'd4;
+          write[r][4] = 1'b1;
+          load[r] = ~step_three[0];
+          use_r[r] = step_three[0] ? (r == 0) : (r == 1);
+          if (step_three[0]) begin
+            a_phase[r] = (r == 2) ? PHASE_PLUS_ONE : PHASE_MINUS_ONE;
+          end else begin
+            a_phase[r] = (r == 2) ? PHASE_MINUS_ONE : PHASE_PLUS_ONE;
+          end
+        end else begin
+          a_target[r] = clover_target;
+          write[r][clover_target] = 1'b1;
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      dslash_lane #(
+        .LANES(LANES),
+        .LANE(lane)
+      ) u_lane (
+        .clk(clk),
+        .rst_n(rst_n),
+        .stall(stall),
+        .scan_en(scan_en),
+        .issue_write(write[lane]),
+        .issue_a_target(a_target[lane]),
+        .issue_a_phase(a_phase[lane]),
+        .issue_b_active(b_active),
+        .issue_b_target(b_target),
+        .issue_b_phase(b_phase),
+        .issue_load(load[lane]),
+        .issue_bank_target(5'd0),
+        .vector_re(use_r[lane] ? bus_r_re : bus_v_re),
+        .vector_im(use_r[lane] ? bus_r_im : bus_v_im),
+        .vector_shift(use_r[lane] ? bus_r_shift : bus_v_shift),
+        .vector_scale(use_r[lane] ? bus_r_scale : bus_v_scale),
+        .matrix_re(matrix_re[lane]),
+        .matrix_im(matrix_im[lane]),
+        .matrix_conj(matrix_conj[lane]),
+        .matrix_neg(matrix_neg[lane]),
+        .acc_re(acc_re[lane]),
+        .acc_im(acc_im[lane]),
+        .bank_re(),
+        .bank_im()
+      );
+    end
   end
 
   // LANE 4

@@ -72,40 +72,63 @@ module dslash_gather
   if (LANES == 5) begin : g_five_length
     assign period_length = short_period ? 7'd52 : 7'd53;
   end else begin : g_length
-    assign period_length = 7'd66;
+    assign period_length = 7'(264 / LANES);
   end
 
   // READ DECODE
   // Reads are decoded two positions ahead: site n's directions 1..7 at 6d-4 and 6d-3, the prefetch of site n+1 at 40+d
   // and its direction 0 at P-4 and P-3. The decode is registered, and the neighbour's bank and address are formed from
-  // it one position ahead.
+  // it one position ahead. At three lanes a direction takes 8 cycles, so the reads are at 8d-4 and 8d-3 and the
+  // prefetch at 54+d.
   logic read;
   logic read_next_site;
   logic [2:0] read_direction;
   logic read_word;
 
-  always_comb begin
-    read = 1'b0;
-    read_next_site = 1'b0;
-    read_direction = 3'(direction + 4'd1);
-    read_word = step[0];
-    if (position <= 7'd37) begin
-      read = in_site & (step <= 3'd1);
-    end else if (position <= 7'd45) begin
-      read = has_next;
-      read_next_site = 1'b1;
-      read_direction = position[2:0] + 3'd2;
-      read_word = 1'b1;
-    end else if (LANES != 5 && (position == 7'd60 || position == 7'd61)) begin
-      read = has_next;
-      read_next_site = 1'b1;
-      read_direction = 3'd0;
-      read_word = position[0];
-    end else if (LANES == 5 && (position == period_length - 7'd6 || position == period_length - 7'd5)) begin
-      read = has_next;
-      read_next_site = 1'b1;
-      read_direction = 3'd0;
-      read_word = (position == period_length - 7'd5);
+  if (LANES == 3) begin : g_three_read
+    always_comb begin
+      read = 1'b0;
+      read_next_site = 1'b0;
+      read_direction = 3'(direction + 4'd1);
+      read_word = step[0];
+      if (position <= 7'd51) begin
+        read = in_site & ((step == 3'd2) | (step == 3'd3));
+      end else if (position <= 7'd59) begin
+        read = has_next;
+        read_next_site = 1'b1;
+        read_direction = position[2:0] + 3'd4;
+        read_word = 1'b1;
+      end else if (position == 7'd82 || position == 7'd83) begin
+        read = has_next;
+        read_next_site = 1'b1;
+        read_direction = 3'd0;
+        read_word = position[0];
+      end
+    end
+  end else begin : g_read
+    always_comb begin
+      read = 1'b0;
+      read_next_site = 1'b0;
+      read_direction = 3'(direction + 4'd1);
+      read_word = step[0];
+      if (position <= 7'd37) begin
+        read = in_site & (step <= 3'd1);
+      end else if (position <= 7'd45) begin
+        read = has_next;
+        read_next_site = 1'b1;
+        read_direction = position[2:0] + 3'd2;
+        read_word = 1'b1;
+      end else if (LANES != 5 && (position == 7'd60 || position == 7'd61)) begin
+        read = has_next;
+        read_next_site = 1'b1;
+        read_direction = 3'd0;
+        read_word = position[0];
+      end else if (LANES == 5 && (position == period_length - 7'd6 || position == period_length - 7'd5)) begin
+        read = has_next;
+        read_next_site = 1'b1;
+        read_direction = 3'd0;
+        read_word = (position == period_length - 7'd5);
+      end
     end
   end
 
@@ -195,8 +218,10 @@ module dslash_gather
   end
 
   // EXPONENT PREFETCH
-  // The eight neighbour exponents of site n+1 come back at 41..48. Each is registered before it meets the running
-  // maximum.
+  // The eight neighbour exponents of site n+1 come back at 41..48 (55..62 at three lanes). Each is registered before
+  // it meets the running maximum.
+  localparam int PREFETCH = (LANES == 3) ? 54 : 40;   // position of the first prefetch read
+
   logic [7:0] exponent_q;
   logic [7:0] emax_next_q;
   logic [7:0] emax_base;
@@ -205,9 +230,9 @@ module dslash_gather
   logic exponent_enable;
   logic exponent_clk;
 
-  assign prefetch_data = (position >= 7'd41) && (position <= 7'd48);
-  assign prefetch_max = (position >= 7'd42) && (position <= 7'd49);
-  assign emax_base = (position == 7'd42) ? own_exponent : emax_next_q;
+  assign prefetch_data = (position >= 7'(PREFETCH + 1)) && (position <= 7'(PREFETCH + 8));
+  assign prefetch_max = (position >= 7'(PREFETCH + 2)) && (position <= 7'(PREFETCH + 9));
+  assign emax_base = (position == 7'(PREFETCH + 2)) ? own_exponent : emax_next_q;
 
   assign exponent_enable = (~stall & (prefetch_data | prefetch_max)) | ~rst_n;
 
@@ -232,7 +257,7 @@ module dslash_gather
   logic switch_enable;
   logic switch_clk;
 
-  if (LANES == 5) begin : g_five_switch
+  if (LANES != 4) begin : g_end_switch
     assign switch_enable = (~stall & (in_leadin | in_site) & (position == period_length - 7'd2)) | ~rst_n;
   end else begin : g_switch
     assign switch_enable = (~stall & (in_leadin | in_site) & (position == 7'd64)) | ~rst_n;

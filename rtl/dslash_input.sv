@@ -91,9 +91,12 @@ module dslash_input
     end else if (position >= 7'd27 && position <= 7'd30) begin
       link_slot = slot & ~in_preamble;
       link_word = 4'(position - 7'd23);
-    end else if (position >= 7'd33 && position <= 7'd36) begin
+    end else if (LANES != 3 && position >= 7'd33 && position <= 7'd36) begin
       link_slot = slot & ~in_preamble;
       link_word = 4'(position - 7'd25);
+    end else if (LANES == 3 && position >= 7'd35 && position <= 7'd38) begin
+      link_slot = slot & ~in_preamble;
+      link_word = 4'(position - 7'd27);
     end
   end
 

@@ -3,7 +3,9 @@ module dslash_lane
   import dslash_pkg::*;
 #(
   parameter int LANES = `DSLASH_LANES,
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  localparam int ACCS = (LANES == 3) ? 5 : 4,        // acc[4] holds the rebuild at three lanes
+  localparam int TARGET_BITS = (LANES == 3) ? 3 : 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -11,8 +13,8 @@ module dslash_lane
   input  logic scan_en,
 
   // ISSUE CONTROLS
-  input  logic [3:0] issue_write,       // accumulators that this product writes
-  input  logic [1:0] issue_a_target,
+  input  logic [ACCS-1:0] issue_write,  // accumulators that this product writes
+  input  logic [TARGET_BITS-1:0] issue_a_target,
   input  logic [1:0] issue_a_phase,
   input  logic issue_b_active,
   input  logic issue_b_target,          // 0: acc[2], 1: acc[3]
@@ -30,16 +32,16 @@ module dslash_lane
   input  logic matrix_conj,
   input  logic matrix_neg,
 
-  output logic [3:0][ACC_WIDTH-1:0] acc_re,
-  output logic [3:0][ACC_WIDTH-1:0] acc_im,
+  output logic [ACCS-1:0][ACC_WIDTH-1:0] acc_re,
+  output logic [ACCS-1:0][ACC_WIDTH-1:0] acc_im,
   output logic [23:0][ACC_WIDTH-1:0] bank_re,
   output logic [23:0][ACC_WIDTH-1:0] bank_im
 );
 
   localparam int LINK_LANES = (LANES == 5) ? 4 : LANES;
-  localparam bit TWO_PORTS = LANE < LINK_LANES - 1;
+  localparam bit TWO_PORTS = LANES == 3 || LANE < LINK_LANES - 1;
   localparam bit BANKED = LANE == 4;
-  localparam int WRITES = BANKED ? 1 : 4;   // a banked lane carries one valid bit
+  localparam int WRITES = BANKED ? 1 : ACCS;   // a banked lane carries one valid bit
   localparam int COMBINED_WIDTH = 34;
   localparam int ALIGNED_WIDTH = 37;
 
@@ -131,7 +133,7 @@ module dslash_lane
   logic multiply_cross_negate_q;        // conj xor neg, the sign of the d terms
   logic [5:0] multiply_shift_q;
   logic multiply_scale_q;
-  logic [1:0] multiply_a_target_q;
+  logic [TARGET_BITS-1:0] multiply_a_target_q;
   logic [1:0] multiply_a_phase_q;
   logic multiply_b_active_q;
   logic multiply_b_target_q;
@@ -188,7 +190,7 @@ module dslash_lane
   logic signed [COMBINED_WIDTH-1:0] combined_im_q;
   logic [5:0] combine_shift_q;
   logic combine_scale_q;
-  logic [1:0] combine_a_target_q;
+  logic [TARGET_BITS-1:0] combine_a_target_q;
   logic [1:0] combine_a_phase_q;
   logic combine_b_active_q;
   logic combine_b_target_q;
@@ -227,7 +229,7 @@ module dslash_lane
 
   logic signed [ALIGNED_WIDTH-1:0] aligned_re_q;
   logic signed [ALIGNED_WIDTH-1:0] aligned_im_q;
-  logic [1:0] align_a_target_q;
+  logic [TARGET_BITS-1:0] align_a_target_q;
   logic [1:0] align_a_phase_q;
   logic align_b_active_q;
   logic align_b_target_q;
@@ -285,8 +287,9 @@ module dslash_lane
   // ACCUMULATORS
   // Port A writes acc[0..2] and port B acc[2..3] on a two-port lane, so
   // only acc[2] needs a choice. The single-port lane writes all four from A.
-  logic [3:0][ACC_WIDTH-1:0] write_re;
-  logic [3:0][ACC_WIDTH-1:0] write_im;
+  // At three lanes port A also writes the rebuild's acc[4].
+  logic [ACCS-1:0][ACC_WIDTH-1:0] write_re;
+  logic [ACCS-1:0][ACC_WIDTH-1:0] write_im;
 
   if (TWO_PORTS) begin : g_port_b
     logic swap_b;
@@ -317,12 +320,17 @@ module dslash_lane
     assign write_im[2] = align_b_active_q ? sum_b_im : sum_a_im;
     assign write_re[3] = sum_b_re;
     assign write_im[3] = sum_b_im;
+
+    if (ACCS > 4) begin : g_rebuild_acc
+      assign write_re[4] = sum_a_re;
+      assign write_im[4] = sum_a_im;
+    end
   end else begin : g_port_a_only
-    assign write_re = {4{sum_a_re}};
-    assign write_im = {4{sum_a_im}};
+    assign write_re = {ACCS{sum_a_re}};
+    assign write_im = {ACCS{sum_a_im}};
   end
 
-  for (genvar index = 0; index < (BANKED ? 0 : 4); index++) begin : g_acc
+  for (genvar index = 0; index < (BANKED ? 0 : ACCS); index++) begin : g_acc
     logic [ACC_WIDTH-1:0] value_re_q;
     logic [ACC_WIDTH-1:0] value_im_q;
     logic acc_gclk;

@@ -46,6 +46,8 @@ module dslash_link
   // REBUILD RESULT AND EXPONENTS
   input  logic [ACC_WIDTH-1:0] rebuild_re,
   input  logic [ACC_WIDTH-1:0] rebuild_im,
+  input  logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_re,   // three lanes: acc[4] of lanes 0..2
+  input  logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_im,
   input  logic [7:0] emax,
   input  logic [7:0] e_own,
   input  logic [1:0][5:0] clover_shift,
@@ -59,6 +61,7 @@ module dslash_link
   output logic signed [16:0] bus_r_im,
   output logic [5:0] bus_r_shift,
   output logic bus_r_scale,
+  output logic [31:0] rebuild_v,    // three lanes: row 0 entry for bus V in a rebuild cycle
   output logic [LINK_LANES-1:0][15:0] matrix_re,
   output logic [LINK_LANES-1:0][15:0] matrix_im,
   output logic [LINK_LANES-1:0] matrix_conj,
@@ -78,7 +81,8 @@ module dslash_link
 );
 
   localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
-  localparam int CLOVER_STEPS = (LANES == 5) ? 5 : PERIOD - LINK_CYCLES;
+  localparam int LINK_PHASE = (LANES == 3) ? 64 : LINK_CYCLES;   // a direction takes 8 cycles at three lanes
+  localparam int CLOVER_STEPS = (LANES == 5) ? 5 : PERIOD - LINK_PHASE;
   localparam int OWN_WORDS = (LANES == 5) ? 6 : 3;
 
   // CLOVER EXPANSION
@@ -102,9 +106,13 @@ module dslash_link
     clover_block = (lane < 3 && q < 12 && LANES != 5) ? 0 : 1;
   endfunction
 
+  // At three lanes lane r takes row 3h + r, column c of block q div 12, with q mod 12 = 2c + h.
+
   function automatic int clover_row(input int lane, input int q);
     if (LANES == 5) begin
       clover_row = lane;
+    end else if (LANES == 3) begin
+      clover_row = 3 * (q % 2) + lane;
     end else if (lane == 3) begin
       clover_row = 3 + q % 3;
     end else if (q < 12) begin
@@ -117,6 +125,8 @@ module dslash_link
   function automatic int clover_col(input int lane, input int q);
     if (LANES == 5) begin
       clover_col = q;
+    end else if (LANES == 3) begin
+      clover_col = (q % 12) / 2;
     end else if (lane == 3) begin
       clover_col = q / 3;
     end else if (q < 12) begin
@@ -137,7 +147,7 @@ module dslash_link
   if (LANES == 5) begin : g_five_length
     assign period_length = short_period ? 7'd52 : 7'd53;
   end else begin : g_length
-    assign period_length = 7'd66;
+    assign period_length = 7'(264 / LANES);
   end
 
   // PORT DECODE
@@ -159,9 +169,19 @@ module dslash_link
   logic link_end_first;
   logic link_end_second;
 
-  assign link_site_slot = ahead inside {7'd2, 7'd3, 7'd8, 7'd9, 7'd14, 7'd15, 7'd20, 7'd21, 7'd26, 7'd27};
+  // At three lanes links 2..7 of site n are read at 8L-14 and 8L-13, links 0 and 1 of site n+1 at 50 and 58.
+  if (LANES == 3) begin : g_three_site_slot
+    assign link_site_slot = ahead inside {7'd2, 7'd3, 7'd10, 7'd11, 7'd18, 7'd19, 7'd26, 7'd27, 7'd34, 7'd35, 7'd42,
+                                          7'd43};
+  end else begin : g_site_slot
+    assign link_site_slot = ahead inside {7'd2, 7'd3, 7'd8, 7'd9, 7'd14, 7'd15, 7'd20, 7'd21, 7'd26, 7'd27};
+  end
 
-  if (LANES == 5) begin : g_five_link_slot
+  if (LANES == 3) begin : g_three_link_slot
+    assign link_end_first = 1'b0;
+    assign link_end_second = 1'b0;
+    assign link_next_slot = ahead inside {7'd50, 7'd51, 7'd58, 7'd59};
+  end else if (LANES == 5) begin : g_five_link_slot
     assign link_end_first = ahead == period_length - 7'd4;
     assign link_end_second = ahead == period_length - 7'd3;
     assign link_next_slot = (ahead inside {7'd32, 7'd33, 7'd38, 7'd39}) | link_end_first | link_end_second;
@@ -171,6 +191,28 @@ module dslash_link
     assign link_next_slot = ahead inside {7'd32, 7'd33, 7'd38, 7'd39, 7'd62, 7'd63};
   end
 
+  if (LANES == 3) begin : g_three_link_word
+    always_comb begin
+      case (ahead)
+        7'd2: link_word = 4'd3;
+        7'd3: link_word = 4'd4;
+        7'd10: link_word = 4'd4;
+        7'd11: link_word = 4'd5;
+        7'd18: link_word = 4'd6;
+        7'd19: link_word = 4'd7;
+        7'd26: link_word = 4'd7;
+        7'd27: link_word = 4'd8;
+        7'd34: link_word = 4'd9;
+        7'd35: link_word = 4'd10;
+        7'd42: link_word = 4'd10;
+        7'd43: link_word = 4'd11;
+        7'd51: link_word = 4'd1;
+        7'd58: link_word = 4'd1;
+        7'd59: link_word = 4'd2;
+        default: link_word = 4'd0;
+      endcase
+    end
+  end else begin : g_link_word
   always_comb begin
     if (link_end_first) begin
       link_word = 4'd3;
@@ -196,6 +238,7 @@ module dslash_link
         default: link_word = 4'd0;
       endcase
     end
+  end
   end
 
   assign link_read = (link_site_slot & in_site) | (link_next_slot & has_next);
@@ -276,7 +319,13 @@ module dslash_link
 
   assign in_turn = in_site | has_next;
 
-  if (LANES == 5) begin : g_five_words
+  if (LANES == 3) begin : g_three_words
+    assign first_word = (in_site & (position inside {7'd3, 7'd11, 7'd19, 7'd27, 7'd35, 7'd43}))
+      | (in_turn & (position inside {7'd51, 7'd59}));
+    assign second_word = (in_site & (position inside {7'd4, 7'd12, 7'd20, 7'd28, 7'd36, 7'd44}))
+      | (in_turn & (position inside {7'd52, 7'd60}));
+    assign odd_link = position inside {7'd12, 7'd28, 7'd44, 7'd60};
+  end else if (LANES == 5) begin : g_five_words
     assign first_word = (in_site & (position inside {7'd3, 7'd9, 7'd15, 7'd21, 7'd27}))
       | (in_turn & ((position inside {7'd33, 7'd39}) | (position == period_length - 7'd3)));
     assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
@@ -287,7 +336,9 @@ module dslash_link
     assign second_word = (in_site & (position inside {7'd4, 7'd10, 7'd16, 7'd22, 7'd28}))
       | (in_turn & (position inside {7'd34, 7'd40, 7'd64}));
   end
-  assign odd_link = position inside {7'd4, 7'd16, 7'd28, 7'd40};
+  if (LANES != 3) begin : g_odd_link
+    assign odd_link = position inside {7'd4, 7'd16, 7'd28, 7'd40};
+  end
 
   assign first_word_enable = (~stall[2] & first_word) | ~rst_n;
 
@@ -421,7 +472,13 @@ module dslash_link
   logic tag_enable;
   logic tag_clk;
 
-  assign capture = step[0] & (position >= 7'd5) & (position <= 7'd51);
+  // At three lanes the three entries of the link rebuilt in direction d sit in acc[4] of lanes 0..2 at 8d-5, and all
+  // are taken there.
+  if (LANES == 3) begin : g_three_capture
+    assign capture = (step == 3'd3) & (position >= 7'd11) & (position <= 7'd67);
+  end else begin : g_capture
+    assign capture = step[0] & (position >= 7'd5) & (position <= 7'd51);
+  end
 
   assign tag_enable = ~stall[3] | ~rst_n;
 
@@ -439,7 +496,7 @@ module dslash_link
       capture_entry_q <= 2'd0;
     end else begin
       capture_valid_q <= capture;
-      capture_parity_q <= (step == 3'd5) ? direction[0] : ~direction[0];
+      capture_parity_q <= (LANES == 3) ? ~direction[0] : (step == 3'd5) ? direction[0] : ~direction[0];
       capture_entry_q <= (step == 3'd5) ? 2'd0 : 2'(step[2:1] + 2'd1);
     end
   end
@@ -482,6 +539,8 @@ module dslash_link
   logic [15:0] rounded_im;
   logic [1:0][2:0][15:0] row_re_q;
   logic [1:0][2:0][15:0] row_im_q;
+  logic [2:0][15:0] rounded_three_re;
+  logic [2:0][15:0] rounded_three_im;
 
   assign whole_re = raw_re_q[33:14];
   assign whole_im = raw_im_q[33:14];
@@ -492,6 +551,37 @@ module dslash_link
   assign rounded_re = saturate(21'(whole_re) + 21'(up_re));
   assign rounded_im = saturate(21'(~whole_im) + 21'(up_im));
 
+  // At three lanes each entry has its own capture register and rounding.
+  if (LANES == 3) begin : g_three_round
+    for (genvar j = 0; j < 3; j++) begin : g_entry
+      logic [33:0] raw_re_q;
+      logic [33:0] raw_im_q;
+      logic signed [19:0] whole_re;
+      logic signed [19:0] whole_im;
+      logic [13:0] fraction_re;
+      logic [13:0] fraction_im;
+      logic up_re;
+      logic up_im;
+
+      always_ff @(posedge capture_clk) begin
+        raw_re_q <= rebuild_lanes_re[j][33:0];
+        raw_im_q <= rebuild_lanes_im[j][33:0];
+      end
+
+      assign whole_re = raw_re_q[33:14];
+      assign whole_im = raw_im_q[33:14];
+      assign fraction_re = raw_re_q[13:0];
+      assign fraction_im = raw_im_q[13:0];
+      assign up_re = fraction_re[13] & ((fraction_re[12:0] != 13'd0) | whole_re[0]);
+      assign up_im = ~fraction_im[13] | ((fraction_im == 14'h2000) & ~whole_im[0]);
+      assign rounded_three_re[j] = saturate(21'(whole_re) + 21'(up_re));
+      assign rounded_three_im[j] = saturate(21'(~whole_im) + 21'(up_im));
+    end
+  end else begin : g_one_round
+    assign rounded_three_re = '0;
+    assign rounded_three_im = '0;
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_row
     for (genvar j = 0; j < 3; j++) begin : g_entry
       logic enable;
@@ -499,7 +589,11 @@ module dslash_link
       logic [15:0] re_q;
       logic [15:0] im_q;
 
-      assign enable = (~stall[3] & capture_valid_q & (capture_parity_q == 1'(p)) & (capture_entry_q == 2'(j))) | ~rst_n;
+      if (LANES == 3) begin : g_all
+        assign enable = (~stall[3] & capture_valid_q & (capture_parity_q == 1'(p))) | ~rst_n;
+      end else begin : g_one
+        assign enable = (~stall[3] & capture_valid_q & (capture_parity_q == 1'(p)) & (capture_entry_q == 2'(j))) | ~rst_n;
+      end
 
       dslash_clock_gate u_row_gate (
         .clk(clk),
@@ -509,8 +603,8 @@ module dslash_link
       );
 
       always_ff @(posedge gclk) begin
-        re_q <= rounded_re;
-        im_q <= rounded_im;
+        re_q <= (LANES == 3) ? rounded_three_re[j] : rounded_re;
+        im_q <= (LANES == 3) ? rounded_three_im[j] : rounded_im;
       end
 
       assign row_re_q[p][j] = re_q;
@@ -540,13 +634,25 @@ module dslash_link
   logic decode_enable;
   logic decode_clk;
 
-  always_comb begin
-    if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
-      issue_direction = 4'd0;
-    end else if (step >= 3'd4) begin
-      issue_direction = direction + 4'd1;
-    end else begin
-      issue_direction = direction;
+  if (LANES == 3) begin : g_three_issue_direction
+    always_comb begin
+      if (position >= 7'd86) begin
+        issue_direction = 4'd0;
+      end else if (step >= 3'd6) begin
+        issue_direction = direction + 4'd1;
+      end else begin
+        issue_direction = direction;
+      end
+    end
+  end else begin : g_issue_direction
+    always_comb begin
+      if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
+        issue_direction = 4'd0;
+      end else if (step >= 3'd4) begin
+        issue_direction = direction + 4'd1;
+      end else begin
+        issue_direction = direction;
+      end
     end
   end
 
@@ -555,11 +661,13 @@ module dslash_link
   if (LANES == 5) begin : g_five_issue_step
     assign issue_step = (position >= period_length - 7'd2) ? 3'(position == period_length - 7'd1)
                       : (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
+  end else if (LANES == 3) begin : g_three_issue_step
+    assign issue_step = (step >= 3'd6) ? step - 3'd6 : step + 3'd2;
   end else begin : g_issue_step
     assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
   end
   assign column = (issue_step >= 3'd3) ? 2'(issue_step - 3'd3) : 2'(issue_step);
-  assign clover_step = 5'(position - 7'd46);
+  assign clover_step = 5'(position - 7'(LINK_PHASE - 2));
 
   // Term 0 of entry j takes a[j+1] and b[j+2], term 1 takes a[j+2] and b[j+1].
   assign entry = issue_step[2:1];
@@ -587,7 +695,7 @@ module dslash_link
       clover_step_q <= '0;
       own_high_q <= 6'd0;
     end else begin
-      link_phase_q <= (issue_direction < 4'd8);
+      link_phase_q <= (issue_direction < 4'd8) && (LANES != 3 || issue_step < 3'd6);
       direction_q <= issue_direction[2:0];
       for (int r = 0; r < 3; r++) begin
         if (!issue_direction[0]) begin
@@ -596,20 +704,51 @@ module dslash_link
           entry_q[r] <= (column == 2'd2) ? 9'd64 << r : 9'd1 << (3 * int'(column) + r);
         end
       end
-      rebuild_a_q <= 3'd1 << rebuild_a;
+      rebuild_a_q <= (LANES == 3) ? 3'd4 : 3'd1 << rebuild_a;
       rebuild_b_q <= 3'd1 << rebuild_b;
       clover_step_q <= {LINK_LANES{CLOVER_STEPS'(1) << clover_step}};
       own_high_q <= (LANES == 5) ? 6'd1 << clover_step : 6'd1 << (clover_step / 5'd3);
     end
   end
 
+  // THREE-LANE REBUILD
+  // Positions 6 and 7 of each direction rebuild the newest link's third row on lanes 0..2 into acc[4]. Entry j,
+  // a[j+1] b[j+2] - a[j+2] b[j+1], is summed on lane j: bus V carries a[1] and then a[0], bus R a[2].
+  //   position 6: lane 0 a1 b2, lane 1 a2 b0 (bus R), lane 2 -a1 b0
+  //   position 7: lane 0 -a2 b1 (bus R), lane 1 -a0 b2, lane 2 a0 b1
+  logic rebuild_three_q;
+  logic [2:0][2:0] rebuild_three_b_q;   // row 1 entry of each lane
+  logic [2:0] rebuild_three_v_q;        // row 0 entry on bus V
+
+  if (LANES == 3) begin : g_three_rebuild
+    always_ff @(posedge decode_clk) begin
+      if (!rst_n) begin
+        rebuild_three_q <= 1'b0;
+        rebuild_three_b_q <= '0;
+        rebuild_three_v_q <= 3'd0;
+      end else begin
+        rebuild_three_q <= (issue_direction < 4'd8) && (issue_step >= 3'd6);
+        rebuild_three_b_q <= issue_step[0] ? {3'b010, 3'b100, 3'b010} : {3'b001, 3'b001, 3'b100};
+        rebuild_three_v_q <= issue_step[0] ? 3'b001 : 3'b010;
+      end
+    end
+  end else begin : g_no_three_rebuild
+    assign rebuild_three_q = 1'b0;
+    assign rebuild_three_b_q = '0;
+    assign rebuild_three_v_q = 3'd0;
+  end
+
   // OPERAND SELECTION
+  // The link phase takes the oldest of the three link registers, or at three lanes the middle one, since the link
+  // rebuilt in a direction's positions 6 and 7 is loaded before them.
+  logic [2:0] middle_pointer;
+  logic [2:0] phase_pointer;
   logic [2:0] newest_pointer;
   logic [5:0][31:0] oldest_link;
   logic [5:0][31:0] newest_link;
   logic [2:0][31:0] rebuilt_row;
-  logic [LANES-1:0][15:0] link_re;
-  logic [LANES-1:0][15:0] link_im;
+  logic [3:0][15:0] link_re;
+  logic [3:0][15:0] link_im;
   logic [LINK_LANES-1:0][15:0] clover_re;
   logic [LINK_LANES-1:0][15:0] clover_im;
   logic [LINK_LANES-1:0] clover_conj;
@@ -622,6 +761,8 @@ module dslash_link
   logic [11:0][31:0] own_elements;
 
   assign newest_pointer = {pointer_q[0], pointer_q[2:1]};
+  assign middle_pointer = {pointer_q[1:0], pointer_q[2]};
+  assign phase_pointer = (LANES == 3) ? middle_pointer : pointer_q;
   assign clover_values = clover_q;
   if (LANES == 5) begin : g_five_site_own
     assign own_elements = site_parity ? own_q[5:3] : own_q[2:0];
@@ -633,7 +774,7 @@ module dslash_link
     oldest_link = '0;
     newest_link = '0;
     for (int i = 0; i < 3; i++) begin
-      oldest_link = oldest_link | (link_q[i] & {192{pointer_q[i]}});
+      oldest_link = oldest_link | (link_q[i] & {192{phase_pointer[i]}});
       newest_link = newest_link | (link_q[i] & {192{newest_pointer[i]}});
     end
     for (int j = 0; j < 3; j++) begin
@@ -678,6 +819,21 @@ module dslash_link
 
   // Lane 3 takes the rebuild's row 0 entry in the link phase and psi_hi[q div 3] in the clover phase, or psi_hi[q] at
   // five lanes.
+  logic [2:0][31:0] rebuild_three;
+
+  always_comb begin
+    rebuild_v = '0;
+    for (int r = 0; r < 3; r++) begin
+      rebuild_three[r] = '0;
+      for (int j = 0; j < 3; j++) begin
+        rebuild_three[r] = rebuild_three[r] | (newest_link[3 + j] & {32{rebuild_three_b_q[r][j]}});
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      rebuild_v = rebuild_v | (newest_link[j] & {32{rebuild_three_v_q[j]}});
+    end
+  end
+
   always_comb begin
     own_vector = '0;
     for (int j = 0; j < 6; j++) begin
@@ -685,7 +841,7 @@ module dslash_link
     end
   end
 
-  assign {vector_im, vector_re} = link_phase_q ? rebuild_vector : own_vector;
+  assign {vector_im, vector_re} = (link_phase_q || LANES == 3) ? rebuild_vector : own_vector;
 
   assign time_boundary = ((direction_q == 3'd6) & last_slice) | ((direction_q == 3'd7) & first_slice);
 
@@ -716,6 +872,11 @@ module dslash_link
         matrix_im[lane] <= link_im[lane];
         matrix_conj[lane] <= (lane < 3) & direction_q[0];
         matrix_neg[lane] <= (lane < 3) & time_boundary;
+      end else if (LANES == 3 && rebuild_three_q) begin
+        matrix_re[lane] <= rebuild_three[lane][15:0];
+        matrix_im[lane] <= rebuild_three[lane][31:16];
+        matrix_conj[lane] <= 1'b0;
+        matrix_neg[lane] <= 1'b0;
       end else begin
         matrix_re[lane] <= clover_re[lane];
         matrix_im[lane] <= clover_im[lane];
@@ -725,13 +886,14 @@ module dslash_link
     end
     bus_r_re <= 17'(signed'(vector_re));
     bus_r_im <= 17'(signed'(vector_im));
-    bus_r_shift <= link_phase_q ? 6'd0 : own_shift;
-    bus_r_scale <= ~link_phase_q;
+    bus_r_shift <= (link_phase_q || LANES == 3) ? 6'd0 : own_shift;
+    bus_r_scale <= ~link_phase_q && LANES != 3;
   end
 
   // CLOVER ELEMENT FOR BUS V
   // Registered one cycle before the projector's bus register, which takes it in the clover phase. At step q, lanes 0..2
-  // take psi_lo[q div 2] for q < 12 and psi_hi[q - 12] after, or psi_hi[q] at five lanes.
+  // take psi_lo[q div 2] for q < 12 and psi_hi[q - 12] after, or psi_hi[q] at five lanes. At three lanes block
+  // q div 12 takes column (q mod 12) div 2.
   logic [6:0] clover_v_issue;
   logic [3:0] clover_v_element;
   logic [15:0][31:0] own_padded;
@@ -743,6 +905,13 @@ module dslash_link
   if (LANES == 5) begin : g_five_clover_v
     assign clover_v_element = 4'(clover_v_issue - 7'd42);
     assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= period_length - 7'd3)) | ~rst_n;
+  end else if (LANES == 3) begin : g_three_clover_v
+    logic [4:0] clover_v_step;
+
+    assign clover_v_step = 5'(clover_v_issue - 7'd64);
+    assign clover_v_element = (clover_v_step >= 5'd12) ? 4'(5'd6 + ((clover_v_step - 5'd12) >> 1))
+                                                       : 4'(clover_v_step >> 1);
+    assign clover_v_enable = (~stall[0] & (position >= 7'd62) & (position <= 7'd85)) | ~rst_n;
   end else begin : g_clover_v
     assign clover_v_element = (clover_v_issue < 7'd60) ? 4'((clover_v_issue - 7'd48) >> 1) : 4'(clover_v_issue - 7'd54);
     assign clover_v_enable = (~stall[0] & (position >= 7'd46) & (position <= 7'd63)) | ~rst_n;

@@ -3,7 +3,8 @@ module dslash_normalize
   import dslash_pkg::*;
 #(
   parameter int LANES = `DSLASH_LANES,
-  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES,
+  localparam int ACCS = (LANES == 3) ? 5 : 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -11,8 +12,8 @@ module dslash_normalize
   input  logic scan_en,
   input  logic norm_start,
   input  logic [7:0] norm_emax,
-  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
-  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
+  input  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_re,
+  input  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_im,
   input  logic norm_second,             // five lanes: lane 4's snapshot
   input  logic norm_bank,               // five lanes: lane 4's bank of the site
   input  logic [23:0][ACC_WIDTH-1:0] bank_re,
@@ -82,7 +83,8 @@ module dslash_normalize
   // LANE SUMS
   // Output (s, r) is mantissa (3s + r)*2 + part. Spins 0..2 come from lane
   // r alone, spin 3 adds lane 3's clover sum to lane r's link sum. At five
-  // lanes lane 3 holds a clover sum for (3, 0) only.
+  // lanes lane 3 holds a clover sum for (3, 0) only, and at three lanes
+  // there is no lane 3.
   logic [VALUES-1:0][VALUE_WIDTH-1:0] lane_sum;
 
   for (genvar row = 0; row < 3; row++) begin : g_row
@@ -90,7 +92,7 @@ module dslash_normalize
       assign lane_sum[(spin * 3 + row) * 2] = acc_re[row][spin][VALUE_WIDTH-1:0];
       assign lane_sum[(spin * 3 + row) * 2 + 1] = acc_im[row][spin][VALUE_WIDTH-1:0];
     end
-    if (LANES == 5 && row != 0) begin : g_link_only
+    if ((LANES == 5 && row != 0) || LANES == 3) begin : g_link_only
       assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0];
       assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0];
     end else begin : g_with_lane3

@@ -25,6 +25,9 @@ module dslash_project
   input  logic [5:0] clover_v_shift,
   input  logic clover_v_scale,
 
+  // REBUILD ELEMENT FROM THE LINK UNIT, THREE LANES
+  input  logic [31:0] rebuild_v,
+
   // BUS V
   output logic signed [16:0] bus_v_re,
   output logic signed [16:0] bus_v_im,
@@ -52,6 +55,10 @@ module dslash_project
     assign period_length = short_period ? 7'd52 : 7'd53;
     assign word0_data = ((position <= 7'd39) && (step == 3'd3)) || (position == period_length - 7'd3);
     assign word1_data = ((position <= 7'd40) && (step == 3'd4)) || (position == period_length - 7'd2);
+  end else if (LANES == 3) begin : g_three_length
+    assign period_length = 7'd88;
+    assign word0_data = ((position <= 7'd53) && (step == 3'd5)) || (position == 7'd85);
+    assign word1_data = ((position <= 7'd54) && (step == 3'd6)) || (position == 7'd86);
   end else begin : g_length
     assign period_length = 7'd66;
     assign word0_data = ((position <= 7'd39) && (step == 3'd3)) || (position == 7'd63);
@@ -104,14 +111,41 @@ module dslash_project
   logic decode_enable;
   logic decode_clk;
 
-  always_comb begin
-    if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
-      issue_direction = 4'd0;
-    end else if (step >= 3'd4) begin
-      issue_direction = direction + 4'd1;
-    end else begin
-      issue_direction = direction;
+  // At three lanes a direction's positions 6 and 7 issue the rebuild, whose row 0 entry bus V carries.
+  logic rebuild_q;
+
+  if (LANES == 3) begin : g_three_issue
+    always_comb begin
+      if (position >= 7'd86) begin
+        issue_direction = 4'd0;
+      end else if (step >= 3'd6) begin
+        issue_direction = direction + 4'd1;
+      end else begin
+        issue_direction = direction;
+      end
     end
+
+    assign issue_step = (step >= 3'd6) ? step - 3'd6 : step + 3'd2;
+
+    always_ff @(posedge decode_clk) begin
+      if (!rst_n) begin
+        rebuild_q <= 1'b0;
+      end else begin
+        rebuild_q <= (issue_direction < 4'd8) && (issue_step >= 3'd6);
+      end
+    end
+  end else begin : g_issue
+    always_comb begin
+      if ((LANES != 5 && position >= 7'd64) || (LANES == 5 && position >= period_length - 7'd2)) begin
+        issue_direction = 4'd0;
+      end else if (step >= 3'd4) begin
+        issue_direction = direction + 4'd1;
+      end else begin
+        issue_direction = direction;
+      end
+    end
+
+    assign rebuild_q = 1'b0;
   end
 
   // At five lanes the period ends at step 2 to 4 of direction 8, so its last two positions name steps 0 and 1 of the
@@ -119,7 +153,7 @@ module dslash_project
   if (LANES == 5) begin : g_five_issue_step
     assign issue_step = (position >= period_length - 7'd2) ? 3'(position == period_length - 7'd1)
                       : (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
-  end else begin : g_issue_step
+  end else if (LANES == 4) begin : g_issue_step
     assign issue_step = (step >= 3'd4) ? step - 3'd4 : step + 3'd2;
   end
   assign spin = (issue_step >= 3'd3);
@@ -146,7 +180,7 @@ module dslash_project
       subtract_re_q <= 1'b0;
       subtract_im_q <= 1'b0;
     end else begin
-      link_phase_q <= (issue_direction < 4'd8);
+      link_phase_q <= (issue_direction < 4'd8) && (LANES != 3 || issue_step < 3'd6);
       upper_q <= 6'd1 << upper;
       lower_re_q <= 12'd1 << {lower, phase[0]};
       lower_im_q <= 12'd1 << {lower, ~phase[0]};
@@ -216,6 +250,11 @@ module dslash_project
       bus_v_re <= half_re;
       bus_v_im <= half_im;
       bus_v_shift <= shift;
+      bus_v_scale <= 1'b0;
+    end else if (LANES == 3 && rebuild_q) begin
+      bus_v_re <= 17'(signed'(rebuild_v[15:0]));
+      bus_v_im <= 17'(signed'(rebuild_v[31:16]));
+      bus_v_shift <= 6'd0;
       bus_v_scale <= 1'b0;
     end else begin
       bus_v_re <= clover_v_re;

@@ -22,8 +22,8 @@ module dslash_sched
 
   // SCHEDULE
   output logic [6:0] position,
-  output logic [3:0] direction,     // position div 6
-  output logic [2:0] step,          // position mod 6
+  output logic [3:0] direction,     // position div 6, or div 8 at three lanes
+  output logic [2:0] step,          // position mod 6, or mod 8
   output logic [6:0] issue_pos,
   output logic in_preamble,
   output logic in_leadin,
@@ -47,6 +47,7 @@ module dslash_sched
 );
 
   localparam int PERIOD = (264 + LANES - 1) / LANES;   // the longer period at five lanes
+  localparam logic [2:0] LAST_STEP = (LANES == 3) ? 3'd7 : 3'd5;   // a direction takes 8 cycles at three lanes
   localparam int PREAMBLE_BEATS = 720;
   localparam int RING_LAST_BASE = 240;
 
@@ -216,6 +217,22 @@ module dslash_sched
         period_slot = has_next_q & (phase_q == 3'd4);
       end
     end
+  end else if (LANES == 3) begin : g_three_slots
+    // The third group of link beats comes two positions later, after the rebuild's reads of links 6 and 7.
+    always_comb begin
+      period_slot = 1'b0;
+      if (following <= 7'd8) begin
+        period_slot = in_site;
+      end else if (following <= 7'd17) begin
+        period_slot = has_next_q & ({following - 7'd9} < {3'd0, fill_beats});
+      end else if (following <= 7'd24) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd27 && following <= 7'd30) begin
+        period_slot = has_next_q;
+      end else if (following >= 7'd35 && following <= 7'd38) begin
+        period_slot = has_next_q;
+      end
+    end
   end else begin : g_slots
     always_comb begin
       period_slot = 1'b0;
@@ -265,8 +282,8 @@ module dslash_sched
       slot_d = (in_site & ~last_site_q) | in_leadin | in_drain;
     end else begin
       position_d = following;
-      direction_d = (step_q == 3'd5) ? direction_q + 4'd1 : direction_q;
-      step_d = (step_q == 3'd5) ? 3'd0 : step_q + 3'd1;
+      direction_d = (step_q == LAST_STEP) ? direction_q + 4'd1 : direction_q;
+      step_d = (step_q == LAST_STEP) ? 3'd0 : step_q + 3'd1;
       slot_d = period_slot;
       norm_start_d = after_site_q & (following == 7'd3);
     end
@@ -420,7 +437,7 @@ module dslash_sched
 
   // Direction and step follow the position.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (7'(direction_q) * 7'd6 + 7'(step_q) == position_q) && (step_q <= 3'd5));
+    (7'(direction_q) * 7'(LAST_STEP + 1) + 7'(step_q) == position_q) && (step_q <= LAST_STEP));
 
   // The state is one-hot.
   assert property (@(posedge clk) disable iff (!rst_n)

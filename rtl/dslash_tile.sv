@@ -3,7 +3,8 @@ module dslash_tile
   import dslash_pkg::*;
 #(
   parameter int LANES = `DSLASH_LANES,
-  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES,
+  localparam int ACCS = (LANES == 3) ? 5 : 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -226,6 +227,7 @@ module dslash_tile
   logic signed [16:0] bus_v_im;
   logic [5:0] bus_v_shift;
   logic bus_v_scale;
+  logic [31:0] rebuild_v;
 
   dslash_project #(
     .LANES(LANES)
@@ -244,6 +246,7 @@ module dslash_tile
     .clover_v_im(clover_v_im),
     .clover_v_shift(clover_v_shift),
     .clover_v_scale(clover_v_scale),
+    .rebuild_v(rebuild_v),
     .bus_v_re(bus_v_re),
     .bus_v_im(bus_v_im),
     .bus_v_shift(bus_v_shift),
@@ -267,8 +270,27 @@ module dslash_tile
   logic [LINK_LANES-1:0][15:0] matrix_im;
   logic [LINK_LANES-1:0] matrix_conj;
   logic [LINK_LANES-1:0] matrix_neg;
-  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
-  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_re;
+  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_im;
+  logic [ACC_WIDTH-1:0] rebuild_re;
+  logic [ACC_WIDTH-1:0] rebuild_im;
+  logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_re;
+  logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_im;
+
+  // The rebuild is summed in lane 3's acc[3], or at three lanes in acc[4] of lanes 0..2.
+  if (LANES == 3) begin : g_three_rebuild
+    assign rebuild_re = '0;
+    assign rebuild_im = '0;
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      assign rebuild_lanes_re[lane] = acc_re[lane][4];
+      assign rebuild_lanes_im[lane] = acc_im[lane][4];
+    end
+  end else begin : g_rebuild
+    assign rebuild_re = acc_re[3][3];
+    assign rebuild_im = acc_im[3][3];
+    assign rebuild_lanes_re = '0;
+    assign rebuild_lanes_im = '0;
+  end
   logic signed [16:0] bus_w_re;
   logic signed [16:0] bus_w_im;
   logic [5:0] bus_w_shift;
@@ -316,8 +338,10 @@ module dslash_tile
     .site_we(site_we),
     .site_addr(site_addr),
     .site_rdata(site_rdata),
-    .rebuild_re(acc_re[3][3]),
-    .rebuild_im(acc_im[3][3]),
+    .rebuild_re(rebuild_re),
+    .rebuild_im(rebuild_im),
+    .rebuild_lanes_re(rebuild_lanes_re),
+    .rebuild_lanes_im(rebuild_lanes_im),
     .emax(emax),
     .e_own(e_own),
     .clover_shift(clover_shift),
@@ -329,6 +353,7 @@ module dslash_tile
     .bus_r_im(bus_r_im),
     .bus_r_shift(bus_r_shift),
     .bus_r_scale(bus_r_scale),
+    .rebuild_v(rebuild_v),
     .matrix_re(matrix_re),
     .matrix_im(matrix_im),
     .matrix_conj(matrix_conj),
