@@ -276,6 +276,19 @@ def extremes():
     return 3, [low_stream, high_stream, sign_stream], None
 
 
+def alternating():
+    """Own exponents that alternate by site, far above and below the neighbours'."""
+    rng = random.Random(13)
+    exponents = exponent_range(rng, 4)
+    stream = random_stream(rng, 4, exponents)
+    for n, packet in enumerate(stream.packets):
+        if n % 2 == 0:
+            packet.own.exponent = exponents[-1] + 12 + rng.randint(0, 3)
+        else:
+            packet.own.exponent = exponents[0] - 8 - rng.randint(0, 3)
+    return 4, [stream], None
+
+
 def long_stream():
     rng = random.Random(11)
     return 256, [random_stream(rng, 256, exponent_range(rng, 4))], None
@@ -292,6 +305,7 @@ CASES = {
     'ties': ties,
     'rebuild': rebuild,
     'extremes': extremes,
+    'alternating': alternating,
 }
 
 # Written at test time only and never committed, because its files take about 10 MB.

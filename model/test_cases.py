@@ -102,6 +102,17 @@ class CaseContents(unittest.TestCase):
                    if meaning[0] not in ('spinor', 'own') or meaning[-1] != 2]
         self.assertGreater(sum(1 for tuser in ignored if tuser), len(ignored) // 2)
 
+    def test_alternating_own_exponents(self):
+        stream, = streams_of('alternating')
+        sites = 4 * dslash.SITES_PER_SLICE
+        for n in range(sites):
+            packet, neighbours, emax = dslash.site_operands(stream, n)
+            self.assertLessEqual(emax - packet.own.exponent, 16, n)
+            if n + 1 < sites:
+                following = dslash.site_operands(stream, n + 1)
+                self.assertGreaterEqual(abs(packet.own.exponent - following[0].own.exponent), 20, n)
+                self.assertNotEqual(emax, following[2], n)
+
     def test_committed_files_are_current(self):
         for name in gen_cases.CASES:
             for file_name, text in gen_cases.case_files(name).items():
