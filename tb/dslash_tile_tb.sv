@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef DSLASH_LANES
+`define DSLASH_LANES 4
+`endif
+
 module dslash_tile_tb #(
   // ARRAY BOUNDS
   parameter int MAX_BEATS = 32768,
@@ -8,14 +12,22 @@ module dslash_tile_tb #(
   parameter int MAX_EDGES = 262144
 );
 
-  import dslash_pkg::*;
+  // LANE COUNT
+  // Five lanes share 264 cycles between five sites, in periods of 52, 53,
+  // 53, 53 and 53, and the clover beats of a 52-cycle site come one cycle
+  // earlier. With three or four lanes both periods are 264 / LANES.
+  localparam int LANES = `DSLASH_LANES;
+  localparam int SHORT_PERIOD = 264 / LANES;
+  localparam int LONG_PERIOD = (264 + LANES - 1) / LANES;
+  localparam int OUTPUT_POSITION = (LANES == 5) ? 16 : 9;     // first result beat, in the next period
+  localparam int LANE_CYCLES_LIMIT = 264;
 
   // LIMITS
   localparam int PREAMBLE_BEATS = 720;
   localparam int SITES_PER_SLICE = 32;
   localparam int BEATS_PER_RESULT = 7;
-  localparam int LATENCY_BOUND = PERIOD + 14;
-  localparam int LATENCY_SPECIFIED = PERIOD + 1;   // clover beat 8 at position 8, first result beat at 9
+  localparam int LATENCY_BOUND = SHORT_PERIOD + 14;
+  localparam int LATENCY_SPECIFIED = LONG_PERIOD + OUTPUT_POSITION - 8;   // from clover beat 8 at position 8
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int AXI_TIMEOUT = 200;
   localparam int MAX_REPORTS = 20;
@@ -160,8 +172,7 @@ module dslash_tile_tb #(
   int beat_kind [0:MAX_BEATS-1];
   int beat_number [0:MAX_BEATS-1];
   int beat_site [0:MAX_BEATS-1];
-  int beat_period [0:MAX_BEATS-1];
-  int beat_position [0:MAX_BEATS-1];
+  int beat_offset [0:MAX_BEATS-1];       // slot in unstalled cycles from lead-in position 0
   int beat_distance [0:MAX_BEATS-1];     // unstalled cycles from the previous beat's slot, -1 if unknown
   int beat_action [0:MAX_BEATS-1];
   int beat_argument [0:MAX_BEATS-1];
@@ -364,13 +375,37 @@ module dslash_tile_tb #(
     wait (!load_request);
   endtask
 
+  // SCHEDULE
+  function automatic int period_cycles(input int period);
+    if (LANES == 5 && ((period % 5) + 5) % 5 == 0) begin
+      return SHORT_PERIOD;
+    end
+    return LONG_PERIOD;
+  endfunction
+
+  // First cycle of a period, counted from lead-in position 0. Period -1 is
+  // the lead-in, and every fifth period from site 0 on is a short one.
+  function automatic int period_start(input int period);
+    return LONG_PERIOD * (period + 1) - ((period + 4) / 5) * (LONG_PERIOD - SHORT_PERIOD);
+  endfunction
+
+  function automatic int clover_position(input int site, input int number);
+    return (period_cycles(site) < LONG_PERIOD) ? number - 1 : number;
+  endfunction
+
+  function automatic int link_position(input int number);
+    if (LANES == 3 && number >= 8) begin
+      return 27 + number;
+    end
+    return 21 + number + 2 * (number / 4);
+  endfunction
+
   task automatic add_beat(inout int index, input int kind, input int number, input int site,
                           input int period, input int position);
     beat_kind[index] = kind;
     beat_number[index] = number;
     beat_site[index] = site;
-    beat_period[index] = period;
-    beat_position[index] = position;
+    beat_offset[index] = (kind == KIND_PREAMBLE) ? 0 : period_start(period) + position;
     beat_action[index] = ACTION_NONE;
     beat_argument[index] = 0;
     if (kind == KIND_PREAMBLE) begin
@@ -378,12 +413,11 @@ module dslash_tile_tb #(
     end else if (beat_kind[index - 1] == KIND_PREAMBLE) begin
       beat_distance[index] = -1;
     end else begin
-      beat_distance[index] = (period - beat_period[index - 1]) * PERIOD + position - beat_position[index - 1];
+      beat_distance[index] = beat_offset[index] - beat_offset[index - 1];
     end
     index++;
   endtask
 
-  // Slot positions of the four-lane schedule
   task automatic build_beat_table();
     int index;
     int share;
@@ -407,10 +441,10 @@ module dslash_tile_tb #(
           add_beat(index, KIND_OWN, number, site, packet - 1, 18 + number);
         end
         for (int number = 0; number < 12; number++) begin
-          add_beat(index, KIND_LINK, number, site, packet - 1, 21 + number + 2 * (number / 4));
+          add_beat(index, KIND_LINK, number, site, packet - 1, link_position(number));
         end
         for (int number = 0; number < 9; number++) begin
-          add_beat(index, KIND_CLOVER, number, site, packet, number);
+          add_beat(index, KIND_CLOVER, number, site, packet, clover_position(packet, number));
         end
       end
     end
@@ -509,6 +543,24 @@ module dslash_tile_tb #(
       last_clover = base + stream_length - 1;
       plan_action(last_clover, (stream % 2 == 0) ? ACTION_HOLD : ACTION_STARVE);
       plan_action(last_clover - 9, ACTION_STARVE);
+    end
+  endtask
+
+  // A hold on clover beat n mod 9 of every site n, so that over 45 sites
+  // the holds meet every clover slot in every period of the five-lane group,
+  // where lane 4 still issues the previous site's products. Every third site
+  // also starves on another clover beat.
+  task automatic plan_clover_holds();
+    int index;
+    for (int site = 1; site < case_site_count; site++) begin
+      index = find_beat(KIND_CLOVER, site % 9, site);
+      beat_action[index] = ACTION_HOLD;
+      beat_argument[index] = 1 + site % 4;
+      if (site % 3 == 0) begin
+        index = find_beat(KIND_CLOVER, (site + 4) % 9, site);
+        beat_action[index] = ACTION_STARVE;
+        beat_argument[index] = 1 + site % 5;
+      end
     end
   endtask
 
@@ -648,7 +700,7 @@ module dslash_tile_tb #(
                        beat_label(index), distance, beat_distance[index]));
       end
       if (beat_distance[index] < 0 && beat_kind[index] != KIND_PREAMBLE) begin
-        distance = distance - beat_position[index];
+        distance = distance - beat_offset[index];
         if (leadin_distance >= 0 && distance != leadin_distance) begin
           fail($sformatf("slot: lead-in starts %0d unstalled cycles after the last preamble slot, earlier %0d",
                          distance, leadin_distance));
@@ -906,16 +958,26 @@ module dslash_tile_tb #(
     end
   endtask
 
+  // The first stream's product cycles run from the start of site 0's
+  // period, found from its clover beat 0, to the start of the drain period,
+  // found from the last site's first result beat.
   task automatic print_figures();
-    int first;
-    int last;
+    int first_beat;
+    int product_cycles;
+    real lane_cycles;
     if (latency_count > 0) begin
-      $display("FIGURE latency_over_product_cycles %0d", latency_max - PERIOD);
+      $display("FIGURE latency_over_product_cycles %0d", latency_max - SHORT_PERIOD);
     end
-    if (sites_per_stream > 1 && result_index >= BEATS_PER_RESULT * sites_per_stream) begin
-      first = site_first_unstalled[0];
-      last = site_first_unstalled[sites_per_stream - 1];
-      $display("FIGURE lane_cycles_per_site %0d", LANES * (last - first) / (sites_per_stream - 1));
+    first_beat = find_beat(KIND_CLOVER, 0, 0);
+    if (result_index >= BEATS_PER_RESULT * sites_per_stream && first_beat >= 0 && beat_taken[first_beat]) begin
+      product_cycles = site_first_unstalled[sites_per_stream - 1] - OUTPUT_POSITION -
+                       (beat_unstalled[first_beat] - clover_position(0, 0));
+      lane_cycles = real'(LANES * product_cycles) / real'(sites_per_stream);
+      $display("FIGURE lane_cycles_per_site %.4f", lane_cycles);
+      if (lane_cycles > real'(LANE_CYCLES_LIMIT)) begin
+        fail($sformatf("%0d product cycles for %0d sites, over %0d lane-cycles a site", product_cycles,
+                       sites_per_stream, LANE_CYCLES_LIMIT));
+      end
     end
   endtask
 
@@ -1216,10 +1278,12 @@ module dslash_tile_tb #(
   endtask
 
   // TESTS
-  task automatic run_stream_test(input string name, input int mode, input string next_name);
+  task automatic run_stream_test(input string name, input int mode, input string next_name, input bit clover_holds);
     load_case(name);
     stall_mode = mode;
-    if (mode == STALLS_DIRECTED) begin
+    if (clover_holds) begin
+      plan_clover_holds();
+    end else if (mode == STALLS_DIRECTED) begin
       plan_directed_stalls();
     end
     power_on(case_slices, 1'b1);
@@ -1304,7 +1368,8 @@ module dslash_tile_tb #(
     report_pass(1'b0);
     restart_after_reset(3);
 
-    // mid-packet, with clover beat 4 of a middle site held valid
+    // mid-packet, with clover beat 4 of site 16 held valid, where lane 4
+    // of five still issues site 15's clover products
     index = find_beat(KIND_CLOVER, 4, sites_per_stream / 2);
     assert_rst_holding_beat(index);
     report_pass(1'b0);
@@ -1360,6 +1425,7 @@ module dslash_tile_tb #(
   // transfer from the cycle that ends with the first edge sampling it high.
   task automatic test_cfg_rst();
     int address_edge;
+    int index;
     load_case("boundary");
     power_on(case_slices, 1'b1);
     wait_results(3 * BEATS_PER_RESULT + 2);
@@ -1392,6 +1458,22 @@ module dslash_tile_tb #(
     expect_register(ADDRESS_SLICES, 32'h1, 32'hFFFF_FFFF, "SLICES after cfg_rst_n");
     expect_register(ADDRESS_STATUS, 32'h1, 32'h3, "STATUS during a stream after cfg_rst_n");
     expect_counter(ADDRESS_SITES, COUNT_SITES, 0, "SITES after cfg_rst_n");
+
+    // again at position 2 of site 41's period, where lane 4 of five still
+    // issues site 40's clover products
+    index = find_beat(KIND_CLOVER, 2, 41);
+    if (drive_index > index) begin
+      fail($sformatf("cfgreset: %s taken before the second cfg_rst_n", beat_label(index)));
+    end
+    wait_beats(index);
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    repeat (2) cfg_drive_point();
+    cfg_rst_n = 1'b1;
+    $display("second cfg_rst_n from %s", beat_label(index));
+    cfg_drive_point();
+    expect_register(ADDRESS_SLICES, 32'h1, 32'hFFFF_FFFF, "SLICES after the second cfg_rst_n");
+    expect_counter(ADDRESS_SITES, COUNT_SITES, 0, "SITES after the second cfg_rst_n");
     wait_pass_done();
     report_pass(1'b1);
     check_registers_after_run(0);
@@ -1611,6 +1693,7 @@ module dslash_tile_tb #(
     string stream_case;
     string next_case;
     int stream_mode;
+    bit clover_holds;
     initialise_inputs();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1628,9 +1711,18 @@ module dslash_tile_tb #(
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     stream_mode = -1;
     next_case = "";
+    clover_holds = 1'b0;
     if (test_name == "workload") begin
-      stream_case = "workload";
+      if (!$value$plusargs("case=%s", stream_case)) begin
+        stream_case = "workload";
+      end
       stream_mode = STALLS_NONE;
+    end else if (test_name == "cloverholds") begin
+      if (!$value$plusargs("case=%s", stream_case)) begin
+        stream_case = "alternating";
+      end
+      stream_mode = STALLS_DIRECTED;
+      clover_holds = 1'b1;
     end else if (test_name == "random") begin
       if (!$value$plusargs("case=%s", stream_case)) begin
         stream_case = "random";
@@ -1652,7 +1744,7 @@ module dslash_tile_tb #(
       end
     end
     if (stream_mode >= 0) begin
-      run_stream_test(stream_case, stream_mode, next_case);
+      run_stream_test(stream_case, stream_mode, next_case, clover_holds);
     end else if (test_name == "reset") begin
       test_rst();
     end else if (test_name == "cfgreset") begin
