@@ -4,6 +4,16 @@ VERILATOR := verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 SIM_BUILD ?= build/sim
 
+# LANE COUNT
+# make LANES=5 (or 3) builds every bench below with the lane count's define,
+# in a folder of its own. The sign-off runs of five lanes are those of the
+# five-lane design description, and three lanes, which has none, takes the
+# four-lane list.
+LANES ?= 4
+LANES_BUILD := $(SIM_BUILD)/lanes$(LANES)
+LANES_DEFINE := -DDSLASH_LANES=$(LANES)
+LANES_DESIGN := $(if $(filter 5,$(LANES)),designs/dslash_tile_l5.json,design.json)
+
 # FILES
 # Sign-off compiles its own model of the clock-gate cell and leaves SIM_CELLS out.
 SIM_RTL ?= rtl/dslash_pkg.sv $(filter-out rtl/dslash_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -14,12 +24,22 @@ SIM_TOP := dslash_tile_tb
 SIM_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH)
 
 # RUNS
-# Named as sign-off names them, with commas between the plusargs. Every run
-# also gets +period_ns of the first clock, last.
+# Named as sign-off names them, with commas between the plusargs, and read
+# from the design description. Every run also gets +period_ns of the first
+# clock, last.
 SIM_PERIOD := +period_ns=1
-SIM_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 \
-  test=random,seed=5,case=workload test=fullscale test=boundary test=roundup test=twostreams \
-  test=reset test=cfgreset test=regs
+SIM_RUNS := $(shell python3 -c 'import json, sys; \
+  print(" ".join(entry.lstrip("+").replace(" +", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  $(LANES_DESIGN))
+
+# Runs beyond sign-off's twelve: stall-free streams of one to four slices
+# for the throughput figure, more random stalls, and the five-lane cases
+# that only one level's list holds.
+SIM_ALL_RUNS := test=workload,case=small test=workload,case=boundary test=workload,case=ties \
+  test=workload,case=alternating test=random,seed=3 test=random,seed=4,case=alternating \
+  test=random,seed=5,case=workload test=random,seed=6,case=twostreams test=random,seed=7,case=extremes \
+  test=cloverholds test=cloverholds,case=small
+SIM_MORE_RUNS := $(filter-out $(SIM_RUNS),$(SIM_ALL_RUNS))
 
 # make sim TEST=random SEED=2 CASE=workload runs one test alone
 comma := ,
@@ -43,7 +63,8 @@ define run_bench
 	  verdict=FAIL; \
 	  if [ "$$(grep -v -E '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then verdict=PASS; fi; \
-	  printf "%s  %-34s %3d.%03d s\n" $$verdict $$run $$((milliseconds / 1000)) $$((milliseconds % 1000)); \
+	  printf "%s  %-40s %3d.%03d s  %s\n" $$verdict $$run $$((milliseconds / 1000)) $$((milliseconds % 1000)) \
+	    "$$(grep -E '^FIGURE lane_cycles_per_site' $$log | cut -d ' ' -f 3)"; \
 	  if [ $$verdict = FAIL ]; then \
 	    failed=1; \
 	    grep -m 5 -E "^ERROR|%Error|BENCH FAIL" $$log; \
@@ -55,60 +76,94 @@ endef
 # FOUR-STATE RUNS
 .PHONY: sim xcheck
 sim:
-	$(call run_bench,$(SIM_BUILD)/poppy,$(POPPY) sim $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache --top $(SIM_TOP) $(SIM_FILES))
+	$(call run_bench,$(LANES_BUILD)/poppy,$(POPPY) sim $(POPPY_FLAGS) $(LANES_DEFINE) --cache $(LANES_BUILD)/poppy/cache \
+	  --top $(SIM_TOP) $(SIM_FILES))
 
 # No control output may be unknown from the first edge of each reset on.
 xcheck:
-	@mkdir -p $(SIM_BUILD)/xcheck
-	$(POPPY) sim $(POPPY_FLAGS) --top $(SIM_TOP) $(SIM_FILES) +test=xcheck $(SIM_PERIOD) > $(SIM_BUILD)/xcheck/xcheck.log 2>&1 || true
-	@grep -E "^ERROR" $(SIM_BUILD)/xcheck/xcheck.log | head -n 5 || true
-	@test "$$(tail -n 1 $(SIM_BUILD)/xcheck/xcheck.log)" = "BENCH PASS" && echo "PASS  xcheck" || \
-	  { echo "FAIL  xcheck, see $(SIM_BUILD)/xcheck/xcheck.log"; exit 1; }
+	@mkdir -p $(LANES_BUILD)/xcheck
+	$(POPPY) sim $(POPPY_FLAGS) $(LANES_DEFINE) --top $(SIM_TOP) $(SIM_FILES) +test=xcheck $(SIM_PERIOD) \
+	  > $(LANES_BUILD)/xcheck/xcheck.log 2>&1 || true
+	@grep -E "^ERROR" $(LANES_BUILD)/xcheck/xcheck.log | head -n 5 || true
+	@test "$$(tail -n 1 $(LANES_BUILD)/xcheck/xcheck.log)" = "BENCH PASS" && echo "PASS  xcheck, $(LANES) lanes" || \
+	  { echo "FAIL  xcheck, $(LANES) lanes, see $(LANES_BUILD)/xcheck/xcheck.log"; exit 1; }
 
 # SIGN-OFF'S SIMULATOR
-$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_FILES)
+$(LANES_BUILD)/verilator/$(SIM_TOP): $(SIM_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) $(SIM_FILES) \
-	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) $(LANES_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
 
-.PHONY: sim-verilator
-sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
-	$(call run_bench,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/$(SIM_TOP))
+.PHONY: sim-verilator bench-more figures
+sim-verilator: $(LANES_BUILD)/verilator/$(SIM_TOP)
+	@echo "$(LANES) lanes, runs of $(LANES_DESIGN)"
+	$(call run_bench,$(LANES_BUILD)/verilator,$(LANES_BUILD)/verilator/$(SIM_TOP))
+
+bench-more: SIM_SELECTED := $(SIM_MORE_RUNS)
+bench-more: $(LANES_BUILD)/verilator/$(SIM_TOP)
+	@echo "$(LANES) lanes, runs beyond sign-off's"
+	$(call run_bench,$(LANES_BUILD)/verilator,$(LANES_BUILD)/verilator/$(SIM_TOP))
+
+# The throughput figure of every stall-free run against the model's count
+# for its slices, to four decimals.
+figures:
+	@failed=0; \
+	for log in $(LANES_BUILD)/verilator/run.test=workload*.log; do \
+	  slices=$$(sed -n 's/^case [a-z]*: \([0-9]*\) slices.*/\1/p' $$log | head -n 1); \
+	  printed=$$(sed -n 's/^FIGURE lane_cycles_per_site //p' $$log); \
+	  expected=$$(python3 -c 'import sys; from model import schedule; \
+	    print("%.4f" % schedule.summary(schedule.generate($(LANES), [int(sys.argv[1])]), {})["lane_cycles_per_site"])' \
+	    $$slices); \
+	  if [ -n "$$printed" ] && [ "$$printed" = "$$expected" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$(basename $$log .log): $$slices slices, printed $${printed:-nothing}, model $$expected"; \
+	done; \
+	exit $$failed
+
+# EVERY LANE COUNT
+# CI runs four and five lanes. Three lanes stays outside CI.
+.PHONY: bench-lanes bench3 bench4 bench5
+bench3 bench4 bench5: bench%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory LANES=$* sim-verilator bench-more figures unit; status=$$?; \
+	echo "$* lanes: bench set $$(( $$(date +%s) - start )) s"; exit $$status
+
+bench-lanes: bench4 bench5
 
 # NORMALIZER ALONE
 # Vectors come fresh from the model, weighted toward the exponent limits.
 UNIT_FILES := rtl/dslash_pkg.sv rtl/dslash_clock_gate.sv rtl/dslash_normalize.sv $(SIM_CELLS) tb/normalize_tb.sv
 
-$(SIM_BUILD)/unit/normalize_tb: $(UNIT_FILES)
+$(LANES_BUILD)/unit/normalize_tb: $(UNIT_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module normalize_tb -Mdir $(@D)/obj -o ../normalize_tb $(UNIT_FILES) \
-	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) $(LANES_DEFINE) --top-module normalize_tb -Mdir $(@D)/obj -o ../normalize_tb \
+	  $(UNIT_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
 
 .PHONY: unit
-unit: $(SIM_BUILD)/unit/normalize_tb
+unit: $(LANES_BUILD)/unit/normalize_tb
 	python3 -m model.gen_normalize --out $(SIM_BUILD)/unit/vectors --count 20000
-	@$(SIM_BUILD)/unit/normalize_tb +vectors=$(SIM_BUILD)/unit/vectors > $(SIM_BUILD)/unit/run.log 2>&1 || true
-	@grep -m 5 -E "^ERROR|BENCH FAIL|%Error" $(SIM_BUILD)/unit/run.log || true
-	@if [ "$$(grep -v -E '^- ' $(SIM_BUILD)/unit/run.log | tail -n 1)" = "BENCH PASS" ]; then \
-	  echo "PASS  unit normalize, $$(grep -m 1 vectors $(SIM_BUILD)/unit/run.log)"; \
-	else echo "FAIL  unit normalize, see $(SIM_BUILD)/unit/run.log"; exit 1; fi
+	@$(LANES_BUILD)/unit/normalize_tb +vectors=$(SIM_BUILD)/unit/vectors > $(LANES_BUILD)/unit/run.log 2>&1 || true
+	@grep -m 5 -E "^ERROR|BENCH FAIL|%Error" $(LANES_BUILD)/unit/run.log || true
+	@if [ "$$(grep -v -E '^- ' $(LANES_BUILD)/unit/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  unit normalize, $(LANES) lanes, $$(grep -m 1 vectors $(LANES_BUILD)/unit/run.log)"; \
+	else echo "FAIL  unit normalize, $(LANES) lanes, see $(LANES_BUILD)/unit/run.log"; exit 1; fi
 
 # STREAM OF 256 SLICES
 # The case is written at test time, because its files take about 10 MB, and
 # the bench is built with arrays and an edge history that hold it.
-LONG_BUILD := $(SIM_BUILD)/long
+LONG_BUILD := $(LANES_BUILD)/long
+LONG_CASES := $(SIM_BUILD)/long/cases
 LONG_BOUNDS := -GMAX_BEATS=262144 -GMAX_RESULT_BEATS=65536 -GMAX_SITES=8192 -GMAX_EDGES=1048576
 
-$(LONG_BUILD)/cases/long.cfg.hex: model/gen_cases.py model/dslash.py model/reference.py
+$(LONG_CASES)/long.cfg.hex: model/gen_cases.py model/dslash.py model/reference.py
 	python3 -m model.gen_cases --long --out $(@D)
 
 $(LONG_BUILD)/$(SIM_TOP): $(SIM_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) $(LONG_BOUNDS) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) $(LANES_DEFINE) $(LONG_BOUNDS) --top-module $(SIM_TOP) -Mdir $(@D)/obj \
+	  -o ../$(SIM_TOP) $(SIM_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
 
 .PHONY: long
 long: SIM_SELECTED := test=long
-long: $(LONG_BUILD)/$(SIM_TOP) $(LONG_BUILD)/cases/long.cfg.hex
-	$(call run_bench,$(LONG_BUILD),$(LONG_BUILD)/$(SIM_TOP) +cases=$(LONG_BUILD)/cases)
+long: $(LONG_BUILD)/$(SIM_TOP) $(LONG_CASES)/long.cfg.hex
+	$(call run_bench,$(LONG_BUILD),$(LONG_BUILD)/$(SIM_TOP) +cases=$(LONG_CASES))
 	@grep -E "^(case |random stalls|pass |edges used|FIGURE )" $(LONG_BUILD)/run.test=long.log
