@@ -1,0 +1,96 @@
+{
+  "top": "dslash_tile",
+  "files": [
+    "rtl/dslash_pkg.sv",
+    "rtl/dslash_clock_gate.sv",
+    "rtl/dslash_sram_256x256.sv",
+    "rtl/dslash_sram_256x128.sv",
+    "rtl/dslash_sched.sv",
+    "rtl/dslash_input.sv",
+    "rtl/dslash_gather.sv",
+    "rtl/dslash_project.sv",
+    "rtl/dslash_link.sv",
+    "rtl/dslash_lane.sv",
+    "rtl/dslash_array.sv",
+    "rtl/dslash_normalize.sv",
+    "rtl/dslash_cfg.sv",
+    "rtl/dslash_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "defines": {
+    "DSLASH_LANES": 5
+  },
+  "bench": {
+    "top": "dslash_tile_tb",
+    "files": [
+      "tb/dslash_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +case=alternating",
+      "+test=cloverholds",
+      "+test=fullscale",
+      "+test=boundary",
+      "+test=roundup",
+      "+test=twostreams",
+      "+test=reset",
+      "+test=cfgreset",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dslash.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_cycles_per_site",
+    "claimed": 264
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "QPACE: QCD Parallel Computing on the Cell",
+      "The apeNEXT project: status report"
+    ]
+  }
+}
