@@ -1,7 +1,10 @@
 // Wilson-clover Dirac operator tile.
 module dslash_tile
   import dslash_pkg::*;
-(
+#(
+  parameter int LANES = `DSLASH_LANES,
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic cfg_clk,
@@ -44,6 +47,10 @@ module dslash_tile
   output logic [7:0] scan_out
 );
 
+  if (LANES < 3 || LANES > 5) begin : g_lanes_check
+    $error("dslash_tile: LANES must be 3, 4 or 5, not %0d", LANES);
+  end
+
   // Chains are stitched after placement.
   assign scan_out = 8'd0;
 
@@ -75,8 +82,13 @@ module dslash_tile
   logic [7:0] site_base;
   logic [7:0] next_base;
   logic norm_start;
+  logic norm_second;
+  logic short_period;
+  logic [2:0] site_phase;
 
-  dslash_sched u_sched (
+  dslash_sched #(
+    .LANES(LANES)
+  ) u_sched (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -107,7 +119,10 @@ module dslash_tile
     .last_slice(last_slice),
     .site_base(site_base),
     .next_base(next_base),
-    .norm_start(norm_start)
+    .norm_start(norm_start),
+    .norm_second(norm_second),
+    .short_period(short_period),
+    .site_phase(site_phase)
   );
 
   // INPUT
@@ -121,8 +136,11 @@ module dslash_tile
   logic [7:0] site_write_addr;
   logic [127:0] stage_wdata;
   logic [7:0] own_exponent;
+  logic [8:0] clover_load;
 
-  dslash_input u_input (
+  dslash_input #(
+    .LANES(LANES)
+  ) u_input (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[1]),
@@ -140,6 +158,7 @@ module dslash_tile
     .last_site(last_site),
     .site_base(site_base),
     .next_base(next_base),
+    .short_period(short_period),
     .bank_write(bank_write),
     .bank_write_index(bank_write_index),
     .bank_write_addr(bank_write_addr),
@@ -149,6 +168,7 @@ module dslash_tile
     .site_write(site_write),
     .site_write_addr(site_write_addr),
     .stage_wdata(stage_wdata),
+    .clover_load(clover_load),
     .own_exponent(own_exponent),
     .framing_error(framing_error)
   );
@@ -162,8 +182,11 @@ module dslash_tile
   logic [7:0] emax;
   logic [7:0] e_own;
   logic [7:0] norm_emax;
+  logic [1:0][5:0] clover_shift;
 
-  dslash_gather u_gather (
+  dslash_gather #(
+    .LANES(LANES)
+  ) u_gather (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[2]),
@@ -178,6 +201,7 @@ module dslash_tile
     .site_k(site_k),
     .next_t(next_t),
     .next_k(next_k),
+    .short_period(short_period),
     .bank_write(bank_write),
     .bank_write_index(bank_write_index),
     .bank_write_addr(bank_write_addr),
@@ -189,7 +213,8 @@ module dslash_tile
     .bank_word(bank_word),
     .emax(emax),
     .e_own(e_own),
-    .norm_emax(norm_emax)
+    .norm_emax(norm_emax),
+    .clover_shift(clover_shift)
   );
 
   // PROJECTOR
@@ -202,7 +227,9 @@ module dslash_tile
   logic [5:0] bus_v_shift;
   logic bus_v_scale;
 
-  dslash_project u_project (
+  dslash_project #(
+    .LANES(LANES)
+  ) u_project (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[3]),
@@ -210,6 +237,7 @@ module dslash_tile
     .position(position),
     .direction(direction),
     .step(step),
+    .short_period(short_period),
     .bank_word(bank_word),
     .emax(emax),
     .clover_v_re(clover_v_re),
@@ -235,14 +263,28 @@ module dslash_tile
   logic signed [16:0] bus_r_im;
   logic [5:0] bus_r_shift;
   logic bus_r_scale;
-  logic [LANES-1:0][15:0] matrix_re;
-  logic [LANES-1:0][15:0] matrix_im;
-  logic [LANES-1:0] matrix_conj;
-  logic [LANES-1:0] matrix_neg;
-  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
-  logic [LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+  logic [LINK_LANES-1:0][15:0] matrix_re;
+  logic [LINK_LANES-1:0][15:0] matrix_im;
+  logic [LINK_LANES-1:0] matrix_conj;
+  logic [LINK_LANES-1:0] matrix_neg;
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re;
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im;
+  logic signed [16:0] bus_w_re;
+  logic signed [16:0] bus_w_im;
+  logic [5:0] bus_w_shift;
+  logic bus_w_scale;
+  logic [15:0] lane4_matrix_re;
+  logic [15:0] lane4_matrix_im;
+  logic lane4_matrix_conj;
+  logic lane4_write;
+  logic [4:0] lane4_target;
+  logic lane4_load;
+  logic [23:0][ACC_WIDTH-1:0] bank_re;
+  logic [23:0][ACC_WIDTH-1:0] bank_im;
 
-  dslash_link u_link (
+  dslash_link #(
+    .LANES(LANES)
+  ) u_link (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[7:4]),
@@ -256,10 +298,16 @@ module dslash_tile
     .last_slice(last_slice),
     .site_base(site_base),
     .next_base(next_base),
+    .short_period(short_period),
+    .site_phase(site_phase),
+    .site_parity(site_k[0]),
+    .next_parity(next_k[0]),
     .link_write(link_write),
     .link_write_addr(link_write_addr),
     .site_write(site_write),
     .site_write_addr(site_write_addr),
+    .stage_wdata(stage_wdata),
+    .clover_load(clover_load),
     .link_ce(link_ce),
     .link_we(link_we),
     .link_addr(link_addr),
@@ -272,6 +320,7 @@ module dslash_tile
     .rebuild_im(acc_im[3][3]),
     .emax(emax),
     .e_own(e_own),
+    .clover_shift(clover_shift),
     .clover_v_re(clover_v_re),
     .clover_v_im(clover_v_im),
     .clover_v_shift(clover_v_shift),
@@ -283,11 +332,23 @@ module dslash_tile
     .matrix_re(matrix_re),
     .matrix_im(matrix_im),
     .matrix_conj(matrix_conj),
-    .matrix_neg(matrix_neg)
+    .matrix_neg(matrix_neg),
+    .bus_w_re(bus_w_re),
+    .bus_w_im(bus_w_im),
+    .bus_w_shift(bus_w_shift),
+    .bus_w_scale(bus_w_scale),
+    .lane4_matrix_re(lane4_matrix_re),
+    .lane4_matrix_im(lane4_matrix_im),
+    .lane4_matrix_conj(lane4_matrix_conj),
+    .lane4_write(lane4_write),
+    .lane4_target(lane4_target),
+    .lane4_load(lane4_load)
   );
 
   // ARRAY
-  dslash_array u_array (
+  dslash_array #(
+    .LANES(LANES)
+  ) u_array (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[8]),
@@ -306,11 +367,25 @@ module dslash_tile
     .matrix_conj(matrix_conj),
     .matrix_neg(matrix_neg),
     .acc_re(acc_re),
-    .acc_im(acc_im)
+    .acc_im(acc_im),
+    .bus_w_re(bus_w_re),
+    .bus_w_im(bus_w_im),
+    .bus_w_shift(bus_w_shift),
+    .bus_w_scale(bus_w_scale),
+    .lane4_matrix_re(lane4_matrix_re),
+    .lane4_matrix_im(lane4_matrix_im),
+    .lane4_matrix_conj(lane4_matrix_conj),
+    .lane4_write(lane4_write),
+    .lane4_target(lane4_target),
+    .lane4_load(lane4_load),
+    .bank_re(bank_re),
+    .bank_im(bank_im)
   );
 
   // NORMALIZER
-  dslash_normalize u_normalize (
+  dslash_normalize #(
+    .LANES(LANES)
+  ) u_normalize (
     .clk(clk),
     .rst_n(rst_n),
     .stall(stall[9]),
@@ -319,6 +394,10 @@ module dslash_tile
     .norm_emax(norm_emax),
     .acc_re(acc_re),
     .acc_im(acc_im),
+    .norm_second(norm_second),
+    .norm_bank(~site_k[0]),
+    .bank_re(bank_re),
+    .bank_im(bank_im),
     .res_data(res_data),
     .res_valid(res_valid),
     .result_sent(result_sent)
@@ -436,6 +515,38 @@ module dslash_tile
   assert property (@(posedge clk) disable iff (!rst_n)
     stall[0] |-> !(u_bank0.u_macro.ce_in | u_bank1.u_macro.ce_in | u_bank2.u_macro.ce_in | u_bank3.u_macro.ce_in
       | u_link_stage.u_macro.ce_in | u_site_stage.u_macro.ce_in));
+
+  if (LANES == 5) begin : g_five_checks
+    logic [4:0] multiply_target;
+    logic [4:0] combine_target;
+    logic [4:0] align_target;
+    logic multiply_valid;
+    logic combine_valid;
+    logic align_valid;
+    logic second_bank;
+
+    assign multiply_target = u_array.g_lane4.u_lane.g_bank.multiply_target_q;
+    assign combine_target = u_array.g_lane4.u_lane.g_bank.combine_target_q;
+    assign align_target = u_array.g_lane4.u_lane.g_bank.align_target_q;
+    assign multiply_valid = u_array.g_lane4.u_lane.multiply_write_q[0];
+    assign combine_valid = u_array.g_lane4.u_lane.combine_write_q[0];
+    assign align_valid = u_array.g_lane4.u_lane.align_write_q[0];
+    assign second_bank = ~site_k[0];
+
+    // Lane 4 has nothing left for the bank that the second snapshot reads: no product in its pipeline and none
+    // issued in that cycle.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (norm_second & ~stall[0]) |-> !(multiply_valid && (multiply_target >= 5'd12) == second_bank)
+        && !(combine_valid && (combine_target >= 5'd12) == second_bank)
+        && !(align_valid && (align_target >= 5'd12) == second_bank)
+        && !(lane4_write && (lane4_target >= 5'd12) == second_bank));
+
+    // The shift of a bank is loaded while lane 4 neither decodes nor selects for that bank.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (u_gather.switch_enable & rst_n & ~stall[0])
+        |-> !(u_link.g_lane4.active_q && u_link.g_lane4.bank_q == next_k[0])
+          && !(u_link.g_lane4.valid_q && u_link.g_lane4.select_bank_q == next_k[0]));
+  end
 `endif
 
 endmodule
