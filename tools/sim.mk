@@ -167,3 +167,38 @@ long: SIM_SELECTED := test=long
 long: $(LONG_BUILD)/$(SIM_TOP) $(LONG_CASES)/long.cfg.hex
 	$(call run_bench,$(LONG_BUILD),$(LONG_BUILD)/$(SIM_TOP) +cases=$(LONG_CASES))
 	@grep -E "^(case |random stalls|pass |edges used|FIGURE )" $(LONG_BUILD)/run.test=long.log
+
+# MACRO PORT ASSERTION
+# A copy of the RTL in the build folder reads the own spinor's site-stage
+# words one position early, so the read of word 11 meets the write of the
+# third own beat on one macro. The check passes only when the link unit's
+# one-access assertion stops the run.
+DAMAGED_BUILD := $(LANES_BUILD)/damaged
+DAMAGED_FILE := rtl/dslash_link.sv
+DAMAGED_EDIT := s/ahead >= 7'd22\()\?\) \(&&\|&\) \((\?\)ahead <= 7'd24/ahead >= 7'd21\1 \2 \3ahead <= 7'd23/
+DAMAGED_RTL := $(patsubst rtl/%,$(DAMAGED_BUILD)/rtl/%,$(SIM_RTL))
+
+.PHONY: check-port-assertion check-port-assertions
+check-port-assertion: $(SIM_FILES)
+	@rm -rf $(DAMAGED_BUILD) && mkdir -p $(DAMAGED_BUILD)/rtl
+	@cp $(SIM_RTL) $(DAMAGED_BUILD)/rtl/
+	@sed -i "$(DAMAGED_EDIT)" $(DAMAGED_BUILD)/$(DAMAGED_FILE)
+	@if cmp -s $(DAMAGED_FILE) $(DAMAGED_BUILD)/$(DAMAGED_FILE); then \
+	  echo "FAIL  port assertion, $(LANES) lanes: the damage found nothing to change in $(DAMAGED_FILE)"; exit 1; fi
+	@{ diff $(DAMAGED_FILE) $(DAMAGED_BUILD)/$(DAMAGED_FILE) || true; } | grep "^>" | sed 's/^> */damaged: /'
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(LANES_DEFINE) --top-module $(SIM_TOP) -Mdir $(DAMAGED_BUILD)/obj \
+	  -o ../$(SIM_TOP) $(DAMAGED_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH) > $(DAMAGED_BUILD)/build.log 2>&1 || \
+	  { grep -E "%Error" $(DAMAGED_BUILD)/build.log | head -n 20; exit 1; }
+	@$(DAMAGED_BUILD)/$(SIM_TOP) +test=workload +case=small $(SIM_PERIOD) > $(DAMAGED_BUILD)/run.log 2>&1 || true
+	@line=$$(( $$(grep -n "site_read_q & site_write" $(DAMAGED_BUILD)/$(DAMAGED_FILE) | cut -d : -f 1) - 1 )); \
+	if grep -q -E "%Error: $(notdir $(DAMAGED_FILE)):$$line: Assertion failed in $(SIM_TOP).dut.u_link:" $(DAMAGED_BUILD)/run.log; then \
+	  echo "PASS  port assertion, $(LANES) lanes, fires on the damaged copy:"; \
+	else \
+	  echo "FAIL  port assertion, $(LANES) lanes, did not fire at $(DAMAGED_FILE):$$line on the damaged copy:"; status=1; \
+	fi; \
+	grep -v -E "^- " $(DAMAGED_BUILD)/run.log | grep -m 4 -E "%Error|^ERROR|BENCH" | sed 's/^/  /'; \
+	exit $${status:-0}
+
+check-port-assertions:
+	@status=0; for lanes in 3 4 5; do $(MAKE) --no-print-directory LANES=$$lanes check-port-assertion || status=1; done; \
+	exit $$status
