@@ -115,7 +115,7 @@ figures:
 	    print("%.4f" % schedule.summary(schedule.generate($(LANES), [int(sys.argv[1])]), {})["lane_cycles_per_site"])' \
 	    $$slices); \
 	  if [ -n "$$printed" ] && [ "$$printed" = "$$expected" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  echo "$$verdict  $$(basename $$log .log): $$slices slices, printed $${printed:-nothing}, model $$expected"; \
+	  echo "$$verdict  $$(basename $$log .log | sed 's/^run.//'), slices $$slices: printed $${printed:-nothing}, model $$expected"; \
 	done; \
 	exit $$failed
 
@@ -124,7 +124,7 @@ figures:
 .PHONY: bench-lanes bench3 bench4 bench5
 bench3 bench4 bench5: bench%:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory LANES=$* sim-verilator bench-more figures unit; status=$$?; \
+	$(MAKE) -k --no-print-directory LANES=$* sim-verilator bench-more figures unit; status=$$?; \
 	echo "$* lanes: bench set $$(( $$(date +%s) - start )) s"; exit $$status
 
 bench-lanes: bench4 bench5
