@@ -554,28 +554,28 @@ module dslash_link
   // At three lanes each entry has its own capture register and rounding.
   if (LANES == 3) begin : g_three_round
     for (genvar j = 0; j < 3; j++) begin : g_entry
-      logic [33:0] raw_re_q;
-      logic [33:0] raw_im_q;
-      logic signed [19:0] whole_re;
-      logic signed [19:0] whole_im;
-      logic [13:0] fraction_re;
-      logic [13:0] fraction_im;
-      logic up_re;
-      logic up_im;
+      logic [33:0] entry_raw_re_q;
+      logic [33:0] entry_raw_im_q;
+      logic signed [19:0] entry_whole_re;
+      logic signed [19:0] entry_whole_im;
+      logic [13:0] entry_fraction_re;
+      logic [13:0] entry_fraction_im;
+      logic entry_up_re;
+      logic entry_up_im;
 
       always_ff @(posedge capture_clk) begin
-        raw_re_q <= rebuild_lanes_re[j][33:0];
-        raw_im_q <= rebuild_lanes_im[j][33:0];
+        entry_raw_re_q <= rebuild_lanes_re[j][33:0];
+        entry_raw_im_q <= rebuild_lanes_im[j][33:0];
       end
 
-      assign whole_re = raw_re_q[33:14];
-      assign whole_im = raw_im_q[33:14];
-      assign fraction_re = raw_re_q[13:0];
-      assign fraction_im = raw_im_q[13:0];
-      assign up_re = fraction_re[13] & ((fraction_re[12:0] != 13'd0) | whole_re[0]);
-      assign up_im = ~fraction_im[13] | ((fraction_im == 14'h2000) & ~whole_im[0]);
-      assign rounded_three_re[j] = saturate(21'(whole_re) + 21'(up_re));
-      assign rounded_three_im[j] = saturate(21'(~whole_im) + 21'(up_im));
+      assign entry_whole_re = entry_raw_re_q[33:14];
+      assign entry_whole_im = entry_raw_im_q[33:14];
+      assign entry_fraction_re = entry_raw_re_q[13:0];
+      assign entry_fraction_im = entry_raw_im_q[13:0];
+      assign entry_up_re = entry_fraction_re[13] & ((entry_fraction_re[12:0] != 13'd0) | entry_whole_re[0]);
+      assign entry_up_im = ~entry_fraction_im[13] | ((entry_fraction_im == 14'h2000) & ~entry_whole_im[0]);
+      assign rounded_three_re[j] = saturate(21'(entry_whole_re) + 21'(entry_up_re));
+      assign rounded_three_im[j] = saturate(21'(~entry_whole_im) + 21'(entry_up_im));
     end
   end else begin : g_one_round
     assign rounded_three_re = '0;

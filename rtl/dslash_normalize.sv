@@ -3,8 +3,7 @@ module dslash_normalize
   import dslash_pkg::*;
 #(
   parameter int LANES = `DSLASH_LANES,
-  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES,
-  localparam int ACCS = (LANES == 3) ? 5 : 4
+  localparam int LINK_LANES = (LANES == 5) ? 4 : LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -12,8 +11,8 @@ module dslash_normalize
   input  logic scan_en,
   input  logic norm_start,
   input  logic [7:0] norm_emax,
-  input  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_re,
-  input  logic [LINK_LANES-1:0][ACCS-1:0][ACC_WIDTH-1:0] acc_im,
+  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_re,
+  input  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] acc_im,
   input  logic norm_second,             // five lanes: lane 4's snapshot
   input  logic norm_bank,               // five lanes: lane 4's bank of the site
   input  logic [23:0][ACC_WIDTH-1:0] bank_re,

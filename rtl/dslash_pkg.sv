@@ -6,8 +6,7 @@
 package dslash_pkg;
 
   // SIZING
-  localparam int LANES = `DSLASH_LANES;   // the testbenches' lane count; units take their own parameter
-  localparam int PERIOD = 264 / LANES;
+  // The lane count is each unit's LANES parameter, whose default is DSLASH_LANES.
   localparam int LINK_CYCLES = 48;
   localparam int ACC_WIDTH = 48;
   localparam int STALL_COPIES = 16;

@@ -277,19 +277,27 @@ module dslash_tile
   logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_re;
   logic [2:0][ACC_WIDTH-1:0] rebuild_lanes_im;
 
-  // The rebuild is summed in lane 3's acc[3], or at three lanes in acc[4] of lanes 0..2.
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] sum_re;
+  logic [LINK_LANES-1:0][3:0][ACC_WIDTH-1:0] sum_im;
+
+  // The rebuild is summed in lane 3's acc[3], or at three lanes in acc[4] of lanes 0..2, which the normalizer does
+  // not read.
   if (LANES == 3) begin : g_three_rebuild
     assign rebuild_re = '0;
     assign rebuild_im = '0;
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       assign rebuild_lanes_re[lane] = acc_re[lane][4];
       assign rebuild_lanes_im[lane] = acc_im[lane][4];
+      assign sum_re[lane] = acc_re[lane][3:0];
+      assign sum_im[lane] = acc_im[lane][3:0];
     end
   end else begin : g_rebuild
     assign rebuild_re = acc_re[3][3];
     assign rebuild_im = acc_im[3][3];
     assign rebuild_lanes_re = '0;
     assign rebuild_lanes_im = '0;
+    assign sum_re = acc_re;
+    assign sum_im = acc_im;
   end
   logic signed [16:0] bus_w_re;
   logic signed [16:0] bus_w_im;
@@ -417,8 +425,8 @@ module dslash_tile
     .scan_en(scan_en),
     .norm_start(norm_start),
     .norm_emax(norm_emax),
-    .acc_re(acc_re),
-    .acc_im(acc_im),
+    .acc_re(sum_re),
+    .acc_im(sum_im),
     .norm_second(norm_second),
     .norm_bank(~site_k[0]),
     .bank_re(bank_re),
