@@ -82,7 +82,8 @@ module dslash_normalize
   // LANE SUMS
   // Output (s, r) is mantissa (3s + r)*2 + part. Spins 0..2 come from lane
   // r alone, spin 3 adds lane 3's clover sum to lane r's link sum. At five
-  // lanes lane 3 holds a clover sum for (3, 0) only.
+  // lanes lane 3 holds a clover sum for (3, 0) only, and at three lanes
+  // there is no lane 3.
   logic [VALUES-1:0][VALUE_WIDTH-1:0] lane_sum;
 
   for (genvar row = 0; row < 3; row++) begin : g_row
@@ -90,7 +91,7 @@ module dslash_normalize
       assign lane_sum[(spin * 3 + row) * 2] = acc_re[row][spin][VALUE_WIDTH-1:0];
       assign lane_sum[(spin * 3 + row) * 2 + 1] = acc_im[row][spin][VALUE_WIDTH-1:0];
     end
-    if (LANES == 5 && row != 0) begin : g_link_only
+    if ((LANES == 5 && row != 0) || LANES == 3) begin : g_link_only
       assign lane_sum[(9 + row) * 2] = acc_re[row][3][VALUE_WIDTH-1:0];
       assign lane_sum[(9 + row) * 2 + 1] = acc_im[row][3][VALUE_WIDTH-1:0];
     end else begin : g_with_lane3
