@@ -932,11 +932,23 @@ module dslash_tile_tb #(
     end
   endtask
 
+  // The drain period runs in unstalled cycles only, so under dense holds it
+  // can outlast a fixed wait. The pass ends when the tile owes the first
+  // beat of the next stream, which it can do only after the drain.
   task automatic wait_pass_done();
+    int last_result;
     while (pass_request || result_index < case_result_count || drive_index < drive_end) begin
       at_drive();
     end
+    last_result = unstalled_count;
     wait_cycles(200);
+    while (!owed_model) begin
+      at_drive();
+    end
+    if (unstalled_count - last_result > LONG_PERIOD) begin
+      fail($sformatf("drain: %0d unstalled cycles from the last result beat to the next stream's first slot",
+                     unstalled_count - last_result));
+    end
     pass_running = 1'b0;
   endtask
 
