@@ -31,6 +31,14 @@ scan: $(BUILD)/scan/dslash_tile.odb
 place: $(BUILD)/place/dslash_tile.odb
 equivalence: $(BUILD)/equivalence/passed
 
+# OUTLINE
+# The outline figures for the level's settings, from its synthesis.
+.PHONY: outline
+outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
+	NETLIST_FILE=$< openroad -no_splash -exit scripts/outline.tcl > $(BUILD)/synth/outline.log 2>&1 \
+	  || { tail -5 $(BUILD)/synth/outline.log; exit 1; }
+	grep -E "^(# Outline|# core|set core_)" $(BUILD)/synth/outline.log
+
 # CHECKS
 .PHONY: early check-floorplan ci-flow ci signoff-bench model-check
 early: $(BUILD)/place/dslash_tile.odb
