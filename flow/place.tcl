@@ -5,6 +5,26 @@ read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# LANE 4 GUIDE
+# Lane 4's accumulators reach the normalizer at its second snapshot, after
+# every other lane, so where the level names a box for them its registers
+# are held to it, beside the normalizer. The region only guides: other
+# cells may share it.
+set block [ord::get_db_block]
+if {[info exists lane4_box]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block lane4]
+    lassign [lmap value $lane4_box {expr {round($value * $dbu)}}] left bottom right top
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region lane4]
+    foreach inst [$block getInsts] {
+        if {[string match $lane4_cells [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+        }
+    }
+    puts "lane 4: [llength [$group getInsts]] registers guided to $lane4_box"
+}
+
 # GLOBAL PLACEMENT
 # Port buffers go in first, so each port is driven or loaded by one cell
 # that the placer puts by its pin.
@@ -27,7 +47,6 @@ if {![check_setup -verbose]} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -268,6 +268,38 @@ foreach inst $cells {
 judge [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
 judge [expr {$loose_enables == 0}] "$loose_enables scan flops whose enable is not scan_en"
 
+# CHAINS
+set settings [read [open flow/stitch.tcl]]
+set chains [expr {[regexp -line {^set chains (\d+)$} $settings -> count] ? $count : 0}]
+set scan_inputs 0
+foreach term [$block getBTerms] {
+    if {[string match {scan_in*} [$term getName]]} {
+        incr scan_inputs
+    }
+}
+judge [expr {$chains == 8 && $scan_inputs == 8}] "$chains chains in flow/stitch.tcl, $scan_inputs scan inputs, target 8"
+
+# LANE 4
+# Where the level guides lane 4 to the normalizer, every register of the
+# lane must lie in the guide's box.
+if {[info exists lane4_box]} {
+    lassign $lane4_box box_left box_bottom box_right box_top
+    set members 0
+    set outside 0
+    foreach inst $cells {
+        if {![string match $lane4_cells [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        incr members
+        lassign [microns [$inst getBBox]] left bottom right top
+        if {$left < $box_left || $bottom < $box_bottom || $right > $box_right || $top > $box_top} {
+            incr outside
+        }
+    }
+    judge [expr {$members > 0 && $outside == 0}] \
+        "lane 4: $outside of $members registers outside the box $lane4_box"
+}
+
 puts "$failures failed"
 if {$failures} {
     exit 1
