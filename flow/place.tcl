@@ -22,7 +22,7 @@ if {[info exists lane4_box]} {
             $group addInst $inst
         }
     }
-    puts "lane 4: [llength [$group getInsts]] registers guided to $lane4_box"
+    puts "lane 4: [llength [$group getInsts]] cells guided to $lane4_box"
 }
 
 # GLOBAL PLACEMENT

@@ -280,8 +280,8 @@ foreach term [$block getBTerms] {
 judge [expr {$chains == 8 && $scan_inputs == 8}] "$chains chains in flow/stitch.tcl, $scan_inputs scan inputs, target 8"
 
 # LANE 4
-# Where the level guides lane 4 to the normalizer, every register of the
-# lane must lie in the guide's box.
+# Where the level guides lane 4 to the normalizer, every cell of the lane
+# that keeps its name (registers and clock gates) must lie in the box.
 if {[info exists lane4_box]} {
     lassign $lane4_box box_left box_bottom box_right box_top
     set members 0
@@ -297,7 +297,7 @@ if {[info exists lane4_box]} {
         }
     }
     judge [expr {$members > 0 && $outside == 0}] \
-        "lane 4: $outside of $members registers outside the box $lane4_box"
+        "lane 4: $outside of $members cells outside the box $lane4_box"
 }
 
 puts "$failures failed"

@@ -2,8 +2,17 @@
 set lanes 5
 
 # FLOORPLAN
-# The architecture's estimate of the outline, on the site and row grid,
-# until the five-lane synthesis gives the figures.
+# make LEVEL=dslash_tile_l5 outline, on the first five-lane synthesis:
+# Outline from build/dslash_tile_l5/synth/dslash_tile.v (sha256 9537f03fbac2): cells 10473 um2 with flops at their scan twin's area, 6 macros 13981 um2,
+# core 45285 um2 at 54%, 173.75 x 260.63 um before rounding, utilization 53.7% after
 set core_width 174.096
 set core_height 261.360
 set spine 25.0
+
+# PLACEMENT
+# Lane 4's registers are guided to a box on the east edge between the
+# normalizer, south of it, and the link unit, north of it, which sends the
+# lane its clover entries. The first placement without the box put the
+# normalizer at 98 to 170 um east and 23 to 88 um north, by the res_ pins.
+set lane4_cells {u_array.g_lane4.u_lane.*}
+set lane4_box {122.0 90.0 172.0 140.0}
