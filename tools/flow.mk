@@ -14,7 +14,7 @@ TOOL_VERSIONS = $(SYNTH) --version; laypnr -version
 # so a new date on an unchanged file redoes nothing.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "lanes $(LANES)"; $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "lanes $(LEVEL_LANES)"; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -28,7 +28,7 @@ $(BUILD)/synth/inputs.sha256: $(RTL_FILES) tools/synth.tcl constraints/func.sdc 
 
 $(BUILD)/synth/dslash_tile.v: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(PLATFORM_DIR) $(@D) constraints/func.sdc $(LANES) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) tools/synth.tcl $(PLATFORM_DIR) $(@D) constraints/func.sdc $(LEVEL_LANES) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(@D)/results.txt > $(@D)/summary.txt
 	@grep -E "FLOW-040|FLOW-042|OUT-0|ERROR" $(@D)/synth.log >> $(@D)/summary.txt || true
 	@test -s $@
@@ -82,7 +82,7 @@ $(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqch
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml $@
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top dslash_tile -D DSLASH_LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top dslash_tile -D DSLASH_LANES=$(LEVEL_LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	PLACED_DB=$(BUILD)/place/dslash_tile.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(PNR) -log $(EQ_DIR)/netlist.log tools/eq_netlist.tcl > /dev/null
