@@ -9,12 +9,15 @@ SHELL := /bin/bash
 LEVEL ?= dslash_tile
 BUILD := build/$(LEVEL)
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
-LANES := $(shell sed -n 's/^set lanes \([0-9]\{1,\}\)$$/\1/p' $(LEVEL_SETTINGS) 2>/dev/null)
-ifeq ($(LANES),)
+LEVEL_LANES := $(shell sed -n 's/^set lanes \([0-9]\{1,\}\)$$/\1/p' $(LEVEL_SETTINGS) 2>/dev/null)
+ifeq ($(LEVEL_LANES),)
 $(error level $(LEVEL) has no lane count in $(LEVEL_SETTINGS))
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export LEVEL
+
+# The simulator's runs take the level's lane count unless LANES is given.
+LANES ?= $(LEVEL_LANES)
 
 include tools/flow.mk
 -include tools/sim.mk
