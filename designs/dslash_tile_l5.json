@@ -58,8 +58,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=5 +case=workload",
+      "+test=random +seed=3 +case=alternating",
+      "+test=cloverholds",
       "+test=fullscale",
       "+test=boundary",
       "+test=roundup",
