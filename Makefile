@@ -9,12 +9,15 @@ SHELL := /bin/bash
 LEVEL ?= dslash_tile
 BUILD := build/$(LEVEL)
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
-LANES := $(shell sed -n 's/^set lanes \([0-9]\{1,\}\)$$/\1/p' $(LEVEL_SETTINGS) 2>/dev/null)
-ifeq ($(LANES),)
+LEVEL_LANES := $(shell sed -n 's/^set lanes \([0-9]\{1,\}\)$$/\1/p' $(LEVEL_SETTINGS) 2>/dev/null)
+ifeq ($(LEVEL_LANES),)
 $(error level $(LEVEL) has no lane count in $(LEVEL_SETTINGS))
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export LEVEL
+
+# The simulator's runs take the level's lane count unless LANES is given.
+LANES ?= $(LEVEL_LANES)
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -30,6 +33,14 @@ pdn: $(BUILD)/pdn/dslash_tile.odb
 scan: $(BUILD)/scan/dslash_tile.odb
 place: $(BUILD)/place/dslash_tile.odb
 equivalence: $(BUILD)/equivalence/passed
+
+# OUTLINE
+# The outline figures for the level's settings, from its synthesis.
+.PHONY: outline
+outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
+	NETLIST_FILE=$< openroad -no_splash -exit scripts/outline.tcl > $(BUILD)/synth/outline.log 2>&1 \
+	  || { tail -5 $(BUILD)/synth/outline.log; exit 1; }
+	grep -E "^(# Outline|# core|set core_)" $(BUILD)/synth/outline.log
 
 # CHECKS
 .PHONY: early check-floorplan ci-flow ci signoff-bench model-check
