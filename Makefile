@@ -60,8 +60,20 @@ model-check:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: model-check unit long signoff-bench xcheck ci-flow
+ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions
 	@echo "ci passed: $^"
+
+# The five-lane bench in CI: sign-off's bench, coverage and mutants, the
+# runs beyond them, the figures against the model, the normalizer bench,
+# the 256-slice stream and the four-state check. Its flow through placement
+# and the early sign-off (ci-l5-flow) and the three-lane bench (bench3)
+# stay outside CI for time.
+.PHONY: ci-l5 ci-l5-flow
+ci-l5:
+	$(MAKE) --no-print-directory LEVEL=dslash_tile_l5 signoff-bench sim-verilator bench-more figures unit long xcheck
+
+ci-l5-flow:
+	$(MAKE) --no-print-directory LEVEL=dslash_tile_l5 ci-flow
 
 # WHOLE BUILD AND SIGN-OFF
 .PHONY: all signoff own-checks
