@@ -1655,6 +1655,25 @@ module dslash_tile_tb #(
     tlast_flip_index = -1;
     expect_register(ADDRESS_STATUS, 32'h2, 32'h3, "STATUS after a stream without tlast");
     expect_counter(ADDRESS_SITES, COUNT_SITES, clear_edge, "SITES after the second stream");
+
+    // three slices put the last beat into a 52-cycle period at five lanes
+    write_register(ADDRESS_STATUS, 32'h2);
+    write_register(ADDRESS_SLICES, 32'h3);
+    load_case("ties");
+    if (case_slices != 3) begin
+      fail("case ties: expected three slices");
+    end
+    tlast_flip_index = case_beat_count - 1;
+    start_pass();
+    wait_pass_done();
+    report_pass(1'b1);
+    tlast_flip_index = -1;
+    expect_register(ADDRESS_STATUS, 32'h2, 32'h3, "STATUS after a three-slice stream without tlast");
+    write_register(ADDRESS_STATUS, 32'h2);
+    start_pass();
+    wait_pass_done();
+    report_pass(1'b1);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'h3, "STATUS after a three-slice stream with tlast");
     print_figures();
   endtask
 
