@@ -155,3 +155,158 @@ their plusargs.
        ``s_axis_tlast``.
      - ``test=reset`` (in mid-packet with the beat held valid, three beats
        into a result, and a source that goes on with the old stream)
+
+Five-lane derivative
+--------------------
+
+The five-lane section of the plan was reviewed before its RTL was written
+(D1 to D4). The section of the specification was then reviewed again by a
+reviewer with no part in the five-lane design, who was given the
+requirements and the specification, worked cases through it and ran the
+model's schedule checker on them (D5 to D16). Every finding was fixed in
+the specification or the model before the RTL was frozen, or is answered
+in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Lane 4 issues a site's last clover products at positions 2 to 6 of
+       the next period, after the own exponent has switched to the next
+       site's at P - 2. The schedule checker asked only for emax, so it
+       passed a schedule in which such products were aligned by the wrong
+       exponent.
+     - high
+     - Each lane-4 bank keeps its own emax and e_own, loaded at P - 2. The
+       model holds e_own as a register and the checker requires it for
+       every clover product.
+     - Model self-test ``test_shared_own_exponent_fails`` (157 lane-4
+       products of a one-slice stream lack their site's e_own); five-lane
+       ``test=random,seed=3,case=alternating``, whose own exponents
+       alternate far above and below the neighbours'. An RTL copy with the
+       shared shift gave 257 wrong beats on it.
+   * - D2
+     - The 56,000-cell estimate counted one bank of twelve accumulators.
+     - medium
+     - Estimate of about 62,000 cells, and a cell ceiling of twice that.
+     - Synthesis at three, four and five lanes, against the estimates (run
+       11).
+   * - D3
+     - Lane 4's accumulate loop would read, add and write through a 24-way
+       select in one cycle, where a four-lane lane has two or four.
+     - medium
+     - Base register read a cycle early, with a bypass when two products
+       in a row share an accumulator.
+     - Placed timing at SS at five lanes, with the worst lane-4 paths in
+       the record (run 12).
+   * - D4
+     - With the 52-cycle period last in each group, a one-slice stream
+       takes 264.06 lane-cycles a site, over the limit, and a truncating
+       division printed 264.
+     - low
+     - The 52-cycle period comes first in each group. The figure is
+       printed unrounded.
+     - Model self-test ``test_short_period_last_fails``; five-lane
+       workload runs of one to four slices (``make bench5``, cases
+       ``small``, ``boundary``, ``ties``, ``alternating``), each figure
+       equal to the model's by ``make figures``.
+   * - D5
+     - The planned cells need a core about 12% larger than the four-lane
+       outline, which the chip reserves for each tile, and the section
+       gave neither the area nor the conflict.
+     - high
+     - The derivative has its own outline, derived from its synthesis, and
+       needs slots of its own in the chip. The specification gives its
+       cells, area and placed estimate.
+     - The derivative's floorplan check on its own outline (run 12).
+   * - D6
+     - The four-lane bench measured throughput from site 0's first result
+       to the last site's, which leaves out one period and gives 264.03
+       at five lanes, over the limit once printed unrounded. The latency
+       figure was undefined at five lanes.
+     - high
+     - The bench measures lanes times the sum of the site periods over the
+       sites, and gives the latency less the shorter period (9).
+     - ``make figures``: every stall-free run's printed figure equals the
+       model's, at three, four and five lanes.
+   * - D7
+     - The memory-port paragraph placed the P - 4 and P - 3 reads one
+       position late before a 52-cycle period. Placed that way the checker
+       fails at site 1.
+     - medium
+     - One table of the positions tied to the period end, for P = 66, 53
+       and 52.
+     - The bench's slot table, compared with the model's at three, four
+       and five lanes for one to three slices (no mismatch); every
+       five-lane run bit-exact.
+   * - D8
+     - Positions 63 to 65 of four lanes (link register load, emax formed,
+       first operands) were not restated, and the list of changed units
+       left out the sequencer and the input unit. A 52-cycle period has
+       no spare cycle before emax is formed.
+     - medium
+     - The table of period-end positions, the list of changed units and
+       the missing margin are in the specification.
+     - Five-lane runs of one to four slices and two streams back to back
+       (``make bench5``).
+   * - D9
+     - When T mod 5 = 3 the stream's last beat is at position 7 of a
+       52-cycle period, where the four-lane input unit expects it at 8.
+     - medium
+     - The specification gives the moved position, and the input unit
+       expects ``s_axis_tlast`` there.
+     - ``test=regs`` ends with a three-slice stream without and then with
+       ``s_axis_tlast``. An input unit that expects it at 8 fails both.
+   * - D10
+     - The interface note gave only the four-lane latency and slot table,
+       and the ID register reads the same at both levels.
+     - medium
+     - The interface note gives each level's latency and slots. The ID
+       stays the same, because the chip knows which level stands in each
+       slot.
+     - The latency check of every bench run at each lane count.
+   * - D11
+     - The plan spoke of a lane-count parameter and a three-lane bench
+       that the repository did not yet have.
+     - medium
+     - ``LANES`` is a parameter of the top, and three lanes elaborate and
+       pass.
+     - ``make bench3``.
+   * - D12
+     - The four-lane statements "no clover slot in the lead-in" and "at
+       most 33 beats a period" do not hold at five lanes.
+     - low
+     - Both are corrected in the five-lane section.
+     - The bench's slot table at five lanes.
+   * - D13
+     - "lane r acc[s] for lanes 0 to 3" implied a colour 3.
+     - low
+     - Reworded to r = 0..2 and s = 0..3.
+     - The checker's snapshot contents; the normalizer bench at five
+       lanes.
+   * - D14
+     - Bus W's operand selects, the second snapshot's add and the larger
+       stall fan-out had no timing budget.
+     - low
+     - Selects registered a cycle ahead, the bank select registered at the
+       first snapshot.
+     - Placed timing at SS at five lanes (run 12).
+   * - D15
+     - Lane 4 does not take the broadcast element, which the requirements
+       describe for every lane.
+     - low
+     - The specification states the departure and its reason: lane 4 runs
+       across the link phase on its own own-spinor element, as lane 3 does
+       on bus R.
+     - None; documentation.
+   * - D16
+     - The section cited review items by number.
+     - low
+     - The reasons stand in the text, without the labels.
+     - None.
