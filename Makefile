@@ -129,3 +129,15 @@ $(RELEASE_DIR)/build/synth/dslash_tile.v:
 compare-release: $(RELEASE_DIR)/build/synth/dslash_tile.v build/dslash_tile/synth/dslash_tile.v
 	@cmp $^ && echo "ok   four-lane netlist equals release 1.0's ($(RELEASE_COMMIT))" \
 	  || { echo "FAIL four-lane netlist differs from release 1.0's ($(RELEASE_COMMIT))"; exit 1; }
+
+# SYNTHESIS AT EVERY LANE COUNT
+# Cells and area at three, four and five lanes, each in a folder of its
+# own. The area counts the six macros (13,981 um2).
+.PHONY: synth-lanes
+synth-lanes:
+	@for lanes in 3 4 5; do \
+	  mkdir -p build/lanes$$lanes; \
+	  $(MAKE) --no-print-directory LEVEL_LANES=$$lanes BUILD=build/lanes$$lanes build/lanes$$lanes/synth/dslash_tile.v \
+	    > build/lanes$$lanes/make.log 2>&1 || { tail -5 build/lanes$$lanes/make.log; exit 1; }; \
+	  grep -E "^(cells|registers|area|worst slack) " build/lanes$$lanes/synth/summary.txt | sed "s/^/$$lanes lanes: /"; \
+	done
