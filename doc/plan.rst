@@ -458,11 +458,18 @@ Size and outline
    fifth lane, lane 4's 24 accumulators against a lane's four, the second
    own-spinor bank, the accumulator and clover selects and the
    normalizer's wider sums. At the four-lane ratio that is about 10,600
-   um2 of cells and about 78,000 placed cells in the routed block. The
-   outline is 3:2, north-south long, at 54% starting utilization, derived
-   from the derivative's synthesis at its own RTL freeze (about 174 x 261
-   um). It is about 12% larger than the four-lane outline and does not fit
-   a four-lane slot of the chip, so the derivative needs slots of its own. The floorplan keeps the west-to-east order and places
+   um2 of cells and about 78,000 placed cells in the routed block.
+   Synthesis gives 60,067 cells (3.1% under the plan), so the planned size
+   stands.
+
+   The outline is 3:2, north-south long, at 54% starting utilization. The
+   derivative's synthesis gives 10,464 um2 of cells, counting each flop at
+   the area of its scan twin, and with the six macros (13,981 um2) the core
+   at 54% is 45,268 um2, 173.72 x 260.58 um. On the site and row grid that
+   is 174.096 x 261.360 um (45,502 um2, 53.7%), fixed at the derivative's
+   RTL freeze. It is 12% larger than the four-lane outline and does not fit
+   a four-lane slot of the chip, so the derivative needs slots of its own.
+   ``make LEVEL=dslash_tile_l5 outline`` repeats the derivation. The floorplan keeps the west-to-east order and places
    lane 4 next to the normalizer, since lane 4's results reach the
    normalizer last.
 
