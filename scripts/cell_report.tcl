@@ -6,9 +6,10 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
-# The specification plans about 50,000 placed cells and allows SLVT on
-# at most 28% of them. Taps, fillers and decaps are no cells here.
-set planned 50000
+# The level's settings give the planned cells, and SLVT is allowed on at
+# most 28% of them. Taps, fillers and decaps are no cells here.
+source flow/level.tcl
+set planned $planned_cells
 set slvt_limit 0.28
 
 set cells 0

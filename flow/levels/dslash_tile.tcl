@@ -6,3 +6,7 @@ set lanes 4
 set core_width 164.592
 set core_height 247.320
 set spine 25.0
+
+# REPORTS
+# The specification's plan of placed cells
+set planned_cells 50000

@@ -17,3 +17,7 @@ set spine 25.0
 # normalizer at 98 to 170 um east and 23 to 88 um north, by the res_ pins.
 set lane4_cells {u_array.g_lane4.u_lane.*}
 set lane4_box {122.0 90.0 172.0 140.0}
+
+# REPORTS
+# The architecture's plan of five-lane cells
+set planned_cells 62000
