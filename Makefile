@@ -83,11 +83,15 @@ own-checks: backend-checks xcheck check-floorplan
 # from the routed one. Another level's pictures take its name in front.
 IMAGE_PREFIX := $(if $(filter dslash_tile,$(LEVEL)),,$(LEVEL)_)
 
+# The viewer leaves out cells that come out under about a pixel high, so
+# the five-lane die, 6% wider, takes a wider picture.
+DOC_IMAGE_WIDTH := $(if $(filter dslash_tile,$(LEVEL)),700,760)
+
 .PHONY: layout-image doc-image
 doc-image: $(BUILD)/place/dslash_tile.odb $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/$(IMAGE_PREFIX)layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/$(IMAGE_PREFIX)layout.png IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/doc_image.log 2>&1
-	DEF_FILE=$(BUILD)/final/dslash_tile.def IMAGE_FILE=doc/images/$(IMAGE_PREFIX)routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(BUILD)/final/dslash_tile.def IMAGE_FILE=doc/images/$(IMAGE_PREFIX)routed.png IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/final/doc_image.log 2>&1
 
 layout-image: $(BUILD)/place/dslash_tile.png
