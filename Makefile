@@ -43,7 +43,7 @@ outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
 	grep -E "^(# Outline|# core|set core_)" $(BUILD)/synth/outline.log
 
 # CHECKS
-.PHONY: early check-floorplan ci-flow ci signoff-bench model-check
+.PHONY: early check-floorplan placed-paths ci-flow ci signoff-bench model-check
 early: $(BUILD)/place/dslash_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -51,6 +51,11 @@ check-floorplan: $(BUILD)/place/dslash_tile.odb
 	DEF_FILE=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
+
+# Worst placed path of each group (lane 4's loop, the normalizer's sums,
+# the broadcasts) in build/LEVEL/place/group_paths.rpt.
+placed-paths: $(BUILD)/place/dslash_tile.odb scripts/placed_paths.tcl
+	$(PNR) -log $(BUILD)/place/placed_paths.log scripts/placed_paths.tcl | grep -E "^[a-zA-Z0-9 ]+: -?[0-9.]+$$"
 
 ci-flow: place check-floorplan equivalence early
 
