@@ -19,9 +19,11 @@ proc judge {ok text} {
 }
 
 # OUTLINE
-# The die was frozen with the RTL at 164.592 x 247.320 um from the origin.
-set die_width 164.592
-set die_height 247.320
+# The die was frozen with the level's RTL, as its settings give it, from
+# the origin.
+source flow/level.tcl
+set die_width $core_width
+set die_height $core_height
 set master [[ord::get_db] findMaster dslash_tile]
 if {$master eq "NULL"} {
     puts "FAIL no macro dslash_tile in $::env(LEF_FILE)"

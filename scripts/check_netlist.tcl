@@ -90,10 +90,18 @@ if {[catch {read_spef $spef} message]} {
     judge 0 "[file tail $spef] does not load: $message"
     finish
 }
+# An output left open, such as a full adder's unused carry, is a driver
+# without parasitics too.
+set open_outputs 0
+foreach pin [get_pins -quiet -filter "direction == output" */*] {
+    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_outputs
+    }
+}
 with_output_to_variable annotation {report_parasitic_annotation}
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-judge [expr {[info exists unannotated] && [info exists partial] && $unannotated == $unloaded && $partial == 0}] \
-    "drivers without parasitics [expr {[info exists unannotated] ? $unannotated : "?"}] (the $unloaded without a load), in part [expr {[info exists partial] ? $partial : "?"}]"
+judge [expr {[info exists unannotated] && [info exists partial] && $unannotated == $unloaded + $open_outputs && $partial == 0}] \
+    "drivers without parasitics [expr {[info exists unannotated] ? $unannotated : "?"}] (the $unloaded without a load and $open_outputs open outputs), in part [expr {[info exists partial] ? $partial : "?"}]"
 
 finish
