@@ -43,7 +43,7 @@ outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
 	grep -E "^(# Outline|# core|set core_)" $(BUILD)/synth/outline.log
 
 # CHECKS
-.PHONY: early check-floorplan placed-paths ci-flow ci signoff-bench model-check
+.PHONY: early check-floorplan placed-paths ci-flow ci-levels ci signoff-bench model-check
 early: $(BUILD)/place/dslash_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -65,11 +65,19 @@ model-check:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: model-check unit long signoff-bench xcheck ci-flow
+# Every other level is placed, held to its floorplan and judged early.
+LEVELS := dslash_tile dslash_tile_l5
+
+ci-levels:
+	for level in $(filter-out $(LEVEL),$(LEVELS)); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan early || exit 1; \
+	done
+
+ci: model-check unit long signoff-bench xcheck ci-flow ci-levels
 	@echo "ci passed: $^"
 
 # WHOLE BUILD AND SIGN-OFF
-.PHONY: all signoff own-checks
+.PHONY: all signoff own-checks signoff-levels
 all: final views
 
 # The project's own checks run after the sign-off command whatever its
@@ -81,6 +89,13 @@ signoff: final views
 	exit $$status
 
 own-checks: backend-checks xcheck check-floorplan
+
+signoff-levels:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; \
+	done; \
+	exit $$status
 
 # PICTURES
 # The committed pictures are made by make doc-image: doc/images/layout.png
