@@ -151,7 +151,10 @@ four minutes::
     diagnosis: 656 registers have no partner
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, ...
 
-Sign-off's own ``equiv`` and ``rtl`` checks passed on the same netlists.
+A second attempt with ``rst_n`` and ``cfg_rst_n`` held low for two
+cycles ran out of its budget at 1,308 s with the same 656 registers
+unpaired. Sign-off's own ``equiv`` and ``rtl`` checks passed on the same
+netlists. The miss stands in ``signoff/pending``.
 
 Left open
 ---------
