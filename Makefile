@@ -43,7 +43,7 @@ outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
 	grep -E "^(# Outline|# core|set core_)" $(BUILD)/synth/outline.log
 
 # CHECKS
-.PHONY: early check-floorplan ci-flow ci signoff-bench model-check
+.PHONY: early check-floorplan placed-paths ci-flow ci-levels ci signoff-bench model-check
 early: $(BUILD)/place/dslash_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -51,6 +51,11 @@ check-floorplan: $(BUILD)/place/dslash_tile.odb
 	DEF_FILE=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
+
+# Worst placed path of each group (lane 4's loop, the normalizer's sums,
+# the broadcasts) in build/LEVEL/place/group_paths.rpt.
+placed-paths: $(BUILD)/place/dslash_tile.odb scripts/placed_paths.tcl
+	$(PNR) -log $(BUILD)/place/placed_paths.log scripts/placed_paths.tcl | grep -E "^[a-zA-Z0-9 ]+: -?[0-9.]+$$"
 
 ci-flow: place check-floorplan equivalence early
 
@@ -60,23 +65,27 @@ model-check:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions
+# Every other level is placed, held to its floorplan and judged early.
+LEVELS := dslash_tile dslash_tile_l5
+
+ci-levels:
+	for level in $(filter-out $(LEVEL),$(LEVELS)); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan early || exit 1; \
+	done
+
+ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions ci-levels
 	@echo "ci passed: $^"
 
 # The five-lane bench in CI: sign-off's bench, coverage and mutants, the
 # runs beyond them, the figures against the model, the normalizer bench,
-# the 256-slice stream and the four-state check. Its flow through placement
-# and the early sign-off (ci-l5-flow) and the three-lane bench (bench3)
-# stay outside CI for time.
-.PHONY: ci-l5 ci-l5-flow
+# the 256-slice stream and the four-state check. The three-lane bench
+# (bench3) stays outside CI for time.
+.PHONY: ci-l5 ci-levels
 ci-l5:
 	$(MAKE) --no-print-directory LEVEL=dslash_tile_l5 signoff-bench sim-verilator bench-more figures unit long xcheck
 
-ci-l5-flow:
-	$(MAKE) --no-print-directory LEVEL=dslash_tile_l5 ci-flow
-
 # WHOLE BUILD AND SIGN-OFF
-.PHONY: all signoff own-checks
+.PHONY: all signoff own-checks signoff-levels
 all: final views
 
 # The project's own checks run after the sign-off command whatever its
@@ -89,17 +98,28 @@ signoff: final views
 
 own-checks: backend-checks xcheck check-floorplan
 
+signoff-levels:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; \
+	done; \
+	exit $$status
+
 # PICTURES
 # The committed pictures are made by make doc-image: doc/images/layout.png
 # from the placed DEF, and doc/images/routed.png, the README's picture,
 # from the routed one. Another level's pictures take its name in front.
 IMAGE_PREFIX := $(if $(filter dslash_tile,$(LEVEL)),,$(LEVEL)_)
 
+# The viewer leaves out cells that come out under about a pixel high, so
+# the five-lane die, 6% wider, takes a wider picture.
+DOC_IMAGE_WIDTH := $(if $(filter dslash_tile,$(LEVEL)),700,760)
+
 .PHONY: layout-image doc-image
 doc-image: $(BUILD)/place/dslash_tile.odb $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/$(IMAGE_PREFIX)layout.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=doc/images/$(IMAGE_PREFIX)layout.png IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/doc_image.log 2>&1
-	DEF_FILE=$(BUILD)/final/dslash_tile.def IMAGE_FILE=doc/images/$(IMAGE_PREFIX)routed.png IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(BUILD)/final/dslash_tile.def IMAGE_FILE=doc/images/$(IMAGE_PREFIX)routed.png IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/final/doc_image.log 2>&1
 
 layout-image: $(BUILD)/place/dslash_tile.png
