@@ -8,5 +8,5 @@ set core_height 247.320
 set spine 25.0
 
 # REPORTS
-# The specification's plan of placed cells
-set planned_cells 50000
+# Placed cells that the specification plans for the routed block
+set planned_cells 60000

@@ -19,5 +19,5 @@ set lane4_cells {u_array.g_lane4.u_lane.*}
 set lane4_box {122.0 90.0 172.0 140.0}
 
 # REPORTS
-# The architecture's plan of five-lane cells
-set planned_cells 62000
+# Placed cells that the specification plans for the routed block
+set planned_cells 78000

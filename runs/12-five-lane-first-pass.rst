@@ -50,7 +50,7 @@ outline: the banks as a 2x2 block at the north end of the west side with
 the 25 um spine, the staging macros east of them, the input stream on the
 west edge, results and hold on the east edge and the rest on the south
 edge. The floorplan check passes on the placed layout and fails on a wrong
-outline (``runs/excerpts/11-floorplan-check.txt``)::
+outline (``runs/excerpts/12-floorplan-check.txt``)::
 
     FAIL die 164.592 x 247.320 um, core 164.592 x 247.320 um, frozen outline 174.096 x 261.360 um
 
@@ -70,7 +70,7 @@ merged RTL, lane 4 region            +58.3 ps            ``u_normalize.value_q[2
 ===================================  ==================  ==========================================
 
 The worst placed path of each group, from ``make LEVEL=dslash_tile_l5
-placed-paths`` (``runs/excerpts/11-placed-paths.txt``):
+placed-paths`` (``runs/excerpts/12-placed-paths.txt``):
 
 ==================================  ===========
 group                               slack (ps)
@@ -104,7 +104,7 @@ Sign-off
 
 The first run gave SIGNOFF FAIL with 28 checks passed. Only ``record``
 failed, because ``runs/signoff.csv`` had no row for the level
-(``runs/excerpts/11-signoff.txt``)::
+(``runs/excerpts/12-signoff.txt``)::
 
     ERROR record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for dslash_tile_l5: run once with --record, and commit it
@@ -169,3 +169,13 @@ Left open
   estimates.
 - The project's equivalence proof of the placed five-lane netlist gives
   no verdict, so CI runs it for four lanes only.
+
+RTL of this layout
+------------------
+
+The layout was built from the RTL of commit 2d939d1. The last RTL commit,
+74db892, moved ``LANES`` and ``PERIOD`` out of the package and let the
+normalizer read four accumulators of every lane. Synthesized at five lanes
+it gives a netlist equal byte for byte to this layout's
+(``make synth-lanes`` at 03e6168 against ``build/dslash_tile_l5/synth``),
+so the layout stands for the frozen RTL.
