@@ -545,6 +545,13 @@ reason from a report, a review finding or a failing test, given in its
 commit message. Since the freeze the normalizer has changed once, for
 the exponent limits of "Output" (commit 23781ca).
 
+The lane-count parameter and the five- and three-lane logic came after
+release 1.0. At four lanes they leave the synthesized netlist equal byte
+for byte to release 1.0's (``make compare-release``). The derivative's RTL
+is frozen at commit 74db892, with its outline, after its first full pass
+(run 12), whose placed and routed timing called for no RTL change. The
+same rule holds for it from then on.
+
 Floorplan
 ---------
 
