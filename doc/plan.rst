@@ -460,7 +460,24 @@ Size and outline
    normalizer's wider sums. At the four-lane ratio that is about 10,600
    um2 of cells and about 78,000 placed cells in the routed block.
    Synthesis gives 60,067 cells (3.1% under the plan), so the planned size
-   stands.
+   stands. The first routed layout (run 12) has 78,643 placed cells, 0.8%
+   over the 78,000 planned, 64,643 of them before the clock trees. As at
+   four lanes, hold repair at the fast corner gives the largest share,
+   and 9,481 of its 13,086 buffers serve only scan-in pins.
+
+   ==================================  ======  =======
+   origin (run 12, routed)             cells   share
+   ==================================  ======  =======
+   from synthesis                      59,533  75.7%
+   hold buffers                        13,086  16.6%
+   repair buffers and inverters        3,911   5.0%
+   clock tree buffers                  905     1.2%
+   scan enable tree and lockup latch   524     0.7%
+   port buffers                        278     0.4%
+   repair re-mapped gates              271     0.3%
+   tie cells                           135     0.2%
+   placed cells                        78,643
+   ==================================  ======  =======
 
    The outline is 3:2, north-south long, at 54% starting utilization. The
    derivative's synthesis gives 10,464 um2 of cells, counting each flop at

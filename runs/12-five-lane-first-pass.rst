@@ -40,7 +40,8 @@ The width is rounded up to the 0.432 um site, and the height, 1.5 times
 that width, up to the 0.54 um row. The same steps give the four-lane
 164.592 x 247.320 um from its 7,898 um2 at freeze. The architecture's
 estimate was about 174 x 261 um. The first five-lane RTL (e8a3b26, 10,473
-um2) gave the same figures. The outline is not frozen yet.
+um2) gave the same figures. The outline was frozen with the derivative's
+RTL at 74db892.
 
 Floorplan and lane 4
 --------------------
@@ -133,7 +134,14 @@ The project's own checks on the same layout passed: the scan shift
 through all eight chains (1,703 flops at most, 256 bits each), the
 four-state check at five lanes, the clock report (no port register beyond
 30 ps of the mean, worst -19.9 ps at SS) and the cell report (78,643
-placed cells, 26.8% over the planned 62,000, SLVT 3.9%).
+placed cells, SLVT 3.9%). The report then set them against the 62,000
+synthesized cells of the plan (26.8% over). The specification now plans
+78,000 placed cells for the routed derivative (0.8% over), from the
+breakdown of this layout by ``scripts/cell_breakdown.py``: 59,533 cells
+from synthesis, 13,086 hold buffers (9,481 of them on scan-in pins only),
+3,911 repair buffers, 905 clock buffers, 524 in the scan enable tree and
+its lockup latch, 278 port buffers, 271 re-mapped gates and 135 tie
+cells.
 
 ``make LEVEL=dslash_tile_l5 views`` first failed two read-backs that were
 written for four lanes. The LEF check held the outline to the four-lane
