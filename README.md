@@ -3,26 +3,38 @@
 `dslash_tile` applies the Wilson-clover Dirac operator to the even sites of a
 4x4x4 block of a lattice QCD accelerator, one time slice after another. It
 takes spinors, compressed links and clover blocks on a 128-bit AXI4-Stream,
-rebuilds each link's third row, runs 264 complex products a site on four
+rebuilds each link's third row, runs 264 complex products a site on its
 multiply-accumulate lanes, and sends each result as seven 64-bit beats. It is
-one flat block in ASAP7 at 1.0 GHz with six SRAM macros. The specification is
-[doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the notes for chip integration in
-[doc/integration.rst](doc/integration.rst).
+one flat block in ASAP7 at 1.0 GHz with six SRAM macros. The lane count is a
+parameter of the RTL, 3 to 5. Two levels are hardened from one set of
+sources and scripts:
 
-Version 1.0. The release note is [doc/release.rst](doc/release.rst).
+- `dslash_tile`, four lanes, release 1.0;
+- `dslash_tile_l5`, the five-lane derivative, for 25% more sites a second at
+  the same clock, with the same ports, macros, clocks, modes and budgets.
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block (`make doc-image`, which also draws the
-placed one as `doc/images/layout.png`): the four spinor banks and their spine
-on the west side, the two staging macros east of them, the lanes and the
-normalizer in the east half, input pins west, output pins east.
+The picture is the routed four-lane block (`make doc-image`): the four spinor
+banks and their spine on the west side, the two staging macros east of them,
+the lanes and the normalizer in the east half, input pins west, output pins
+east. The derivative's pictures are
+[doc/images/dslash_tile_l5_routed.png](doc/images/dslash_tile_l5_routed.png)
+and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
-## Targets and results
+## Release 1.0, four lanes
 
-Sign-off figures are from run 09, the layout of commit 637a3b4
-([runs/signoff.csv](runs/signoff.csv), [runs/](runs/README.rst)).
+Version 1.0 is commit 2a773d7; its release note is
+[doc/release.rst](doc/release.rst). Sign-off figures are from run 09, the
+layout of commit 637a3b4 ([runs/signoff.csv](runs/signoff.csv),
+[runs/](runs/README.rst)). The lane-count parameter came later and leaves the
+four-lane netlist equal byte for byte to release 1.0's
+(`make compare-release`, run 11), so the layout and every figure stay those
+of release 1.0; run 13 signs it off again at commit 079e23d.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -39,47 +51,79 @@ Sign-off figures are from run 09, the layout of commit 637a3b4
 | SLVT share | at most 28% | 2.4% | met |
 | routing layers | signals M1 to M7 | M1 to M7 | met |
 | utilization at the start | about 54% | 54.2% of cells and macros, 55.4% placed | met |
-| cells | about 50,000 | 47,328 synthesized, 59,438 placed and routed | met |
+| cells | about 50,000 placed | 47,328 synthesized, 50,258 placed, 59,438 in the routed block | 18.9% over; planned size corrected |
 | power, workload at TT | none | 72.00 mW (estimate, SRAMs assumed) | -- |
 
-## State
+The routed block holds 59,438 placed cells, 18.9% over the 50,000 of the
+statement of work. The plan counted synthesis and placement (50,258 cells
+once placed), but hold repair at the fast corner adds 8,160 buffers, 5,580 of
+them on scan-chain hops that have no logic to hold them. The specification
+now plans about 60,000 placed cells for the routed block, with the breakdown
+("Size" under "Floorplan"). The cell row is therefore not called met.
 
-The design is signed off on the outline fixed at RTL freeze: the whole
-sign-off run gives SIGNOFF PASS in both modes at SS and FF with the outline
-goal met (run 09), and the project's own checks pass on the same layout, so
-`make signoff` ends without an error. A skew stage on the routed database
-holds every port register within 20 ps of its clock's mean on the routed
-extraction, and fails the build otherwise, so the 30 ps of the
-specification keeps a 10 ps margin on any rebuild. `make views` builds the
-hand-off views and reads each back with the tool that will use it. The RTL
-was frozen at commit d00c520 and has changed once since, in the normalizer
-(commit f4cb64b, review case R13).
+## Five-lane derivative
 
-Release 1.0 is commit 2a773d7 (tag `v1.0`). Its release run
-(`signoff run signoff/dslash_tile.toml --release`) passed with nothing
-open, and `make signoff` from a clean checkout of it rebuilt the layout in
-43 minutes with every recorded figure equal (run 10).
+`dslash_tile_l5` is `dslash_tile` built with `DSLASH_LANES=5`. Five sites take
+264 unstalled cycles in periods of 52, 53, 53, 53 and 53, and a fifth lane
+takes most clover products across two sites, with two accumulator banks and
+its own copies of the site exponents. Its RTL and outline are frozen at
+commit 74db892. Figures are from run 12, the first full pass, whose layout's
+netlist equals the frozen RTL's at five lanes.
 
-Open:
+| target | limit | measured | state |
+|---|---|---|---|
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 12, with its figures recorded) | met |
+| bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
+| throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
+| latency over product cycles | at most 14 | 9 (61 cycles, every site, against 52) | met |
+| setup, 5% OCV, 30 ps uncertainty | slack at least 0 | +43.5 ps (func, SS) | met |
+| hold, 8 ps uncertainty | slack at least 0 | +6.4 ps (FF) | met |
+| port registers within 30 ps of the mean | SS and FF | sign-off: 19.4 ps | met |
+| static IR drop | 3% a rail | 1.35% (9.4 mV) | met |
+| SLVT share | at most 28% | 3.9% | met |
+| outline | 3:2, 54% at the start | 174.096 x 261.360 um (45,502 um2), 53.7% | met |
+| cells | about 62,000 synthesized | 60,067 synthesized, 64,643 placed, 78,643 in the routed block (78,000 planned) | met |
+| power, workload at TT | none | 79.02 mW (estimate, SRAMs assumed) | -- |
 
-- The RTL implements four lanes only. Three- and five-lane schedules exist in
-  the model, but their cell counts are estimates from the lane's own count,
-  not synthesis results (run 01).
-- Two mutants survive that change no output under any input, the
-  specification's error cases included (`dslash_input` own-slot enable,
-  `dslash_link` first-word enable). Run 09 gives the argument for each; the
-  mutant bars pass with them.
+Closed for the derivative: the model's schedule with the short period first
+and lane 4's exponents banked (its checker fails on the old schedule for
+each), the specification and its design review (D1 to D16 in
+[doc/design_review.rst](doc/design_review.rst)), the RTL and bench at three,
+four and five lanes (run 11), synthesis at each count (42,739, 47,334 and
+60,073 cells with the macros), the floorplan with lane 4 beside the
+normalizer and its check, scan, clock trees, routing, GDS, hand-off views
+and the whole sign-off in both modes (run 12).
+
+## Open
+
+- The project's own equivalence proof of the placed five-lane netlist gives
+  no verdict (656 registers left unpaired, also with the resets held), so it
+  stands in `signoff/pending` and CI runs the proof for four lanes only.
+  Sign-off's own `equiv` and `rtl` checks pass on the same netlists.
+- Mutants that change no output under any input the specification allows
+  survive: the own-slot enable of the input unit at both levels, the link
+  unit's first-word enable at four lanes, and at five lanes an extra bank
+  read of the next site and extra link-register loads in the drain. The
+  mutant bars pass with them (run 09, run 11).
 - Paths through the SRAMs, their power and the IR drop rest on the kit's
   typical-only SRAM views and the assumed macro power, and are estimates.
   The kit has no LVS deck: LVS traces metal and vias to the cells' pins. It
   has no antenna rules.
-- Sign-off's DRC judges a fifth of the die's 425 windows in each run. 23
-  draws with further seeds judged 287 of them with no violation (run 09).
-  The 138 windows that no draw reached, 89 of them over the SRAM macros and
-  34 of fill alone, are not judged by the kit's deck.
+- Sign-off's DRC judges a fifth of the die's windows in each run. For four
+  lanes 23 draws judged 287 of 425 windows with no violation (run 09); the
+  138 that no draw reached, 89 of them over the SRAM macros, are not judged
+  by the kit's deck. For five lanes one draw judged 98 of 486.
+- Some compare points of sign-off's RTL check rest on random cycles (28 at
+  four lanes, up to 326 at five, lane 4's products among them).
 - The Liberty views are checked on ideal clocks, so a top must balance its
   tree to the block's insertion delays. There is no timing model of shift
   mode.
+- Three lanes have no level, so no layout, timing or equivalence proof.
+- The integration notes and the release note cover the four-lane block
+  only. The derivative's follow with its closure and release.
+- Most hold buffers sit on scan-chain hops at both levels. A chain order
+  that keeps each clock gate's flops together would likely remove many of
+  them; it is not tried.
 
 ## Building and testing
 
@@ -87,18 +131,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's check (`python3 -m model.check`), the normalizer bench
-against fresh model vectors (`make unit`), a stream of 256 slices
-(`make long`), sign-off's lock, design, bench, coverage and mutant checks,
-the four-state check of the control outputs after reset, synthesis and the
-flow through placement with its floorplan check, the equivalence proof of
-the placed netlist and the early sign-off of the placed DEF.
+It runs the model's check (`python3 -m model.check`), and for each level
+sign-off's lock, design, bench, coverage and mutant checks. At four lanes it
+adds the normalizer bench against fresh model vectors (`make unit`), a stream
+of 256 slices (`make long`), the four-state check of the control outputs
+after reset, synthesis and the flow through placement with its floorplan
+check, the equivalence proof of the placed netlist and the early sign-off of
+the placed DEF. At five lanes it adds the runs beyond sign-off's, the
+throughput figures against the model, the normalizer bench, the 256-slice
+stream, the four-state check, and the flow through placement with its
+floorplan check and early sign-off. `make check-port-assertions` shows the
+macro-port assertion stopping a damaged copy of the RTL at three, four and
+five lanes.
 
-`make` builds through routing, the GDS and the hand-off views
-(`build/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF and the SDC of
-each mode), each read back before it counts as built.
-`make signoff` does that from a clean checkout, runs `signoff run
-signoff/dslash_tile.toml` and then the project's own checks: the scan shift
+Three lanes stay outside CI: `make bench3` runs their sign-off runs, the runs
+beyond them, the figures and the normalizer bench, and `make LANES=3 long
+xcheck` the 256-slice stream and the four-state check. `make synth-lanes`
+synthesizes at three, four and five lanes, and `make compare-release`
+compares the four-lane netlist with release 1.0's.
+
+`make` builds the four-lane level through routing, the GDS and the hand-off
+views (`build/dslash_tile/views/`: GDS, LEF, SS and FF Liberty, netlist, SPEF
+and the SDC of each mode), each read back before it counts as built.
+`make LEVEL=dslash_tile_l5` does the same for the derivative into
+`build/dslash_tile_l5/`. `make signoff` (with `LEVEL` as above) runs `signoff
+run signoff/LEVEL.toml` and then the project's own checks: the scan shift
 through all eight chains, the four-state check after reset, the clock report
 (port-register skew and insertion delay), the cell report and the floorplan
 check. `make check-views-damaged` shows each read-back of the views failing
