@@ -9,8 +9,8 @@ tile interface".
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views/``, from the
-routed layout.
+``make views`` writes the hand-off set into ``build/dslash_tile/views/``,
+from the routed layout.
 
 =========================  ===============================================
 view                       contents
@@ -199,7 +199,7 @@ chain  flops   contents
 
 The lockup latch is open while ``clk`` is low, so shift crosses from
 ``clk`` to ``cfg_clk`` safely. The scan flops have only an inverted output,
-so a chain of odd length inverts its data. ``build/stitch/chains.txt``
+so a chain of odd length inverts its data. ``build/dslash_tile/stitch/chains.txt``
 lists each chain in order.
 
 Power
