@@ -8,8 +8,10 @@ shared with the five-lane flow.
 
 The synthesized netlist equals release 1.0's byte for byte
 (``make compare-release``), and the flow, which repeats exactly at a fixed
-thread count, gave a final DEF equal to that of the layout rebuilt from
-release 1.0's own tree. ``signoff run signoff/dslash_tile.toml`` then gave
+thread count, gave a final DEF equal to that of a layout rebuilt from
+commit 2db748d, whose RTL and flow are release 1.0's (the commits after the
+release changed only documents, run records and the DRC window tally).
+``signoff run signoff/dslash_tile.toml`` then gave
 (``runs/excerpts/13-signoff.txt``)::
 
     PASS  record       16 of 16 items passed, 0 s
