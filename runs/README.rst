@@ -20,12 +20,14 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 11    03e6168             RTL, 3 to 5     --        --       --        --        --     60,073 cells at 5
 12    f5b050d             sign-off, l5    +43.5     0        +6.4      0 (221)   0      12,230 cells
 13    079e23d             sign-off        +37.8     0        +9.3      0 (62)    0      9,293 cells
+14    96af1d6             sign-off, l5    +43.5     0        +6.4      0 (221)   0      12,230 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
 lanes and synthesis at each count. Run 12 is the five-lane level
 ``dslash_tile_l5``; the others are ``dslash_tile``. Run 13 is release
-1.0's layout signed off again after the lane-count parameter.
+1.0's layout signed off again after the lane-count parameter, and run 14
+the derivative's signed off at its RTL freeze, also ``dslash_tile_l5``.
 
 \* synthesis's own estimate of the layout, before any repair.
 \*\* the router's own extraction, best of the three attempts.

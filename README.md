@@ -38,7 +38,7 @@ of release 1.0; run 13 signs it off again at commit 079e23d.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 09); 29 with the record equal (run 13) | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 256-slice stream and 20,000 normalizer vectors on the RTL | met |
 | throughput | at most 264 lane-cycles a site | 264 (`test=workload`) | met |
 | latency over product cycles | at most 14 | 1 (67 cycles, every site) | met |
@@ -68,11 +68,13 @@ now plans about 60,000 placed cells for the routed block, with the breakdown
 takes most clover products across two sites, with two accumulator banks and
 its own copies of the site exponents. Its RTL and outline are frozen at
 commit 74db892. Figures are from run 12, the first full pass, whose layout's
-netlist equals the frozen RTL's at five lanes.
+netlist equals the frozen RTL's at five lanes. Run 14 rebuilt that layout
+from the frozen RTL at commit 96af1d6, equal byte for byte, and signed it
+off again with every recorded figure equal.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 12, with its figures recorded) | met |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 14) | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
 | latency over product cycles | at most 14 | 9 (61 cycles, every site, against 52) | met |
@@ -92,7 +94,7 @@ each), the specification and its design review (D1 to D16 in
 four and five lanes (run 11), synthesis at each count (42,739, 47,334 and
 60,073 cells with the macros), the floorplan with lane 4 beside the
 normalizer and its check, scan, clock trees, routing, GDS, hand-off views
-and the whole sign-off in both modes (run 12).
+and the whole sign-off in both modes (runs 12 and 14).
 
 ## Open
 
