@@ -95,3 +95,9 @@ max = 264
 [[goal]]
 figure = "bench_latency_over_product_cycles"
 max = 14
+
+# OUTLINE
+# Fixed at the derivative's RTL freeze: 174.096 x 261.360 um, 3:2, north-south long.
+[[goal]]
+figure = "die_area_um2"
+max = 45502
