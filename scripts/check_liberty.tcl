@@ -1,4 +1,5 @@
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set ::corners [list $corner]
 source scripts/corners.tcl
 read_liberty $::env(LIBERTY_FILE)
@@ -14,13 +15,15 @@ proc judge {ok text} {
 }
 
 # PORTS WITHOUT ARCS
-# Functional mode holds scan_en low by case analysis. The upper write data
-# and strobes have no register behind them, because the register file's
-# writable fields sit in byte 0.
+# Functional mode holds scan_en low by case analysis, while the shift view
+# keeps its arcs. The upper write data and strobes have no register behind
+# them, because the register file's writable fields sit in byte 0.
 set no_arc_reasons {
-    {^scan_en$}                              {held low by case analysis in func mode}
     {^cfg_wdata\[([89]|[12][0-9]|3[01])\]$}  {no register behind it}
     {^cfg_wstrb\[[1-3]\]$}                   {no register behind it}
+}
+if {$mode eq "func"} {
+    set no_arc_reasons [concat {{^scan_en$} {held low by case analysis in func mode}} $no_arc_reasons]
 }
 
 proc no_arc_reason {name} {
@@ -86,29 +89,66 @@ close $file
 read_verilog $work/views_top.v
 judge [link_design views_top] "top with dslash_tile and [llength $bits] port registers links"
 
+# SCAN CHAINS
+# The chain with the lockup latch ends in the cfg_clk flops, so its scan
+# output launches on cfg_clk. Every other chain ends on clk.
+set chain_clocks {}
+set file [open $::env(CHAINS_FILE)]
+set lines [split [read $file] \n]
+close $file
+foreach line $lines {
+    if {[regexp {^chain ([0-9]+) length } $line -> index]} {
+        dict set chain_clocks "scan_out\[$index\]" clk
+    }
+}
+foreach line $lines {
+    if {[regexp {^chain ([0-9]+) lockup } $line -> index]} {
+        dict set chain_clocks "scan_out\[$index\]" cfg_clk
+    }
+}
+set scan_outputs [lmap bit $bits {expr {[string match scan_out* [lindex $bit 0]] ? [lindex $bit 0] : [continue]}}]
+set config_ends [dict keys [dict filter $chain_clocks value cfg_clk]]
+judge [expr {[lsort [dict keys $chain_clocks]] eq [lsort $scan_outputs] && [llength $config_ends] == 1}] \
+    "[file tail $::env(CHAINS_FILE)] lists [dict size $chain_clocks] chains for [llength $scan_outputs] scan outputs, ending on cfg_clk: [join $config_ends]"
+
 # CONSTRAINTS
-# Clocks stay ideal, so the timer takes the model's own clock tree delays
-# off its arcs. The port registers then see the block as a top whose tree
-# is balanced to the block's registers would.
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-set_case_analysis 0 [get_pins u_tile/scan_en]
+# Clocks and uncertainty come from the mode's constraints. Clocks stay
+# ideal, so the timer takes the model's own clock tree delays off its arcs.
+# The port registers then see the block as a top whose tree is balanced to
+# the block's registers would.
+set file [open constraints/$mode.sdc]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
+        eval $line
+    }
+}
+close $file
+set periods [lmap clock [all_clocks] {format "%s %g ps" [get_name $clock] [get_property $clock period]}]
+judge [expr {[llength $periods] == 2}] "clocks of $mode mode: [join $periods {, }]"
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_pins u_tile/scan_en]
+}
 
 # ARCS AND SLACK
 # An input is timed by its own setup and hold arcs, an output by its
 # clock-to-output arc into a capture register. The block's clock on that
-# arc must be the port's own. A scan output takes the clock of its chain's
-# last flop, and one chain ends in the cfg_clk flops.
+# arc must be the port's own, and a scan output's is its chain's last
+# flop's. In shift mode both clocks run at one period from one source, so
+# scan_en may reach the flops of either.
 proc worst {pin side} {
     set input [expr {[get_property $pin direction] eq "input"}]
     set found {}
     foreach path [find_timing_paths [expr {$input ? "-to" : "-through"}] $pin -path_delay $side -group_path_count 1] {
         set clock [get_name [get_property $path [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]]
         set slack [get_property $path slack]
+        set arrival ""
+        foreach point [get_property $path points] {
+            if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+                set arrival [get_property $point arrival]
+            }
+        }
         if {$found eq "" || $slack < [lindex $found 0]} {
-            set found [list $slack $clock]
+            set found [list $slack $clock $arrival]
         }
     }
     return $found
@@ -120,6 +160,7 @@ set stale {}
 set crossed {}
 set timed {input 0 output 0}
 set worst {max {} min {}}
+set scan {}
 foreach bit $bits {
     lassign $bit name direction
     set pin [get_pins u_tile/$name]
@@ -140,12 +181,16 @@ foreach bit $bits {
     dict incr timed $direction
     set own [expr {[string match cfg_* $name] ? "cfg_clk" : "clk"}]
     if {[string match scan_out* $name]} {
+        set own [expr {[dict exists $chain_clocks $name] ? [dict get $chain_clocks $name] : ""}]
+    } elseif {$name eq "scan_en" && $mode eq "shift"} {
         set own $clocks
     }
     foreach side {max min} found [list $setup $hold] {
         lassign $found slack clock
         if {$clock ni $own} {
             lappend crossed $name
+        } elseif {[regexp {^scan_(in|out|en)} $name -> kind]} {
+            dict lappend scan $kind,$side [list $slack $name]
         }
         if {[dict get $worst $side] eq "" || $slack < [lindex [dict get $worst $side] 0]} {
             dict set worst $side [list $slack $name]
@@ -165,6 +210,62 @@ foreach side {max min} check {setup hold} {
     set found [dict get $worst $side]
     judge [expr {$found ne "" && [lindex $found 0] >= 0}] \
         [format "%s %s at the port registers: worst %.1f ps at %s" $corner $check {*}[expr {$found eq "" ? {0 none} : $found}]]
+}
+
+# SCAN PORTS
+# Each scan port counts once it has both arcs on its own clock.
+proc scan_ports {kind side} {
+    lsort -unique [lmap item [expr {[dict exists $::scan $kind,$side] ? [dict get $::scan $kind,$side] : {}}] {lindex $item 1}]
+}
+
+foreach kind {in out} check {"setup and hold on clk" "clock-to-output arcs on their chain's last clock"} {
+    set all [lmap bit $bits {expr {[string match scan_${kind}* [lindex $bit 0]] ? [lindex $bit 0] : [continue]}}]
+    set lacking [lmap name $all {expr {$name in [scan_ports $kind max] && $name in [scan_ports $kind min] ? [continue] : $name}}]
+    judge [expr {[llength $all] > 0 && [llength $lacking] == 0}] \
+        "scan_$kind ports without $check: [llength $lacking] of [llength $all] [join [lrange $lacking 0 7]]"
+}
+if {$mode eq "shift"} {
+    set enable [expr {"scan_en" in [scan_ports en max] && "scan_en" in [scan_ports en min]}]
+    judge $enable "scan_en without setup and hold in shift mode: [expr {!$enable}]"
+}
+
+# SCAN FIGURES
+# Slack at the port registers, and the scan ports' arcs counted from the
+# block's clock pins. For the arcs the top's clocks are propagated along
+# its bare wires without uncertainty: a setup arc is then the period less
+# arrival and slack, a hold arc the arrival less the slack, and a
+# clock-to-output arc the arrival itself.
+foreach side {max min} check {setup hold} {
+    if {[dict exists $scan in,$side]} {
+        lassign [lindex [lsort -real -index 0 [dict get $scan in,$side]] 0] slack name
+        puts [format "list %s scan_in %s: worst slack %.1f ps at %s" $corner $check $slack $name]
+    }
+}
+
+set_propagated_clock [all_clocks]
+set_clock_uncertainty 0 [all_clocks]
+set period [get_property [get_clocks clk] period]
+set arcs {}
+foreach name [concat [scan_ports in max] [scan_ports out max]] {
+    set pin [get_pins u_tile/$name]
+    lassign [worst $pin max] slack - arrival
+    if {[string match scan_in* $name]} {
+        dict lappend arcs setup [list [expr {$period - $arrival - $slack}] $name]
+        lassign [worst $pin min] slack - arrival
+        dict lappend arcs hold [list [expr {$arrival - $slack}] $name]
+    } else {
+        dict lappend arcs latest [list $arrival $name]
+        lassign [worst $pin min] slack - arrival
+        dict lappend arcs earliest [list $arrival $name]
+    }
+}
+if {[dict size $arcs] == 4} {
+    puts [format "list %s scan_in setup arc up to %.1f ps at %s, hold arc up to %.1f ps at %s" $corner \
+        {*}[lindex [lsort -real -decreasing -index 0 [dict get $arcs setup]] 0] \
+        {*}[lindex [lsort -real -decreasing -index 0 [dict get $arcs hold]] 0]]
+    puts [format "list %s scan_out clock-to-output from %.1f ps at %s to %.1f ps at %s" $corner \
+        {*}[lindex [lsort -real -index 0 [dict get $arcs earliest]] 0] \
+        {*}[lindex [lsort -real -decreasing -index 0 [dict get $arcs latest]] 0]]
 }
 
 puts "$failures failed"
