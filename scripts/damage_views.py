@@ -16,6 +16,16 @@ def write(name, text):
         file.write(text)
 
 
+def without_arcs(text, pin):
+    start = text.index('pin("%s")' % pin)
+    end = group_end(text, start)
+    body = text[start:end]
+    while "timing()" in body:
+        at = body.index("timing()")
+        body = body[:at] + body[group_end(body, at):]
+    return text[:start] + body + text[end:]
+
+
 def group_end(text, start):
     depth = 0
     for index in range(text.index("{", start), len(text)):
@@ -39,14 +49,24 @@ write("dslash_tile.lef", abstract.replace(pin.group(0), moved))
 
 # MISSING ARC
 # res_hold keeps its pin but loses its setup and hold groups.
-library = read("dslash_tile_ss.lib")
-start = library.index('pin("res_hold")')
-end = group_end(library, start)
-body = library[start:end]
-while "timing()" in body:
-    at = body.index("timing()")
-    body = body[:at] + body[group_end(body, at):]
-write("dslash_tile_ss.lib", library[:start] + body + library[end:])
+write("dslash_tile_ss.lib", without_arcs(read("dslash_tile_ss.lib"), "res_hold"))
+
+# MISSING SCAN ARC
+write("dslash_tile_shift_ss.lib", without_arcs(read("dslash_tile_shift_ss.lib"), "scan_in[3]"))
+
+# SCAN OUTPUT ON THE WRONG CLOCK
+# The chain that ends in the cfg_clk flops hands its scan output out on clk.
+library = read("dslash_tile_shift_ff.lib")
+for match in re.finditer(r'pin\("(scan_out\[[0-9]+\])"\)', library):
+    end = group_end(library, match.start())
+    body = library[match.start():end]
+    if 'related_pin : "cfg_clk";' in body:
+        scan_out = match.group(1)
+        library = library[:match.start()] + body.replace('related_pin : "cfg_clk";', 'related_pin : "clk";') + library[end:]
+        break
+else:
+    raise SystemExit("no scan output on cfg_clk in dslash_tile_shift_ff.lib")
+write("dslash_tile_shift_ff.lib", library)
 
 # UNKNOWN CELL
 netlist = read("dslash_tile.v")
@@ -74,6 +94,6 @@ top.shapes(die_layer).clear()
 top.shapes(die_layer).insert(db.DBox(die.left, die.bottom, die.right - 1.0, die.top))
 layout.write(os.path.join(damaged, "dslash_tile.gds"))
 
-print("damaged copies in %s: res_valid moved west, res_hold without arcs, %s renamed %s_OLD, SPEF cut at %d of %d bytes, "
-      "res_hold without input delay, outline 1 um narrower" % (damaged, cell.group(1), cell.group(1),
-                                                               parasitics.index("\n", len(parasitics) // 2) + 1, len(parasitics)))
+print("damaged copies in %s: res_valid moved west, res_hold without arcs, scan_in[3] without arcs in shift mode, %s on clk, "
+      "%s renamed %s_OLD, SPEF cut at %d of %d bytes, res_hold without input delay, outline 1 um narrower"
+      % (damaged, scan_out, cell.group(1), cell.group(1), parasitics.index("\n", len(parasitics) // 2) + 1, len(parasitics)))
