@@ -81,18 +81,26 @@ $(BUILD)/final/dslash_tile.png: $(BUILD)/final/dslash_tile.def scripts/layout_im
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(@D)/layout_image.log 2>&1
 
 # HAND-OFF VIEWS
-# Each timing view comes from a session with its corner alone, and the SS
-# session also writes the LEF abstract. A view counts as built once the
-# tool that will use it has read it back.
+# Each timing view comes from a session with its mode and corner alone, and
+# the functional SS session also writes the LEF abstract. The shift views
+# are dslash_tile_shift_ss.lib and dslash_tile_shift_ff.lib, and their rule
+# wins over the functional one by its shorter stem. A view counts as built
+# once the tool that will use it has read it back.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
-VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff netlist gds)
+VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff liberty_shift_ss liberty_shift_ff netlist gds)
+CHAINS := $(BUILD)/stitch/chains.txt
 
 views: $(addsuffix .passed,$(VIEW_CHECKS))
 
 $(VIEWS)/dslash_tile_%.lib: $(BUILD)/final/dslash_tile.def flow/views.tcl scripts/corners.tcl
 	@mkdir -p $(@D)/model
-	VIEW_CORNER=$* $(PNR) -log $(@D)/model/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/model/views_$*.log; exit 1; }
+	VIEW_MODE=func VIEW_CORNER=$* $(PNR) -log $(@D)/model/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(@D)/model/views_$*.log; exit 1; }
+
+$(VIEWS)/dslash_tile_shift_%.lib: $(BUILD)/final/dslash_tile.def constraints/shift.sdc flow/views.tcl scripts/corners.tcl
+	@mkdir -p $(@D)/model
+	VIEW_MODE=shift VIEW_CORNER=$* $(PNR) -log $(@D)/model/views_shift_$*.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(@D)/model/views_shift_$*.log; exit 1; }
 
 $(VIEWS)/dslash_tile.lef: $(VIEWS)/dslash_tile_ss.lib
 	@test -f $@
@@ -118,7 +126,7 @@ define read_back
 endef
 
 LEF_CHECK = DEF_FILE=$(BUILD)/final/dslash_tile.def LEF_FILE=$(1) $(PNR) scripts/check_lef.tcl
-LIBERTY_CHECK = VIEW_CORNER=$(1) LIBERTY_FILE=$(2) WORK_DIR=$(3) $(PNR) scripts/check_liberty.tcl
+LIBERTY_CHECK = VIEW_MODE=$(1) VIEW_CORNER=$(2) LIBERTY_FILE=$(3) WORK_DIR=$(4) CHAINS_FILE=$(CHAINS) $(PNR) scripts/check_liberty.tcl
 NETLIST_CHECK = NETLIST_FILE=$(1) SPEF_FILE=$(2) SDC_FILES="$(3)" $(PNR) scripts/check_netlist.tcl
 GDS_CHECK = $(KLAYOUT) -r scripts/check_gds.py -rd gds_file=$(1) -rd lef_file=$(2)
 
@@ -126,8 +134,13 @@ $(VIEWS)/checks/lef.passed: $(VIEWS)/dslash_tile.lef $(BUILD)/final/dslash_tile.
 	$(call read_back,lef,$(basename $@),$(call LEF_CHECK,$<))
 	@touch $@
 
-$(VIEWS)/checks/liberty_%.passed: $(VIEWS)/dslash_tile_%.lib scripts/check_liberty.tcl scripts/corners.tcl
-	$(call read_back,liberty $*,$(basename $@),$(call LIBERTY_CHECK,$*,$<,$(@D)/top_$*))
+$(VIEWS)/checks/liberty_%.passed: $(VIEWS)/dslash_tile_%.lib $(CHAINS) constraints/func.sdc scripts/check_liberty.tcl scripts/corners.tcl
+	$(call read_back,liberty $*,$(basename $@),$(call LIBERTY_CHECK,func,$*,$<,$(@D)/top_$*))
+	@touch $@
+
+$(VIEWS)/checks/liberty_shift_%.passed: $(VIEWS)/dslash_tile_shift_%.lib $(CHAINS) constraints/shift.sdc scripts/check_liberty.tcl \
+		scripts/corners.tcl
+	$(call read_back,liberty shift $*,$(basename $@),$(call LIBERTY_CHECK,shift,$*,$<,$(@D)/top_shift_$*))
 	@touch $@
 
 $(VIEWS)/checks/netlist.passed: $(VIEWS)/dslash_tile.v $(VIEWS)/dslash_tile.spef $(VIEWS)/dslash_tile_func.sdc \
@@ -160,12 +173,14 @@ endef
 .PHONY: check-views-damaged
 check-views-damaged: $(addsuffix .passed,$(VIEW_CHECKS)) $(DAMAGED)/made
 	$(call must_fail,moved-pin,$(call LEF_CHECK,$(DAMAGED)/dslash_tile.lef),off their edge: [1-9])
-	$(call must_fail,missing-arc,$(call LIBERTY_CHECK,ss,$(DAMAGED)/dslash_tile_ss.lib,$(DAMAGED)/top_ss),without an arc: [1-9])
+	$(call must_fail,missing-arc,$(call LIBERTY_CHECK,func,ss,$(DAMAGED)/dslash_tile_ss.lib,$(DAMAGED)/top_ss),without an arc: [1-9])
+	$(call must_fail,missing-scan-arc,$(call LIBERTY_CHECK,shift,ss,$(DAMAGED)/dslash_tile_shift_ss.lib,$(DAMAGED)/top_shift_ss),scan_in ports without setup and hold on clk: [1-9])
+	$(call must_fail,scan-out-clock,$(call LIBERTY_CHECK,shift,ff,$(DAMAGED)/dslash_tile_shift_ff.lib,$(DAMAGED)/top_shift_ff),scan_out ports without clock-to-output arcs on their chain's last clock: [1-9])
 	$(call must_fail,unknown-cell,$(call NETLIST_CHECK,$(DAMAGED)/dslash_tile.v,$(VIEWS)/dslash_tile.spef,),unknown to the kit)
 	$(call must_fail,truncated-spef,$(call NETLIST_CHECK,$(VIEWS)/dslash_tile.v,$(DAMAGED)/dslash_tile.spef,),dslash_tile.spef: [0-9]+ nets)
 	$(call must_fail,port-without-delay,$(call NETLIST_CHECK,$(VIEWS)/dslash_tile.v,$(VIEWS)/dslash_tile.spef,$(DAMAGED)/dslash_tile_func.sdc),ports without a delay: [^n])
 	$(call must_fail,wrong-outline,$(call GDS_CHECK,$(DAMAGED)/dslash_tile.gds,$(VIEWS)/dslash_tile.lef),outline)
-	@echo "check-views-damaged: 6 damaged copies, each read-back fails on its own"
+	@echo "check-views-damaged: 8 damaged copies, each read-back fails on its own"
 
 # OWN CHECKS
 # The scan shift runs on the final netlist with the kit's cell models,
