@@ -59,6 +59,12 @@ placed-paths: $(BUILD)/place/dslash_tile.odb scripts/placed_paths.tcl
 
 ci-flow: place check-floorplan equivalence early
 
+# Reference register bits against the placed netlist's flops, by name,
+# from the inputs of the last equivalence run.
+.PHONY: register-names
+register-names:
+	python3 scripts/register_names.py $(BUILD)/equivalence/in/ref.v $(BUILD)/equivalence/in/net.v
+
 model-check:
 	python3 -m model.check
 
@@ -96,7 +102,7 @@ signoff: final views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: backend-checks xcheck check-floorplan
+own-checks: backend-checks xcheck check-floorplan equivalence
 
 signoff-levels:
 	status=0; \
