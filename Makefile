@@ -71,12 +71,13 @@ model-check:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Every other level is placed, held to its floorplan and judged early.
+# Every other level is placed, held to its floorplan, proven equal to the
+# RTL and judged early.
 LEVELS := dslash_tile dslash_tile_l5
 
 ci-levels:
 	for level in $(filter-out $(LEVEL),$(LEVELS)); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan early || exit 1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan equivalence early || exit 1; \
 	done
 
 ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions ci-levels
