@@ -4,7 +4,9 @@ Integration notes
 These notes are for placing ``dslash_tile`` in the accelerator. The block
 is flat, with six SRAM macros inside, and is closed at 1.0 GHz at SS
 (0.63 V, 100 C) with 5% OCV. Ports and registers are in "YENISEI-DSLASH
-tile interface".
+tile interface". The five-lane derivative ``dslash_tile_l5`` has the same
+ports, clocks, resets and port budgets, and the section "Five-lane
+derivative" below gives what differs.
 
 Views
 -----
@@ -12,19 +14,24 @@ Views
 ``make views`` writes the hand-off set into ``build/dslash_tile/views/``,
 from the routed layout.
 
-=========================  ===============================================
-view                       contents
-=========================  ===============================================
-``dslash_tile.gds``        layout merged with the kit's cells
-``dslash_tile.lef``        abstract: outline, pins, obstructions on M1 to
-                           M9
-``dslash_tile_ss.lib``     timing model at SS, written with SS alone loaded
-``dslash_tile_ff.lib``     timing model at FF, written with FF alone loaded
-``dslash_tile.v``          routed netlist
-``dslash_tile.spef``       parasitics of the routed block
-``dslash_tile_func.sdc``   functional constraints the block was closed to
-``dslash_tile_shift.sdc``  scan shift constraints
-=========================  ===============================================
+================================  ========================================
+view                              contents
+================================  ========================================
+``dslash_tile.gds``               layout merged with the kit's cells
+``dslash_tile.lef``               abstract: outline, pins, obstructions on
+                                  M1 to M9
+``dslash_tile_ss.lib``            timing model at SS, written with SS alone
+                                  loaded
+``dslash_tile_ff.lib``            timing model at FF, written with FF alone
+                                  loaded
+``dslash_tile_shift_ss.lib``      timing model of shift mode at SS
+``dslash_tile_shift_ff.lib``      timing model of shift mode at FF
+``dslash_tile.v``                 routed netlist
+``dslash_tile.spef``              parasitics of the routed block
+``dslash_tile_func.sdc``          functional constraints the block was
+                                  closed to
+``dslash_tile_shift.sdc``         scan shift constraints
+================================  ========================================
 
 The timing models are written from an SDC without the driving cell on the
 clock ports, so that the clock-to-output arcs hold no driver of our own.
@@ -49,6 +56,39 @@ runs each read-back on a copy of its view with one fault (a pin moved to
 the wrong edge, a port without arcs, an unknown cell, a SPEF cut in half,
 a port without its delay, an outline 1 um narrower) and passes only when
 every one of them fails.
+
+Shift-mode timing models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift models let the top time scan shift through the block. They are
+written from the shift constraints with ``scan_en`` left free instead of
+held high, so that they keep the setup and hold of ``scan_en`` at the
+flops. The kit's scan flops check their data pins whatever the scan enable
+holds, so the shift models carry every functional arc as well, and they
+differ from the functional ones by the ``scan_en`` arcs and the clock pins'
+minimum period. Each is read back like the functional models, timed at
+10 ns on both clocks. Every ``scan_in`` must have setup and hold on
+``clk``, every ``scan_out`` a clock-to-output arc on the clock of its
+chain's last flop (``cfg_clk`` for the chain that ends in the ``cfg_clk``
+flops, from ``build/LEVEL/stitch/chains.txt``), and ``scan_en`` its setup
+and hold. Two more damaged copies in ``make check-views-damaged`` (a
+``scan_in`` without arcs, and the ``cfg_clk`` chain's output launched on
+``clk``) must fail. The figures at the block's clock pins, from run 15:
+
+=========================  ===========  ===========  ===========  ===========
+figure (ps)                4 lanes, SS  4 lanes, FF  5 lanes, SS  5 lanes, FF
+=========================  ===========  ===========  ===========  ===========
+``scan_in`` setup arc      -87.9        -65.6        -100.6       -77.6
+``scan_in`` hold arc       196.4        125.6        213.6        141.6
+``scan_out`` clock to      367.4 to     215.7 to     411.6 to     234.7 to
+output                     529.1        304.9        446.5        262.2
+worst hold at the port     82.1         35.7         73.5         31.1
+registers
+=========================  ===========  ===========  ===========  ===========
+
+The arcs include the block's clock tree, so a top that times them on
+ideal clocks must balance its tree to the block's insertion delays, as in
+functional mode.
 
 Outline and pins
 ----------------
@@ -219,3 +259,149 @@ clock tree             3.52
 
 Leakage is 0.86 mW of the total. The SRAM figure comes from the SRAM views
 and the assumed 6 and 4 mW a macro, and is an estimate.
+
+Five-lane derivative
+--------------------
+
+``dslash_tile_l5`` is built from the same RTL with five lanes, and takes
+``make LEVEL=dslash_tile_l5 views`` for the same set of views, in
+``build/dslash_tile_l5/views/``. Its ports, clocks, modes, resets, port
+budgets and register map equal the four-lane block's, so the sections
+above hold for it but where this section gives another figure. Every
+figure here is from run 14 (RTL frozen at 74db892, layout of commit
+96af1d6) unless named otherwise.
+
+===============================  ======================  ======================
+item                             ``dslash_tile``         ``dslash_tile_l5``
+===============================  ======================  ======================
+lanes                            4                       5
+site period (cycles)             66                      52 and 53, five sites
+                                                         in 264
+throughput (lane-cycles a site)  264                     263.91 to 264.00
+sites a microsecond at 1 GHz     15.15                   18.94
+latency, last input beat to      67                      61
+first result beat (cycles)
+outline (um)                     164.592 x 247.320       174.096 x 261.360
+die area (um2)                   40,707                  45,502
+placed cells                     59,438                  78,643
+power, workload at TT            72.00 mW                79.02 mW
+energy a site, workload          5.23 nJ                 4.69 nJ
+===============================  ======================  ======================
+
+The throughput is the sum of the site periods over the sites, times five.
+It is 264.00 for any multiple of five sites, and falls a little below for
+other counts, because the 52-cycle period comes first in each group of
+five (263.91 at one slice, 32 sites).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 9.504 um wider and 14.040 um taller than the four-lane
+block's, so the derivative does not fit a four-lane slot and needs slots
+of its own. It was fixed at the derivative's RTL freeze, and the
+floorplan check holds the die to it. The pins keep the four-lane block's
+edges and layers, and their positions follow the derivative's own
+floorplan. Positions run from the south-west corner, along the edge.
+
+================  =========================================  =====  ===================
+edge              ports                                      layer  position (um)
+================  =========================================  =====  ===================
+west              ``s_axis_tdata``, ``s_axis_tuser``,        M4     75.9 to 89.1
+                  ``s_axis_tlast``, ``s_axis_tvalid``,
+                  ``s_axis_tready``
+east              ``res_data[63:0]``                         M4     6.4 to 21.3
+east              ``res_valid``                              M4     11.8
+east              ``res_hold``                               M4     133.6
+south             the AXI4-Lite port (``cfg_*``)             M5     0.8 to 172.5
+south             ``cfg_rst_n``, ``cfg_clk``, ``clk``,       M5     100.2, 100.3,
+                  ``rst_n``, ``scan_en``                            105.7, 109.0, 111.0
+south             ``scan_out[7:0]``                          M5     98.2 to 104.5
+south             ``scan_in[7:0]``                           M5     172.6 to 173.3
+================  =========================================  =====  ===================
+
+The supply straps are as at four lanes, eight of each rail on M9, 1.6 um
+wide at a 21.6 um pitch, and M8 and M9 carry no signal.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+=====  ================  ======  ===========================================
+rail   drop              limit   worst point
+=====  ================  ======  ===========================================
+VDD    0.65% (4.56 mV)   3%      a clock buffer at (113.0, 189.8) um
+VSS    1.35% (9.44 mV)   3%      a hold buffer at the west edge,
+                                 (0.5, 89.1) um
+=====  ================  ======  ===========================================
+
+The chip's grid down to the M9 straps may drop up to 1.65% on VSS. The
+figures rest on the same assumed SRAM power as at four lanes.
+
+Clocks
+~~~~~~
+
+Insertion delays from the ports to the registers (``make
+LEVEL=dslash_tile_l5 clock-report``):
+
+=========  ======  =========  ================
+clock      corner  mean (ps)  range (ps)
+=========  ======  =========  ================
+clk        SS      306.2      163.9 to 348.4
+cfg_clk    SS      292.9      291.6 to 294.5
+clk        FF      188.7      104.4 to 222.6
+cfg_clk    FF      171.7      170.4 to 173.2
+=========  ======  =========  ================
+
+Every port register is within 20 ps of its clock's mean arrival (worst
+-19.9 ps at SS and +13.5 ps at FF, sign-off's port skew 19.4 ps). The
+skew that the top may leave between the clock ports (``make
+LEVEL=dslash_tile_l5 clock-budget`` on the same layout):
+
+================================  ========================================
+``cfg_clk`` against ``clk``       bound
+================================  ========================================
+later by at most                  35 ps (hold from ``clk`` to ``cfg_clk``,
+                                  +35.6 ps at FF)
+earlier by at most                25 ps (hold from ``cfg_clk`` to ``clk``,
+                                  +25.9 ps at FF)
+================================  ========================================
+
+Scan
+~~~~
+
+Eight chains, with the ``cfg_clk`` flops at the end of chain 0 rather than
+chain 2:
+
+=====  ======  ===============================================================
+chain  flops   contents
+=====  ======  ===============================================================
+0      1,703   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
+               ``scan_lockup_0``
+1      1,703   clk
+2      1,703   clk
+3      1,702   clk
+4      1,702   clk
+5      1,702   clk
+6      1,703   clk
+7      1,703   clk
+=====  ======  ===============================================================
+
+``build/dslash_tile_l5/stitch/chains.txt`` lists each chain in order.
+
+Power
+~~~~~
+
+The workload run (``test=workload``, 5 slices, 160 sites, 9.50 us) gives
+79.02 mW at TT, 750.6 nJ for the run:
+
+=====================  ========
+part                   mW
+=====================  ========
+SRAM macros            49.18
+combinational logic    16.10
+registers              9.08
+clock tree             4.67
+=====================  ========
+
+Leakage is 0.90 mW of the total. The derivative spends 10% more power
+than the four-lane block on the same workload and finishes it in 18% less
+time.
