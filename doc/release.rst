@@ -1,5 +1,86 @@
-YENISEI-DSLASH tile 1.0
-=======================
+YENISEI-DSLASH tile releases
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the five-lane derivative ``dslash_tile_l5`` beside the
+four-lane block, each signed off on its own outline, and timing models of
+the shift mode for both. The four-lane block is release 1.0's. Its netlist
+from this tree equals release 1.0's byte for byte, and so do its layout
+and every figure. The derivative takes 25% more sites a second at the same
+clock, on an outline 12% larger, so chip integration needs slots of its
+own for it.
+
+Contents
+~~~~~~~~
+
+- One RTL source with the lane count as a parameter (3 to 5), frozen for
+  the derivative at commit 74db892, and ``make compare-release`` for the
+  four-lane netlist against release 1.0's.
+- The specification with its "Five-lane derivative" section, the design
+  review with findings D1 to D16, the bit-exact model with its schedule
+  check at three, four and five lanes, and the bench at each count.
+- The flow by level (``make LEVEL=...``), with the derivative's floorplan,
+  lane 4's region beside the normalizer and the floorplan check.
+- Hand-off views of both levels from ``make views``: GDS, LEF, SS and FF
+  Liberty of the functional and of the shift mode, routed netlist, SPEF
+  and the SDC of each mode, each read back by the tool that will use it.
+- The equivalence proof of the placed netlist at both levels, run by
+  ``make signoff``.
+- Integration notes for both levels.
+
+Sign-off
+~~~~~~~~
+
+Run 13 signs off the four-lane layout of release 1.0 again, and run 14 the
+derivative's layout from its frozen RTL, both with SIGNOFF PASS in both
+modes at SS and FF and every recorded figure equal. The rebuild of both
+levels from a clean checkout of this release and the derivative's release
+run are recorded in run 17.
+
+=================================  ======================  ======================
+figure                             ``dslash_tile``         ``dslash_tile_l5``
+                                   (run 13)                (run 14)
+=================================  ======================  ======================
+outline                            164.592 x 247.320 um    174.096 x 261.360 um
+                                   (40,707 um2)            (45,502 um2)
+setup slack, worst (SS, func)      +37.8 ps, TNS 0         +43.5 ps, TNS 0
+hold slack, worst (FF)             +9.3 ps                 +6.4 ps
+port skew (sign-off)               16.7 ps                 19.4 ps
+throughput (lane-cycles a site)    264                     263.91 to 264.00
+latency                            67 cycles, 1 over the   61 cycles, 9 over the
+                                   product cycles          product cycles
+static IR drop, worst rail         0.53% (VDD)             1.35% (VSS)
+power, workload at TT              72.00 mW                79.02 mW
+cells                              47,328 synthesized,     60,067 synthesized,
+                                   59,438 placed           78,643 placed
+placed netlist against the RTL     EQUIVALENT (run 15)     EQUIVALENT (run 15)
+=================================  ======================  ======================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM timing views are typical only, and the SRAM power is assumed
+  (6 mW a bank, 4 mW a staging macro), so SRAM paths, power and IR drop are
+  estimates. The kit has no LVS deck and no antenna rules.
+- Sign-off's DRC judges a fifth of the die's windows in each run, and
+  windows over the SRAM macros and in fill-only rows are the least likely
+  to be drawn. The four-lane coverage is that of release 1.0.
+- The five-lane proof lets an x of the RTL take any value, because lane
+  4's bank read can pass the end of its 24 entries in the RTL. At five
+  lanes the checker gives no counterexample for a damaged netlist, only no
+  proof.
+- Mutants survive that no specified input tells apart, two at four lanes
+  and three at five (runs 09 and 11).
+- Some compare points of sign-off's RTL comparison rest on random cycles
+  (28 at four lanes, up to 326 at five).
+- The Liberty views are checked on ideal clocks, so a top must balance its
+  tree to the block's insertion delays.
+- Three lanes have RTL and a bench but no level.
+
+Release 1.0
+-----------
 
 Version 1.0 of ``dslash_tile`` is the signed-off block on the outline fixed
 at RTL freeze, with the views and notes for chip integration. The tile
@@ -8,7 +89,7 @@ at 1.0 GHz in ASAP7, with four multiply-accumulate lanes and six SRAM
 macros.
 
 Contents
---------
+~~~~~~~~
 
 - RTL frozen at commit d00c520, with one later change in the normalizer
   (exponent limits, commit f4cb64b).
@@ -26,7 +107,7 @@ Contents
   will use it.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 09 gives SIGNOFF PASS in both modes at SS and FF, with the outline goal
 met, and the project's own checks pass on the same layout. The release run
@@ -47,7 +128,7 @@ cells                             47,328 synthesized, 59,438 placed
 ================================  =====================================
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAM timing views are typical only, so paths through the SRAMs and
   the timing views' arcs that touch them are estimates. The SRAM power is
