@@ -55,7 +55,7 @@ static IR drop, worst rail         0.53% (VDD)             1.35% (VSS)
 power, workload at TT              72.00 mW                79.02 mW
 cells                              47,328 synthesized,     60,067 synthesized,
                                    59,438 placed           78,643 placed
-placed netlist against the RTL     EQUIVALENT (run 15)     EQUIVALENT (run 15)
+placed netlist against the RTL     equivalent (run 15)     equivalent (run 15)
 =================================  ======================  ======================
 
 Known limitations

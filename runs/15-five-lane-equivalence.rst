@@ -37,7 +37,7 @@ them) and their proof passes, so these registers did not block the proof.
 What does block it is lane 4's base register. It reads its bank of 24
 accumulators with a 5-bit target (``value_re[combine_target_q]`` and
 ``value_im[...]``), and synthesis warns that the read can pass the end
-(SV-276 at ``rtl/dslash_lane.sv`` lines 391 and 392). The RTL gives x
+(``rtl/dslash_lane.sv`` lines 391 and 392). The RTL gives x
 there and the netlist some value. The job held every x of the reference
 free, so the netlist had to match each value that x can take. The target
 registers have no reset, so such states exist, and the checker found no
@@ -51,19 +51,18 @@ attempt       job                                      time         verdict
 1 (run 12)    x free, no reset                         4 min        no verdict (exit 2)
 2 (run 12)    x free, ``rst_n`` and ``cfg_rst_n`` low  1,308 s      no verdict, budget spent
               for two cycles
-3 (this run)  x of the reference may take any value    36 s         EQUIVALENT (exit 0)
+3 (this run)  x of the reference may take any value    36 s         equivalent (exit 0)
 ============  =======================================  ===========  =================================
 
 An x of the RTL may take any value in the netlist, so the third job states
-what a proof against the RTL should. The pass line names what the job lets
-off (``tools/flow.mk`` sets it at five lanes only)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-    the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden may
-    be any value); control_rule: off (glitches on clocks and resets are not looked for); cells
-    ignored: TAPCELL_ASAP7_75t_L; boxes, compared at their pins alone: 6; instances dropped: 0
-    in the golden, 4847 in the candidate
+what a proof against the RTL should. Its pass line names what the job lets
+off: ``scan_en`` held low, the reference powering up in whatever state
+serves, an x of the reference taking any value, no search for glitches on
+clocks and resets, and the tap cells left out. The checker's own lines for
+the first attempt, repeated in this run, and the third, the findings of the
+reference and the damaged runs below are in
+``tools/excerpts/15-equivalence.txt``. The setting is made at five lanes
+only (``tools/flow.mk``).
 
 The four-lane job is unchanged and passed again in 25 s. ``make signoff``
 now runs the proof at each level, and CI runs it at both.
@@ -73,12 +72,12 @@ registers of the last lane (``aligned_im_q[10]`` and ``[11]``) in a copy
 of the placed netlist and runs the same job. It passes only when the
 proof does not:
 
-=======  =================================  =====================
+=======  =================================  ==========================
 level    damaged registers                  verdict
-=======  =================================  =====================
-4 lanes  ``u_array.g_lane[3].u_lane...``    NOT-EQUIVALENT (exit 1)
+=======  =================================  ==========================
+4 lanes  ``u_array.g_lane[3].u_lane...``    a difference found (exit 1)
 5 lanes  ``u_array.g_lane4.u_lane...``      no verdict (exit 2)
-=======  =================================  =====================
+=======  =================================  ==========================
 
 At five lanes the checker finds no trace for the damage, so a flow error
 there shows as a proof that fails without a counterexample. The same held

@@ -48,7 +48,7 @@ recorded figure equal.
 |---|---|---|---|
 | sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 13) | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 256-slice stream and 20,000 normalizer vectors on the RTL | met |
-| placed netlist equal to the RTL | proof | EQUIVALENT, certificate checked (run 15) | met |
+| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked (run 15) | met |
 | throughput | at most 264 lane-cycles a site | 264 (`test=workload`) | met |
 | latency over product cycles | at most 14 | 1 (67 cycles, every site) | met |
 | setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.8 ps (func, SS), TNS 0 | met |
@@ -85,7 +85,7 @@ the row names another run.
 | sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 14) | met |
 | outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,502 um2 | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
-| placed netlist equal to the RTL | proof | EQUIVALENT, certificate checked, with an x of the RTL free to take any value (run 15) | met |
+| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value (run 15) | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
 | latency over product cycles | at most 14 | 9 (61 cycles, every site, against 52) | met |
 | setup, 5% OCV, 30 ps uncertainty | slack at least 0 | +43.5 ps (func, SS) | met |
