@@ -22,6 +22,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 13    079e23d             sign-off        +37.8     0        +9.3      0 (62)    0      9,293 cells
 14    96af1d6             sign-off, l5    +43.5     0        +6.4      0 (221)   0      12,230 cells
 15    c9b6662             proof, views    --        --       --        --        --     --
+16    e01e40f             DRC draws, l5   --        --       --        --        0      --
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -31,6 +32,7 @@ lanes and synthesis at each count. Run 12 is the five-lane level
 the derivative's signed off at its RTL freeze, also ``dslash_tile_l5``.
 Run 15 is the equivalence proof of the placed five-lane netlist and the
 shift-mode timing models of both levels, on the layouts of runs 13 and 14.
+Run 16 is twelve DRC draws on the derivative's layout of run 14.
 
 \* synthesis's own estimate of the layout, before any repair.
 \*\* the router's own extraction, best of the three attempts.
