@@ -35,9 +35,10 @@ Sign-off
 
 Run 13 signs off the four-lane layout of release 1.0 again, and run 14 the
 derivative's layout from its frozen RTL, both with SIGNOFF PASS in both
-modes at SS and FF and every recorded figure equal. The rebuild of both
-levels from a clean checkout of this release and the derivative's release
-run are recorded in run 17.
+modes at SS and FF and every recorded figure equal. Release 1.1 is commit
+e01e40f, tagged ``v1.1``. Run 17 rebuilt both levels from a clean checkout
+of it, each with SIGNOFF PASS, its record equal and the own checks passed,
+and the derivative's release run passed with the outline goal met.
 
 =================================  ======================  ======================
 figure                             ``dslash_tile``         ``dslash_tile_l5``
@@ -66,7 +67,9 @@ Known limitations
   estimates. The kit has no LVS deck and no antenna rules.
 - Sign-off's DRC judges a fifth of the die's windows in each run, and
   windows over the SRAM macros and in fill-only rows are the least likely
-  to be drawn. The four-lane coverage is that of release 1.0.
+  to be drawn. Twelve draws judged 311 of the derivative's 486 windows with
+  no violation (run 16), and the other 175 were not judged by the kit's
+  deck. The four-lane coverage is that of release 1.0.
 - The five-lane proof lets an x of the RTL take any value, because lane
   4's bank read can pass the end of its 24 entries in the RTL. At five
   lanes the checker gives no counterexample for a damaged netlist, only no

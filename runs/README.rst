@@ -23,6 +23,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 14    96af1d6             sign-off, l5    +43.5     0        +6.4      0 (221)   0      12,230 cells
 15    c9b6662             proof, views    --        --       --        --        --     --
 16    e01e40f             DRC draws, l5   --        --       --        --        0      --
+17    e01e40f             release 1.1     +43.5     0        +6.4      0 (221)   0      12,230 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -33,6 +34,9 @@ the derivative's signed off at its RTL freeze, also ``dslash_tile_l5``.
 Run 15 is the equivalence proof of the placed five-lane netlist and the
 shift-mode timing models of both levels, on the layouts of runs 13 and 14.
 Run 16 is twelve DRC draws on the derivative's layout of run 14.
+Run 17 is release 1.1: both levels rebuilt from a clean checkout and
+signed off, and the derivative's release run, whose figures the row gives
+(the four-lane figures equal run 13's).
 
 \* synthesis's own estimate of the layout, before any repair.
 \*\* the router's own extraction, best of the three attempts.

@@ -29,7 +29,9 @@ and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. It adds the five-lane derivative on its frozen
+Release 1.1 is commit e01e40f, tagged `v1.1`. A clean checkout of it rebuilt
+both levels with SIGNOFF PASS, every recorded figure equal and the own checks
+passed, and the derivative's release run passed (run 17). It adds the five-lane derivative on its frozen
 outline, with its views and integration notes, and timing models of the
 shift mode at both levels. The four-lane block is release 1.0's: the
 lane-count parameter leaves its netlist equal byte for byte to release 1.0's
@@ -40,13 +42,13 @@ run is listed in [runs/](runs/README.rst) with its figures in
 
 ### Four lanes, `dslash_tile`
 
-Figures are from run 09, the layout of commit 637a3b4, which run 13 rebuilt
-equal byte for byte at commit 079e23d and signed off again with every
-recorded figure equal.
+Figures are from run 09, the layout of commit 637a3b4, which runs 13 and 17
+rebuilt equal byte for byte (commits 079e23d and e01e40f) and signed off
+again with every recorded figure equal.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 13) | met |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 13); clean checkout of e01e40f, record equal (run 17) | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 256-slice stream and 20,000 normalizer vectors on the RTL | met |
 | placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked (run 15) | met |
 | throughput | at most 264 lane-cycles a site | 264 (`test=workload`) | met |
@@ -77,13 +79,14 @@ now plans about 60,000 placed cells for the routed block, with the breakdown
 takes most clover products across two sites, with two accumulator banks and
 its own copies of the site exponents. Its RTL and outline are frozen at
 commit 74db892. Figures are from run 14, the layout rebuilt from the frozen
-RTL at commit 96af1d6 (equal byte for byte to run 12's first pass), unless
-the row names another run.
+RTL at commit 96af1d6 (equal byte for byte to run 12's first pass and to run
+17's clean rebuild of e01e40f), unless the row names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 14) | met |
-| outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,502 um2 | met |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 14); clean checkout and release run of e01e40f, record equal (run 17) | met |
+| outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,501.7 um2, goal met (run 17) | met |
+| DRC, kit's deck | no violation | none in 12 draws judging 311 of 486 windows (run 16) | met where judged |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
 | placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value (run 15) | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
@@ -134,8 +137,10 @@ flow error shows only as a missing proof.
 - Sign-off's DRC judges a fifth of the die's windows in each run. For four
   lanes 23 draws judged 287 of 425 windows with no violation (run 09); the
   138 that no draw reached, 89 of them over the SRAM macros, are not judged
-  by the kit's deck. For five lanes one draw judged 98 of 486 (run 14), and
-  further draws are under way.
+  by the kit's deck. For five lanes 12 draws judged 311 of 486 windows with
+  no violation (run 16). The last draws added fewer than five windows each,
+  and the 175 never drawn (119 over the macros, 29 of fill only, 27 with
+  logic) are not judged.
 - Some compare points of sign-off's RTL check rest on random cycles (28 at
   four lanes, up to 326 at five, lane 4's products among them).
 - The Liberty views are checked on ideal clocks, so a top must balance its
