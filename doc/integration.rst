@@ -269,7 +269,8 @@ Five-lane derivative
 budgets and register map equal the four-lane block's, so the sections
 above hold for it but where this section gives another figure. Every
 figure here is from run 14 (RTL frozen at 74db892, layout of commit
-96af1d6) unless named otherwise.
+96af1d6) unless named otherwise. Release 1.1 (run 17) rebuilt that layout
+equal byte for byte.
 
 ===============================  ======================  ======================
 item                             ``dslash_tile``         ``dslash_tile_l5``
