@@ -71,13 +71,20 @@ model-check:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Every other level is placed, held to its floorplan, proven equal to the
-# RTL and judged early.
+# Every other level is placed, held to its floorplan and proven equal to
+# the RTL. Its early sign-off (four minutes at five lanes) took CI past 20
+# minutes, so it runs in early-levels, outside CI.
 LEVELS := dslash_tile dslash_tile_l5
 
 ci-levels:
 	for level in $(filter-out $(LEVEL),$(LEVELS)); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan equivalence early || exit 1; \
+	  $(MAKE) --no-print-directory LEVEL=$$level place check-floorplan equivalence || exit 1; \
+	done
+
+.PHONY: early-levels
+early-levels:
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level early || exit 1; \
 	done
 
 ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions ci-levels

@@ -166,8 +166,10 @@ check, the equivalence proof of the placed netlist and the early sign-off of
 the placed DEF. At five lanes it adds the runs beyond sign-off's, the
 throughput figures against the model, the normalizer bench, the 256-slice
 stream, the four-state check, and the flow through placement with its
-floorplan check, the equivalence proof of the placed netlist and early
-sign-off. `make check-port-assertions` shows the macro-port assertion
+floorplan check and the equivalence proof of the placed netlist. The
+five-lane early sign-off of the placed DEF took CI past its 20-minute aim
+(1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
+`make early-levels` runs it at both levels. `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes.
 
 Three lanes stay outside CI: `make bench3` runs their sign-off runs, the runs
