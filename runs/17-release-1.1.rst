@@ -66,6 +66,30 @@ points of the RTL check on random cycles, and the three surviving
 mutants, now at ``rtl/dslash_gather.sv`` line 126 and ``rtl/dslash_link.sv``
 line 332 of the frozen RTL.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of e01e40f with an empty ``HOME``, on an
+otherwise idle machine, passed in 1,203 s, 3 s over the 20-minute aim.
+The five-lane steps took about 10 minutes of it:
+
+==========================================  ========
+step                                        time (s)
+==========================================  ========
+sign-off's bench, coverage and mutants      167
+runs beyond them, figures, normalizer,      73
+256-slice stream, four-state check
+synthesis, placement, floorplan check       75
+equivalence proof                           32
+early sign-off of the placed DEF            245
+==========================================  ========
+
+The early sign-off, the slowest, moved out of CI to ``make early-levels``
+at commit bffbdb6. A fresh clone of that commit then passed ``.ci/run`` in
+1,050 s (17.5 minutes) with an empty ``HOME``. ``make early-levels`` on
+the main build gave SIGNOFF PARTIAL with 5 checks passed at each level, in
+7.4 minutes.
+
 Left open
 ---------
 

@@ -31,9 +31,9 @@ and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
 Release 1.1 is commit e01e40f, tagged `v1.1`. A clean checkout of it rebuilt
 both levels with SIGNOFF PASS, every recorded figure equal and the own checks
-passed, and the derivative's release run passed (run 17). It adds the five-lane derivative on its frozen
-outline, with its views and integration notes, and timing models of the
-shift mode at both levels. The four-lane block is release 1.0's: the
+passed, and the derivative's release run passed (run 17). It adds the
+five-lane derivative on its frozen outline, with its views and integration
+notes, and timing models of the shift mode at both levels. The four-lane block is release 1.0's: the
 lane-count parameter leaves its netlist equal byte for byte to release 1.0's
 (`make compare-release`, run 11), and its layout and every figure are
 unchanged. The release note is [doc/release.rst](doc/release.rst), and every
@@ -125,6 +125,10 @@ flow error shows only as a missing proof.
 
 ## Open
 
+- The five-lane equivalence proof lets an x of the RTL take any value, so a
+  read past the end of lane 4's bank that reached an output would not show
+  in it, and for a damaged five-lane netlist the checker gives no
+  counterexample, only no proof (run 15).
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -138,9 +142,9 @@ flow error shows only as a missing proof.
   lanes 23 draws judged 287 of 425 windows with no violation (run 09); the
   138 that no draw reached, 89 of them over the SRAM macros, are not judged
   by the kit's deck. For five lanes 12 draws judged 311 of 486 windows with
-  no violation (run 16). The last draws added fewer than five windows each,
-  and the 175 never drawn (119 over the macros, 29 of fill only, 27 with
-  logic) are not judged.
+  no violation (run 16). The draws stopped once one added fewer than five
+  new windows, and the 175 never drawn (119 over the macros, 29 of fill
+  only, 27 with logic) are not judged.
 - Some compare points of sign-off's RTL check rest on random cycles (28 at
   four lanes, up to 326 at five, lane 4's products among them).
 - The Liberty views are checked on ideal clocks, so a top must balance its
@@ -169,7 +173,8 @@ stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
 five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
-`make early-levels` runs it at both levels. `make check-port-assertions` shows the macro-port assertion
+`make early-levels` runs it at both levels. CI then took 1,050 s on a fresh
+clone of bffbdb6 with an empty `HOME`. `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes.
 
 Three lanes stay outside CI: `make bench3` runs their sign-off runs, the runs
