@@ -8,5 +8,8 @@ set core_height 247.320
 set spine 25.0
 
 # REPORTS
+# Hold buffers on scan hops in the routed block: a fifth of the
+# 5,580 in release 1.0 (run 09)
+set scan_hold_buffers 1116
 # Placed cells that the specification plans for the routed block
 set planned_cells 60000

@@ -19,5 +19,8 @@ set lane4_cells {u_array.g_lane4.u_lane.*}
 set lane4_box {122.0 90.0 172.0 140.0}
 
 # REPORTS
+# Hold buffers on scan hops in the routed block: a fifth of the
+# 9,481 in release 1.1 (run 14)
+set scan_hold_buffers 1896
 # Placed cells that the specification plans for the routed block
 set planned_cells 78000
