@@ -1,6 +1,6 @@
 source flow/level.tcl
 source scripts/corners.tcl
-read_db $build/skew/dslash_tile.odb
+read_db $build/route/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -55,7 +55,13 @@ if {$setup_miss || $hold_miss || $slew_misses} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
-    repair_timing -hold -hold_margin 3
+    # Hold repair may use the kit's hold cells (HB*xp67), which the library
+    # list bars with the other weak cells: one of them stands for two or three
+    # of the smallest buffers. It mends the ends under its margin and pads no
+    # end that meets it (-hold_missed_only); the padding had put 583 buffers
+    # on 4 failing ends in one ECO round.
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 3 {*}$hold_repair_args
 
     set locked {}
     foreach inst [$block getInsts] {
