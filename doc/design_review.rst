@@ -310,3 +310,33 @@ in the row.
      - low
      - The reasons stand in the text, without the labels.
      - None.
+
+After release 1.1
+-----------------
+
+One finding came from the five-lane equivalence proof (run 15). The table
+gives it with the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D17
+     - Lane 4 reads its 24-entry accumulator bank with a 5-bit target
+       (the base register's load). The RTL gives x past entry 23, and the
+       five-lane equivalence proof lets that x take any value. Nothing
+       showed that such a read never reaches an output.
+     - medium
+     - A simulation assertion beside the RTL's other assertions, outside
+       synthesis: whenever the value read is taken (this lane's write is
+       in the combine stage, the pipeline moves, and neither a fresh load
+       nor the bypass takes its place), the target is below 24. The
+       netlists are unchanged.
+     - Every five-lane bench run, where the assertion runs; ``make
+       check-bank-target-damaged``, which passes only when the assertion
+       fails on a copy of the RTL whose targets all point past entry 23.

@@ -416,6 +416,15 @@ module dslash_lane
 
     assign bank_re = value_re;
     assign bank_im = value_im;
+
+`ifndef SYNTHESIS
+    // The base register reads the bank with a 5-bit target, and the RTL gives x past entry 23. Whenever the value read
+    // is taken (this lane's write is in the combine stage, the pipeline moves, and neither a fresh load nor the bypass
+    // takes its place), the target names one of the 24 accumulators.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (combine_write_q[0] & ~stall & ~combine_load_q & ~bypass) |-> (combine_target_q < 5'd24))
+      else $error("lane 4 reads its accumulator bank past entry 23: target %0d", combine_target_q);
+`endif
     assign acc_re = '0;
     assign acc_im = '0;
   end else begin : g_no_bank
