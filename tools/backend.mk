@@ -6,11 +6,10 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl scripts/corners.tcl
 include tools/cts.mk
 
 # FLOW STAGES
-.PHONY: stitch cts route skew eco final gds views
+.PHONY: stitch cts route eco final gds views
 stitch: $(BUILD)/stitch/dslash_tile.odb
 cts: $(BUILD)/cts/dslash_tile.odb
 route: $(BUILD)/route/dslash_tile.odb
-skew: $(BUILD)/skew/dslash_tile.odb
 eco: $(BUILD)/eco/dslash_tile.odb
 final: $(BUILD)/final/dslash_tile.def $(BUILD)/final/dslash_tile.gds
 gds: $(BUILD)/final/dslash_tile.gds
@@ -20,37 +19,31 @@ $(BUILD)/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) $(BUILD)/place/
 $(BUILD)/stitch/dslash_tile.odb: $(BUILD)/stitch/inputs.sha256
 	$(call run_stage,stitch)
 
-$(BUILD)/cts/inputs.sha256: flow/cts.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/stitch/dslash_tile.odb FORCE
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/restitch.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/stitch/dslash_tile.odb FORCE
 	$(write_stamp)
 $(BUILD)/cts/dslash_tile.odb: $(BUILD)/cts/inputs.sha256
 	$(call run_stage,cts)
 
-$(BUILD)/route/inputs.sha256: flow/route.tcl $(BACKEND_COMMON) $(BUILD)/cts/dslash_tile.odb FORCE
+$(BUILD)/cts/chains.txt $(BUILD)/cts/chain_lengths.hex: $(BUILD)/cts/dslash_tile.odb
+	@test -f $@
+
+$(BUILD)/route/inputs.sha256: flow/route.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/cts/dslash_tile.odb FORCE
 	$(write_stamp)
 $(BUILD)/route/dslash_tile.odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,route)
 	@grep -E "DRT-9910|violations are left" $(@D)/route.log || true
 
-# The port-register skew stage and the ECO round each time the layout
-# before them on its own extraction, which finish.tcl makes from its DEF.
-$(BUILD)/skew/routed/dslash_tile.spef: $(BUILD)/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+# The ECO round times the routed layout on its own extraction, which
+# finish.tcl makes from its DEF. Releases 1.0 and 1.1 had a port-register
+# skew stage between routing and the ECO round; with the tree of release
+# 1.2 the routed port registers stay within 30 ps of the mean without it
+# (run 20), so it is gone.
+$(BUILD)/eco/routed/dslash_tile.spef: $(BUILD)/route/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
 	LAYOUT_DIR=$(BUILD)/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-$(BUILD)/skew/inputs.sha256: flow/skew.tcl scripts/clock_report.tcl $(BACKEND_COMMON) $(BUILD)/route/dslash_tile.odb \
-		$(BUILD)/skew/routed/dslash_tile.spef FORCE
-	$(write_stamp)
-$(BUILD)/skew/dslash_tile.odb: $(BUILD)/skew/inputs.sha256
-	$(call run_stage,skew)
-	@grep -E "^skew: " $(@D)/skew.log
-
-$(BUILD)/eco/routed/dslash_tile.spef: $(BUILD)/skew/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
-	@mkdir -p $(@D)
-	LAYOUT_DIR=$(BUILD)/skew OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
-	  || { tail -20 $(@D)/finish.log; exit 1; }
-
-$(BUILD)/eco/inputs.sha256: flow/eco.tcl $(BACKEND_COMMON) $(BUILD)/skew/dslash_tile.odb $(BUILD)/eco/routed/dslash_tile.spef FORCE
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/route/dslash_tile.odb $(BUILD)/eco/routed/dslash_tile.spef FORCE
 	$(write_stamp)
 $(BUILD)/eco/dslash_tile.odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,eco)
@@ -89,7 +82,7 @@ $(BUILD)/final/dslash_tile.png: $(BUILD)/final/dslash_tile.def scripts/layout_im
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .v .spef _func.sdc _shift.sdc)
 VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff liberty_shift_ss liberty_shift_ff netlist gds)
-CHAINS := $(BUILD)/stitch/chains.txt
+CHAINS := $(BUILD)/cts/chains.txt
 
 views: $(addsuffix .passed,$(VIEW_CHECKS))
 
@@ -199,11 +192,11 @@ $(BUILD)/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_MODELS)/empty.v; \
 	done > $@
 
-$(BUILD)/scan_shift/passed: $(SCAN_NETLIST) $(BUILD)/stitch/chain_lengths.hex $(BUILD)/scan_shift/cells.v \
+$(BUILD)/scan_shift/passed: $(SCAN_NETLIST) $(BUILD)/cts/chain_lengths.hex $(BUILD)/scan_shift/cells.v \
 		tb/scan/scan_shift_tb.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
 	rm -f $@
 	$(POPPY) sim -nospecify $(BUILD)/scan_shift/cells.v tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
-	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(BUILD)/stitch/chain_lengths.hex \
+	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(BUILD)/cts/chain_lengths.hex \
 	  > $(@D)/scan_shift.log 2>&1 || { grep -v warning $(@D)/scan_shift.log | tail -12; exit 1; }
 	grep "^scan shift" $(@D)/scan_shift.log
 	touch $@
@@ -226,8 +219,18 @@ cell-report: $(BUILD)/final/dslash_tile.def scripts/cell_report.tcl
 	  $(PNR) -log $(BUILD)/final/cell_report.log scripts/cell_report.tcl > /dev/null
 	cat $(BUILD)/final/cell_report.txt
 
-backend-checks: scan-shift clock-report cell-report
+# Hold buffers of the routed block by origin, with the fast-corner figures
+# of a sample of their paths. Fails when those on scan hops pass the
+# level's scan_hold_buffers.
+.PHONY: hold-report
+hold-report: $(BUILD)/final/dslash_tile.def scripts/hold_origins.tcl
+	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef REPORT_FILE=$(BUILD)/final/hold_origins.txt \
+	  $(PNR) -log $(BUILD)/final/hold_origins.log scripts/hold_origins.tcl > /dev/null; \
+	  status=$$?; sed -n '2,/^on scan hops/p' $(BUILD)/final/hold_origins.txt; grep -E "^(ok|FAIL) " $(BUILD)/final/hold_origins.txt; \
+	  exit $$status
+
+backend-checks: scan-shift clock-report cell-report hold-report
 
 .PHONY: clean-backend
 clean-backend:
-	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/skew $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/scan_shift
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/scan_shift

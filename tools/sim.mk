@@ -202,3 +202,23 @@ check-port-assertion: $(SIM_FILES)
 check-port-assertions:
 	@status=0; for lanes in 3 4 5; do $(MAKE) --no-print-directory LANES=$$lanes check-port-assertion || status=1; done; \
 	exit $$status
+
+# LANE 4'S BANK TARGET
+# The assertion beside lane 4's base register is seen to fail on a copy of
+# the RTL whose targets all point past entry 23. The check passes only when
+# the simulator prints the assertion's own message.
+BANK_DAMAGED := $(SIM_BUILD)/damaged/bank_target
+BANK_MESSAGE := lane 4 reads its accumulator bank past entry 23
+
+.PHONY: check-bank-target-damaged
+check-bank-target-damaged:
+	@mkdir -p $(BANK_DAMAGED)
+	sed "s/combine_target_q <= multiply_target_q;/combine_target_q <= multiply_target_q | 5'd24;/" rtl/dslash_lane.sv \
+	  > $(BANK_DAMAGED)/dslash_lane.sv
+	@grep -q "multiply_target_q | 5'd24;" $(BANK_DAMAGED)/dslash_lane.sv || { echo "check-bank-target-damaged: damage not made"; exit 1; }
+	$(POPPY) sim $(POPPY_FLAGS) -DDSLASH_LANES=5 --top $(SIM_TOP) $(filter-out rtl/dslash_lane.sv,$(SIM_RTL)) \
+	  $(BANK_DAMAGED)/dslash_lane.sv $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH) +test=workload $(SIM_PERIOD) \
+	  > $(BANK_DAMAGED)/run.log 2>&1 || true
+	@if grep -q "$(BANK_MESSAGE)" $(BANK_DAMAGED)/run.log; then \
+	  echo "check-bank-target-damaged: the assertion fails on the damaged copy: $$(grep -m 1 "$(BANK_MESSAGE)" $(BANK_DAMAGED)/run.log)"; \
+	else echo "check-bank-target-damaged: the damaged copy passed the assertion, see $(BANK_DAMAGED)/run.log"; exit 1; fi
