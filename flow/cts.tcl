@@ -217,6 +217,7 @@ puts [format "cfg_clk root: %d delay buffers of %.1f each, gap to clk %.1f befor
 # delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $build/cts

@@ -3,6 +3,7 @@ source scripts/corners.tcl
 read_db $build/route/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
@@ -25,7 +26,12 @@ proc worst_slack {side} {
 
 set block [ord::get_db_block]
 set setup_miss [expr {[worst_slack max] < 0}]
-set hold_miss [expr {[worst_slack min] < 0}]
+# Hold is mended up to 6 ps on this extraction. Sign-off read the worst
+# hold end 2.6 ps lower than this extraction did (run 21: an SRAM input at
+# +0.25 ps, where the worst end here was at +2.8 ps), so an end left at 3 ps
+# here may fail there.
+set hold_margin 6
+set hold_miss [expr {[worst_slack min] < $hold_margin}]
 
 # SLEW
 # Sign-off judges slew on the scan enable's nets in every mode, while the
@@ -56,12 +62,12 @@ if {$setup_miss || $hold_miss || $slew_misses} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
     # Hold repair may use the kit's hold cells (HB*xp67), which the library
-    # list bars with the other weak cells: one of them stands for two or three
-    # of the smallest buffers. It mends the ends under its margin and pads no
-    # end that meets it (-hold_missed_only); the padding had put 583 buffers
-    # on 4 failing ends in one ECO round.
+    # list bars with the other weak cells: one of them stands for two or
+    # three of the smallest buffers. HOLD_REPAIR_ARGS holds the repair's own
+    # options, which keep it from padding ends that meet the margin: that
+    # padding had put 583 buffers on 4 failing ends in one ECO round.
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 3 {*}$hold_repair_args
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 
     set locked {}
     foreach inst [$block getInsts] {

@@ -3,6 +3,7 @@ source scripts/corners.tcl
 read_db $build/cts/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 file mkdir $build/route

@@ -375,6 +375,28 @@ foreach {label count} {"register to register" 12 "input port to register" 5 "reg
         puts $out [format "%-24s %-58s %7.1f %7.1f %6.1f %6.1f %5.1f %6.1f %3d %6.1f" functional {*}$row]
     }
 }
+# The worst hold end among all scan inputs at FF, buffered or not.
+set scan_inputs {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_inputs [string map {\\ {}} [$inst getName]]/SI
+    }
+}
+set worst_end ""
+foreach end [find_timing_paths -path_delay min -to [get_pins $scan_inputs] -scenes ff -group_path_count 1] {
+    if {$worst_end eq "" || [$end slack] < [$worst_end slack]} {
+        set worst_end $end
+    }
+}
+if {$worst_end eq ""} {
+    error "no min path into a scan input"
+}
+set worst_pin [get_full_name [[$worst_end path] pin]]
+puts $out "\n# worst hold end among the scan inputs at FF"
+puts $out $header
+puts $out [format "%-24s %-58s %7.1f %7.1f %6.1f %6.1f %5.1f %6.1f %3d %6.1f" "scan input" $worst_pin \
+    {*}[lrange [hop_figures $worst_pin] 0 end-1]]
+
 if {[info exists ::env(LEVEL)]} {
     source flow/level.tcl
     set verdict [expr {$scan_total <= $scan_hold_buffers ? "ok  " : "FAIL"}]

@@ -12,4 +12,4 @@ set spine 25.0
 # 5,580 in release 1.0 (run 09)
 set scan_hold_buffers 1116
 # Placed cells that the specification plans for the routed block
-set planned_cells 60000
+set planned_cells 52000

@@ -23,4 +23,4 @@ set lane4_box {122.0 90.0 172.0 140.0}
 # 9,481 in release 1.1 (run 14)
 set scan_hold_buffers 1896
 # Placed cells that the specification plans for the routed block
-set planned_cells 78000
+set planned_cells 67000
