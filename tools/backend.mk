@@ -19,7 +19,7 @@ $(BUILD)/stitch/inputs.sha256: flow/stitch.tcl $(BACKEND_COMMON) $(BUILD)/place/
 $(BUILD)/stitch/dslash_tile.odb: $(BUILD)/stitch/inputs.sha256
 	$(call run_stage,stitch)
 
-$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/restitch.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/stitch/dslash_tile.odb FORCE
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/restitch.tcl flow/port_skew.tcl scripts/clock_report.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/stitch/dslash_tile.odb FORCE
 	$(write_stamp)
 $(BUILD)/cts/dslash_tile.odb: $(BUILD)/cts/inputs.sha256
 	$(call run_stage,cts)
@@ -27,7 +27,7 @@ $(BUILD)/cts/dslash_tile.odb: $(BUILD)/cts/inputs.sha256
 $(BUILD)/cts/chains.txt $(BUILD)/cts/chain_lengths.hex: $(BUILD)/cts/dslash_tile.odb
 	@test -f $@
 
-$(BUILD)/route/inputs.sha256: flow/route.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/cts/dslash_tile.odb FORCE
+$(BUILD)/route/inputs.sha256: flow/route.tcl flow/port_skew.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/cts/dslash_tile.odb FORCE
 	$(write_stamp)
 $(BUILD)/route/dslash_tile.odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,route)
@@ -43,7 +43,7 @@ $(BUILD)/eco/routed/dslash_tile.spef: $(BUILD)/route/dslash_tile.odb flow/finish
 	LAYOUT_DIR=$(BUILD)/route OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-$(BUILD)/eco/inputs.sha256: flow/eco.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/route/dslash_tile.odb $(BUILD)/eco/routed/dslash_tile.spef FORCE
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/port_skew.tcl tools/cts.mk $(BACKEND_COMMON) $(BUILD)/route/dslash_tile.odb $(BUILD)/eco/routed/dslash_tile.spef FORCE
 	$(write_stamp)
 $(BUILD)/eco/dslash_tile.odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,eco)
