@@ -87,7 +87,7 @@ early-levels:
 	  $(MAKE) --no-print-directory LEVEL=$$level early || exit 1; \
 	done
 
-ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions ci-levels
+ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels
 	@echo "ci passed: $^"
 
 # The five-lane bench in CI: sign-off's bench, coverage and mutants, the
