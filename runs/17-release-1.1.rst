@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit e01e40f, tagged ``v1.1``. Two runs judge it.
+Release 1.1 is commit e01e40f. Two runs judge it.
 
 Rebuild from a clean checkout
 -----------------------------
