@@ -26,11 +26,12 @@ proc worst_slack {side} {
 
 set block [ord::get_db_block]
 set setup_miss [expr {[worst_slack max] < 0}]
-# Hold is mended up to 6 ps on this extraction. Sign-off read the worst
-# hold end 2.6 ps lower than this extraction did (run 21: an SRAM input at
-# +0.25 ps, where the worst end here was at +2.8 ps), so an end left at 3 ps
-# here may fail there.
-set hold_margin 6
+# Hold is mended up to 10 ps on this extraction. Sign-off's extraction
+# gives long wires 5 to 10% less delay than this one, so a hold end that
+# runs through one reads lower there: an SRAM input at +9.0 ps here was
+# +1.8 ps at sign-off (run 23), and one left at 3 ps here +0.25 ps (run
+# 21).
+set hold_margin 10
 set hold_miss [expr {[worst_slack min] < $hold_margin}]
 
 # SLEW
