@@ -70,19 +70,19 @@ minimum period. Each is read back like the functional models, timed at
 10 ns on both clocks. Every ``scan_in`` must have setup and hold on
 ``clk``, every ``scan_out`` a clock-to-output arc on the clock of its
 chain's last flop (``cfg_clk`` for the chain that ends in the ``cfg_clk``
-flops, from ``build/LEVEL/stitch/chains.txt``), and ``scan_en`` its setup
+flops, from ``build/LEVEL/cts/chains.txt``), and ``scan_en`` its setup
 and hold. Two more damaged copies in ``make check-views-damaged`` (a
 ``scan_in`` without arcs, and the ``cfg_clk`` chain's output launched on
-``clk``) must fail. The figures at the block's clock pins, from run 15:
+``clk``) must fail. The figures at the block's clock pins, from run 24:
 
 =========================  ===========  ===========  ===========  ===========
 figure (ps)                4 lanes, SS  4 lanes, FF  5 lanes, SS  5 lanes, FF
 =========================  ===========  ===========  ===========  ===========
-``scan_in`` setup arc      -87.9        -65.6        -100.6       -77.6
-``scan_in`` hold arc       196.4        125.6        213.6        141.6
-``scan_out`` clock to      367.4 to     215.7 to     411.6 to     234.7 to
-output                     529.1        304.9        446.5        262.2
-worst hold at the port     82.1         35.7         73.5         31.1
+``scan_in`` setup arc      -83.2        -68.1        -67.4        -65.0
+``scan_in`` hold arc       196.2        131.8        223.3        143.4
+``scan_out`` clock to      360.8 to     213.4 to     383.4 to     219.1 to
+output                     465.8        272.7        449.8        263.0
+worst hold at the port     83.5         36.4         74.3         31.4
 registers
 =========================  ===========  ===========  ===========  ===========
 
@@ -94,8 +94,8 @@ Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze and the floorplan check holds the die
-to it. Every figure in these notes is from run 09 (layout of commit
-637a3b4) unless named otherwise.
+to it. Every figure in these notes is from run 24, the layout of release
+1.2, unless named otherwise.
 
 =====================  ==================================================
 item                   value
@@ -135,12 +135,12 @@ each staging macro assumed (the SRAM views have no power data):
 =====  ================  ======  ===========================================
 rail   drop              limit   worst point
 =====  ================  ======  ===========================================
-VDD    0.53% (3.74 mV)   3%      a clock buffer near (113.0, 85.1) um
-VSS    0.49% (3.41 mV)   3%      ``u_bank3`` (74.9, 118.8) um
+VDD    0.54% (3.79 mV)   3%      a clock buffer near (113.0, 85.1) um
+VSS    0.49% (3.40 mV)   3%      ``u_bank3`` (74.9, 118.8) um
 =====  ================  ======  ===========================================
 
-The block takes 0.53% of the 3% of each rail, so the chip's grid down to
-the M9 straps may drop up to 2.47%. The figures are estimates because of
+The block takes 0.54% of the 3% of each rail, so the chip's grid down to
+the M9 straps may drop up to 2.46%. The figures are estimates because of
 the assumed macro power.
 
 Clocks
@@ -155,10 +155,10 @@ the registers, on the routed extraction (``make clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      273.5      216.9 to 310.1
-cfg_clk    SS      273.5      272.3 to 275.1
-clk        FF      168.6      137.8 to 213.8
-cfg_clk    FF      160.1      159.2 to 161.1
+clk        SS      281.0      234.9 to 312.3
+cfg_clk    SS      273.4      272.1 to 275.0
+clk        FF      173.2      148.0 to 192.7
+cfg_clk    FF      160.0      159.1 to 161.1
 =========  ======  =========  ================
 
 The skew between the two clock ports that the top may leave follows from
@@ -168,16 +168,21 @@ at FF binds in both directions:
 ================================  ========================================
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
-later by at most                  34 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +34.4 ps at FF)
-earlier by at most                22 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +22.6 ps at FF)
+later by at most                  58 ps (hold from ``clk`` to ``cfg_clk``,
+                                  +58.0 ps at FF)
+earlier by at most                35 ps (hold from ``cfg_clk`` to ``clk``,
+                                  +35.9 ps at FF)
 ================================  ========================================
 
 Both bounds already include the block's own 8 ps of hold uncertainty. The
-SRAMs' clock pins hang on the register tree, not on a tree of their own.
-Every port register is within 20 ps of its clock's mean arrival (worst
-+16.4 ps at SS and -12.1 ps at FF), which the port budgets below rely on.
+layout stages repair the paths between the two clocks with 25 ps more hold
+uncertainty than sign-off (``flow/port_skew.tcl``), so each bound is at
+least 25 ps. Each SRAM's clock pin has a clock buffer of its own beside
+it, on a net of the register tree; the macros' clocks arrive at 235 to
+280 ps at SS against the registers' mean of 281 ps, with at most 33 ps of
+slew at the pin. Every port register is within 30 ps of its clock's mean
+arrival (worst -25.1 ps at SS and +16.9 ps at FF), which the port budgets
+below rely on.
 
 Port budgets
 ------------
@@ -239,22 +244,25 @@ chain  flops   contents
 
 The lockup latch is open while ``clk`` is low, so shift crosses from
 ``clk`` to ``cfg_clk`` safely. The scan flops have only an inverted output,
-so a chain of odd length inverts its data. ``build/dslash_tile/stitch/chains.txt``
-lists each chain in order.
+so a chain of odd length inverts its data. Inside a chain the flops come
+leaf by leaf of the clock tree, so that most hops join two flops on one
+clock net; 837 of the 10,628 hops between flops cross from one leaf to
+another.
+``build/dslash_tile/cts/chains.txt`` lists each chain in order.
 
 Power
 -----
 
 The workload run (``test=workload``, 5 slices, 160 sites, 11.6 us) gives
-72.00 mW at TT in sign-off's power check, 836 nJ for the run:
+71.46 mW at TT in sign-off's power check, 830 nJ for the run:
 
 =====================  ========
 part                   mW
 =====================  ========
 SRAM macros            49.16
-combinational logic    12.37
-registers              6.95
-clock tree             3.52
+combinational logic    11.76
+registers              6.99
+clock tree             3.54
 =====================  ========
 
 Leakage is 0.86 mW of the total. The SRAM figure comes from the SRAM views
@@ -267,10 +275,9 @@ Five-lane derivative
 ``make LEVEL=dslash_tile_l5 views`` for the same set of views, in
 ``build/dslash_tile_l5/views/``. Its ports, clocks, modes, resets, port
 budgets and register map equal the four-lane block's, so the sections
-above hold for it but where this section gives another figure. Every
-figure here is from run 14 (RTL frozen at 74db892, layout of commit
-96af1d6) unless named otherwise. Release 1.1 (run 17) rebuilt that layout
-equal byte for byte.
+above hold for it but where this section gives another figure. Its RTL
+is frozen at 74db892, and every figure here is from run 24, the layout of
+release 1.2, unless named otherwise.
 
 ===============================  ======================  ======================
 item                             ``dslash_tile``         ``dslash_tile_l5``
@@ -284,9 +291,9 @@ latency, last input beat to      67                      61
 first result beat (cycles)
 outline (um)                     164.592 x 247.320       174.096 x 261.360
 die area (um2)                   40,707                  45,502
-placed cells                     59,438                  78,643
-power, workload at TT            72.00 mW                79.02 mW
-energy a site, workload          5.23 nJ                 4.69 nJ
+placed cells                     52,308                  66,926
+power, workload at TT            71.46 mW                78.05 mW
+energy a site, workload          5.19 nJ                 4.63 nJ
 ===============================  ======================  ======================
 
 The throughput is the sum of the site periods over the sites, times five.
@@ -329,12 +336,12 @@ Supply and IR drop
 =====  ================  ======  ===========================================
 rail   drop              limit   worst point
 =====  ================  ======  ===========================================
-VDD    0.65% (4.56 mV)   3%      a clock buffer at (113.0, 189.8) um
-VSS    1.35% (9.44 mV)   3%      a hold buffer at the west edge,
-                                 (0.5, 89.1) um
+VDD    0.54% (3.77 mV)   3%      a clock buffer at (113.0, 189.8) um
+VSS    2.05% (14.36 mV)  3%      the input port buffer ``input35`` at
+                                 the west edge, (1.1, 89.1) um
 =====  ================  ======  ===========================================
 
-The chip's grid down to the M9 straps may drop up to 1.65% on VSS. The
+The chip's grid down to the M9 straps may drop up to 0.95% on VSS. The
 figures rest on the same assumed SRAM power as at four lanes.
 
 Clocks
@@ -346,24 +353,25 @@ LEVEL=dslash_tile_l5 clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      306.2      163.9 to 348.4
-cfg_clk    SS      292.9      291.6 to 294.5
-clk        FF      188.7      104.4 to 222.6
-cfg_clk    FF      171.7      170.4 to 173.2
+clk        SS      301.7      243.4 to 334.2
+cfg_clk    SS      293.2      291.9 to 294.9
+clk        FF      187.0      153.3 to 213.2
+cfg_clk    FF      171.8      170.6 to 173.3
 =========  ======  =========  ================
 
-Every port register is within 20 ps of its clock's mean arrival (worst
--19.9 ps at SS and +13.5 ps at FF, sign-off's port skew 19.4 ps). The
-skew that the top may leave between the clock ports (``make
-LEVEL=dslash_tile_l5 clock-budget`` on the same layout):
+Every port register is within 30 ps of its clock's mean arrival (worst
+-26.5 ps at SS and +16.7 ps at FF, sign-off's port skew 26.1 ps). The
+macros' clocks arrive at 243 to 286 ps at SS against the registers' mean
+of 302 ps. The skew that the top may leave between the clock ports
+(``make LEVEL=dslash_tile_l5 clock-budget`` on the same layout):
 
 ================================  ========================================
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
-later by at most                  35 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +35.6 ps at FF)
-earlier by at most                25 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +25.9 ps at FF)
+later by at most                  56 ps (hold from ``clk`` to ``cfg_clk``,
+                                  +56.7 ps at FF)
+earlier by at most                39 ps (hold from ``cfg_clk`` to ``clk``,
+                                  +39.5 ps at FF)
 ================================  ========================================
 
 Scan
@@ -386,23 +394,25 @@ chain  flops   contents
 7      1,703   clk
 =====  ======  ===============================================================
 
-``build/dslash_tile_l5/stitch/chains.txt`` lists each chain in order.
+As at four lanes the flops come leaf by leaf: 1,331 of the 13,613 hops
+between flops cross from one leaf to another.
+``build/dslash_tile_l5/cts/chains.txt`` lists each chain in order.
 
 Power
 ~~~~~
 
 The workload run (``test=workload``, 5 slices, 160 sites, 9.50 us) gives
-79.02 mW at TT, 750.6 nJ for the run:
+78.05 mW at TT, 741.4 nJ for the run:
 
 =====================  ========
 part                   mW
 =====================  ========
 SRAM macros            49.18
-combinational logic    16.10
-registers              9.08
-clock tree             4.67
+combinational logic    15.08
+registers              9.13
+clock tree             4.66
 =====================  ========
 
-Leakage is 0.90 mW of the total. The derivative spends 10% more power
-than the four-lane block on the same workload and finishes it in 18% less
+Leakage is 0.89 mW of the total. The derivative spends 9% more power than
+the four-lane block on the same workload and finishes it in 18% less
 time.

@@ -459,25 +459,35 @@ Size and outline
    own-spinor bank, the accumulator and clover selects and the
    normalizer's wider sums. At the four-lane ratio that is about 10,600
    um2 of cells and about 78,000 placed cells in the routed block.
-   Synthesis gives 60,067 cells (3.1% under the plan), so the planned size
-   stands. The first routed layout (run 12) has 78,643 placed cells, 0.8%
-   over the 78,000 planned, 64,643 of them before the clock trees. As at
-   four lanes, hold repair at the fast corner gives the largest share,
-   and 9,481 of its 13,086 buffers serve only scan-in pins.
+   Synthesis gives 60,067 cells (3.1% under the plan). The first routed
+   layout (run 12) had 78,643 placed cells, 64,643 of them before the
+   clock trees. As at four lanes, hold repair at the fast corner gave the
+   largest share, and 9,481 of its 13,086 buffers sat on scan hops (run
+   18). With the chains in clock-leaf order and the hold repair of release
+   1.2 the routed block holds 66,926 placed cells, with 1,393 hold buffers,
+   699 of them on scan hops (run 24). The planned size of the routed
+   five-lane block is about 67,000 placed cells.
 
-   ==================================  ======  =======
-   origin (run 12, routed)             cells   share
-   ==================================  ======  =======
-   from synthesis                      59,533  75.7%
-   hold buffers                        13,086  16.6%
-   repair buffers and inverters        3,911   5.0%
-   clock tree buffers                  905     1.2%
-   scan enable tree and lockup latch   524     0.7%
-   port buffers                        278     0.4%
-   repair re-mapped gates              271     0.3%
-   tie cells                           135     0.2%
-   placed cells                        78,643
-   ==================================  ======  =======
+   ==================================  ======  =======  ===========
+   origin, routed                      run 24  share    run 12
+   ==================================  ======  =======  ===========
+   from synthesis                      59,525  88.9%    59,533
+   repair buffers and inverters        3,904   5.8%     3,911
+   hold buffers                        1,393   2.1%     13,086
+   clock tree buffers                  902     1.3%     905
+   scan enable tree and lockup latch   525     0.8%     524
+   repair re-mapped gates              264     0.4%     271
+   port buffers                        278     0.4%     278
+   tie cells                           135     0.2%     135
+   placed cells                        66,926           78,643
+   ==================================  ======  =======  ===========
+
+   The hold buffers of run 24 by origin: 684 on scan hops between leaves
+   below different clock gates, 6 between leaves below one gate and 9
+   behind the scan_in ports; 280 in front of the input unit's registers,
+   134 in the projector, 99 in the normalizer, 70 in the lanes, 56 in the
+   register file, 36 at SRAM inputs, 16 in other units and 3 in front of
+   both scan and data pins.
 
    The outline is 3:2, north-south long, at 54% starting utilization. The
    derivative's synthesis gives 10,464 um2 of cells, counting each flop at
@@ -580,33 +590,45 @@ ending at the output pins.
 
 Size
    The statement of work asks for about 50,000 placed cells, and the plan
-   counted the synthesized logic and the buffers of placement. Release 1.0
-   has 47,328 cells from synthesis and 50,258 once placed, but 59,438 in
+   counted the synthesized logic and the buffers of placement: 47,328
+   cells from synthesis and 50,258 once placed. Release 1.0 had 59,438 in
    the routed block, 18.9% over, because hold repair at the fast corner
-   adds 8,160 buffers. Of these, 5,580 serve only scan-in pins, where a
-   chain hop from one flop's output to the next flop's scan input has no
-   logic to hold it, and most of the rest sit in front of registers that
-   take another register's value straight, such as the normalizer's
-   snapshot. The planned size of the routed four-lane block is therefore
-   about 60,000 placed cells, 50,000 of them before the clock trees.
+   added 8,160 buffers, 5,580 of them on scan-chain hops (run 18). The
+   chains were stitched by position before the clock trees, so a hop
+   often joined flops below different clock gates, 12 to 41 ps apart at
+   FF. From release 1.2 each chain is put in clock-leaf order once the
+   tree stands, hold repair uses the kit's hold cells and pads no end that
+   meets its margin, and each macro has a clock buffer of its own (runs 19
+   to 24). The routed block then holds 52,308 placed cells, 4.6% over the
+   statement of work, with 1,269 hold buffers, 433 of them on scan hops. The
+   planned size of the routed four-lane block is about 52,000 placed
+   cells.
 
-   ==================================  ======  =======
-   origin (run 09, routed)             cells   share
-   ==================================  ======  =======
-   from synthesis                      47,067  79.2%
-   hold buffers                        8,160   13.7%
-   repair buffers and inverters        2,447   4.1%
-   clock tree buffers                  621     1.0%
-   scan enable tree and lockup latch   594     1.0%
-   port buffers                        278     0.5%
-   repair re-mapped gates              170     0.3%
-   tie cells                           101     0.2%
-   placed cells                        59,438
-   ==================================  ======  =======
+   ==================================  ======  =======  ===========
+   origin, routed                      run 24  share    run 09
+   ==================================  ======  =======  ===========
+   from synthesis                      47,058  90.0%    47,067
+   repair buffers and inverters        2,308   4.4%     2,447
+   hold buffers                        1,269   2.4%     8,160
+   clock tree buffers                  620     1.2%     621
+   scan enable tree and lockup latch   525     1.0%     594
+   port buffers                        278     0.5%     278
+   repair re-mapped gates              149     0.3%     170
+   tie cells                           101     0.2%     101
+   placed cells                        52,308           59,438
+   ==================================  ======  =======  ===========
+
+   The hold buffers of run 24 by origin (``make hold-report``): 424 on
+   scan hops between leaves below different clock gates and 9 behind the
+   scan_in ports; 324 in the normalizer, 181 in front of the input unit's
+   registers, 126 in the projector, 57 at SRAM inputs, 56 in the register
+   file, 39 in the lanes, 44 in other units and 9 in front of both scan
+   and data pins.
 
    Taps and end caps (4,587), fill and decaps and the six macros are not
    counted. ``scripts/cell_breakdown.py`` makes the table from the routed
-   DEF and the synthesized netlist.
+   DEF and the synthesized netlist, and ``scripts/hold_origins.tcl`` the
+   hold buffers by origin.
 
 Outline
    The outline was derived at RTL freeze and has been fixed since, because

@@ -1,6 +1,88 @@
 YENISEI-DSLASH tile releases
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 lays both levels out again with far fewer hold buffers, and
+keeps every sign-off target of release 1.1. The synthesized netlists are
+release 1.1's (the four-lane one release 1.0's), so the function, the
+ports, the outlines, the constraints and the budgets are unchanged.
+
+Contents
+~~~~~~~~
+
+- The layout flow puts each scan chain in clock-leaf order once the clock
+  tree stands, keeping the eight chains, their ports, lengths and the
+  cfg_clk flops behind the lockup latch (``flow/restitch.tcl``).
+- Hold repair uses the kit's hold cells and pads no end that meets its
+  margin; the ECO round mends hold up to 10 ps, and the paths between the
+  two clocks are repaired with 25 ps more hold uncertainty, so the top
+  keeps at least 25 ps of skew between the clock ports
+  (``flow/port_skew.tcl``).
+- Each SRAM macro has a clock buffer of its own beside its clock pin, and
+  the post-route port-register skew stage is gone.
+- ``make hold-report`` sorts the hold buffers by origin, with fast-corner
+  figures of a sample of their paths, and fails when those on scan hops
+  pass the level's aim.
+- Lane 4 has a simulation assertion that its bank read stays within its
+  24 accumulators whenever the value is used (design review D17), and
+  ``make check-bank-target-damaged`` shows it failing on a damaged copy.
+
+Sign-off
+~~~~~~~~
+
+Run 24 signs off both levels with SIGNOFF PASS in both modes at SS and FF
+and records their figures. Release 1.2 is the commit that adds this note,
+and run 25 rebuilds both levels from a clean checkout of it and runs the
+release bars at both levels.
+
+=================================  ========================  ========================
+figure (run 24)                    ``dslash_tile``           ``dslash_tile_l5``
+=================================  ========================  ========================
+hold buffers                       1,269 (8,160 in 1.1)      1,393 (13,086 in 1.1)
+on scan hops                       433 (5,580)               699 (9,481)
+placed cells                       52,308 (59,438)           66,926 (78,643)
+cell area                          8,679.5 um2 (9,293.2)     11,239.2 um2 (12,230.2)
+setup slack, worst (SS, func)      +48.5 ps, TNS 0           +47.9 ps, TNS 0
+hold slack, worst (FF)             +5.7 ps                   +5.6 ps
+port skew (sign-off)               23.0 ps                   26.1 ps
+clock-port skew the top may leave  58 ps later, 35 ps        56 ps later, 39 ps
+(``cfg_clk`` against ``clk``)      earlier                   earlier
+static IR drop, worst rail         0.54% (VDD)               2.05% (VSS)
+power, workload at TT              71.46 mW (72.00)          78.05 mW (79.02)
+placed netlist against the RTL     equivalent                equivalent
+=================================  ========================  ========================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM timing views are typical only, and the SRAM power is assumed
+  (6 mW a bank, 4 mW a staging macro), so SRAM paths, power and IR drop are
+  estimates. The kit has no LVS deck and no antenna rules.
+- Sign-off's DRC judges about a fifth of the die's windows in each
+  run: 85 of 425 at four lanes and 98 of 486 at five on these layouts
+  (run 24), with no violation. The other windows were not judged by the
+  kit's deck.
+- The five-lane proof lets an x of the RTL take any value. The bench's
+  assertion shows that no bench run reads past lane 4's bank, which is not
+  a proof for every input. At five lanes the checker gives no
+  counterexample for a damaged netlist, only no proof.
+- Mutants survive that no specified input tells apart, two at four lanes
+  and three at five (runs 09 and 11).
+- Some compare points of sign-off's RTL comparison rest on random cycles.
+- The Liberty views are checked on ideal clocks, so a top must balance its
+  tree to the block's insertion delays.
+- Hold slack at FF is smaller than in release 1.1 (+5.7 and +5.6 ps
+  against 9.3 and 6.4 ps), because repair no longer pads ends beyond its
+  margin; the 8 ps hold uncertainty and the derates are unchanged.
+  Sign-off's extraction reads long wires 5 to 10% faster than the flow's,
+  which mends hold to 10 ps for that reason (runs 21 and 23).
+- Where no clock-tree net runs near a macro's clock pin, the macro's
+  clock buffer takes its clock over a long wire on a tree net (up to 91 ps
+  in one stage at FF at four lanes, run 23).
+- Three lanes have RTL and a bench but no level.
+
 Release 1.1
 -----------
 
@@ -36,7 +118,7 @@ Sign-off
 Run 13 signs off the four-lane layout of release 1.0 again, and run 14 the
 derivative's layout from its frozen RTL, both with SIGNOFF PASS in both
 modes at SS and FF and every recorded figure equal. Release 1.1 is commit
-e01e40f, tagged ``v1.1``. Run 17 rebuilt both levels from a clean checkout
+e01e40f. Run 17 rebuilt both levels from a clean checkout
 of it, each with SIGNOFF PASS, its record equal and the own checks passed,
 and the derivative's release run passed with the outline goal met.
 

@@ -18,23 +18,22 @@ chains, then repairs setup and hold once. Every other trial starts from A.
 Trials at the clock-tree stage
 ------------------------------
 
-=====  ====================================================  ========  ========
-trial  change                                                hold      on scan
-                                                             buffers   hops
-=====  ====================================================  ========  ========
-run 19 leaf order before the port-register moves, two        2,570     632
-       hold repairs
-A      port-register moves, then leaf order, one repair      1,409     375
-B      A with the tree built without timing                  2,172     500
-       (``-no_timing``), bound 30 ps
-C      B with a bound of 20 ps                               2,172     500
-G      A with a bound of 20 ps, timing-driven                1,818     336
-E      A with each macro on a buffer of its own, aimed       1,377     428
-       45 ps ahead of the registers' mean at SS
-H      E aimed 15 ps ahead, with the kit's hold cells        1,597     337
-I      A with the kit's hold cells (HB1xp67 to HB4xp67)      1,063     338
-F      E with the kit's hold cells                           978       353
-=====  ====================================================  ========  ========
+======  ====================================================  ========  ========
+trial   change                                                hold      on scan
+                                                              buffers   hops
+======  ====================================================  ========  ========
+run 19  leaf order before the port-register moves, two        2,570     632
+        hold repairs
+A       port-register moves, then leaf order, one repair      1,409     375
+B       A with the tree built without timing, bound 30 ps     2,172     500
+C       B with a bound of 20 ps                               2,172     500
+G       A with a bound of 20 ps, timing-driven                1,818     336
+E       A with each macro on a buffer of its own, aimed       1,377     428
+        45 ps ahead of the registers' mean at SS
+H       E aimed 15 ps ahead, with the kit's hold cells        1,597     337
+I       A with the kit's hold cells (HB1xp67 to HB4xp67)      1,063     338
+F       E with the kit's hold cells                           978       353
+======  ====================================================  ========  ========
 
 - The tree's own skew on purpose serves hold here: without timing (B, C)
   the SRAM inputs alone took 781 buffers, and a tighter bound (G) gave
@@ -87,7 +86,8 @@ hold at FF                          +3.7 ps    +3.2 ps    +3.3 ps    +3.1 ps
 ==================================  =========  =========  =========  =========
 
 Pass Q's settings became the flow (run 21). Hold repair keeps its margins
-(10 ps at the clock-tree stage, 5 at global route, 3 in the ECO round),
+(10 ps at the clock-tree stage, 5 at global route, 3 in the ECO round,
+which run 21 raised to 6),
 and the constraints keep 8 ps of hold uncertainty and 5% derates, so the
 lower hold slack is the padding that is gone, not a margin. Release 1.1's
 sign-off hold figures were within 2 ps of the flow's (runs 13 and 14).

@@ -24,6 +24,13 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 15    c9b6662             proof, views    --        --       --        --        --     --
 16    e01e40f             DRC draws, l5   --        --       --        --        0      --
 17    e01e40f             release 1.1     +43.5     0        +6.4      0 (221)   0      12,230 cells
+18    e01e40f             hold origins    --        --       --        --        --     --
+19    153ca3e+            routing         +34.2 **  0        +9.9 **   0         0      --
+20    3d17305+            trials          --        --       --        --        --     --
+21    3d17305+            sign-off        +33.0     0        +0.2      0         0      8,643 cells
+22    3d17305+            routing ×2      +22.5 **  0        +6.0 **   0         0      --
+23    dbdfecd             sign-off        +48.5     0        +1.8      0 (68)    0      8,660 cells
+24    542fe43             sign-off ×2     +48.5     0        +5.7      0 (68)    0      8,679 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -37,6 +44,16 @@ Run 16 is twelve DRC draws on the derivative's layout of run 14.
 Run 17 is release 1.1: both levels rebuilt from a clean checkout and
 signed off, and the derivative's release run, whose figures the row gives
 (the four-lane figures equal run 13's).
+
+Run 18 sorts release 1.1's hold buffers at both levels by origin. Runs
+19 to 24 recover them: 19 puts the scan chains in clock-leaf order, 20
+judges the clock-tree stage's causes by trial, 21 signs off the four-lane
+layout of those settings, 22 raises the ECO round's hold margin and finds
+the clock-port budget shrunk, 23 signs off the four-lane layout with the
+budget restored and raises the margin again, and 24 signs off both levels;
+its row gives the four-lane figures, and the five-lane ones are in its
+record. A commit marked + is the
+working tree after it, with the change that the run's record describes.
 
 \* synthesis's own estimate of the layout, before any repair.
 \*\* the router's own extraction, best of the three attempts.

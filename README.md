@@ -9,10 +9,14 @@ one flat block in ASAP7 at 1.0 GHz with six SRAM macros. The lane count is a
 parameter of the RTL, 3 to 5. Two levels are hardened from one set of
 sources and scripts:
 
-- `dslash_tile`, four lanes, signed off in release 1.0 and unchanged since;
+- `dslash_tile`, four lanes, signed off in release 1.0;
 - `dslash_tile_l5`, the five-lane derivative, for 25% more sites a second at
   the same clock, with the same ports, macros, clocks, modes and budgets,
   signed off in release 1.1.
+
+Release 1.2 lays both out again with far fewer hold buffers. Their
+synthesized netlists are unchanged; the RTL gained one simulation
+assertion.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the notes for chip
@@ -20,57 +24,83 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed four-lane block (`make doc-image`): the four spinor
-banks and their spine on the west side, the two staging macros east of them,
-the lanes and the normalizer in the east half, input pins west, output pins
-east. The derivative's pictures are
+The picture is the routed four-lane block of release 1.2 (`make
+doc-image`): the four spinor banks and their spine on the west side, the two
+staging macros east of them, the lanes and the normalizer in the east half,
+input pins west, output pins east. The derivative's pictures are
 [doc/images/dslash_tile_l5_routed.png](doc/images/dslash_tile_l5_routed.png)
 and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e01e40f, tagged `v1.1`. A clean checkout of it rebuilt
-both levels with SIGNOFF PASS, every recorded figure equal and the own checks
-passed, and the derivative's release run passed (run 17). It adds the
-five-lane derivative on its frozen outline, with its views and integration
-notes, and timing models of the shift mode at both levels. The four-lane block is release 1.0's: the
-lane-count parameter leaves its netlist equal byte for byte to release 1.0's
-(`make compare-release`, run 11), and its layout and every figure are
-unchanged. The release note is [doc/release.rst](doc/release.rst), and every
-run is listed in [runs/](runs/README.rst) with its figures in
+Release 1.2 is the commit that adds this section. Run 25 rebuilds it from a
+clean checkout with `make signoff-levels`, every recorded figure to equal
+run 24's and the own checks to pass, and runs `signoff run
+signoff/LEVEL.toml --release` at both levels. It recovers the hold buffers that release 1.0 and 1.1
+spent on scan-chain hops (runs 18 to 24):
+
+- Each scan chain is put in clock-leaf order once the clock tree stands,
+  keeping its ports, members, length and the cfg_clk flops behind the
+  lockup latch at its end. Release 1.1 stitched by position before the
+  tree, so a hop often joined flops below different clock gates, 12 to 41
+  ps apart at FF.
+- Hold repair uses the kit's hold cells and pads no end that meets its
+  margin. The ECO round mends hold up to 10 ps, and the paths between `clk`
+  and `cfg_clk` are repaired with 25 ps more hold uncertainty, so that the
+  top keeps at least 25 ps of skew between the clock ports.
+- Each SRAM macro has a clock buffer of its own beside its clock pin.
+- The port registers stay within 30 ps of the mean without the
+  post-route port-register skew stage, which is gone.
+- Lane 4 has a simulation assertion that its bank read stays within the 24
+  accumulators whenever the value is used (finding D17).
+
+The constraints, margins, corners, modes and outlines are release 1.1's.
+The four-lane netlist equals release 1.0's byte for byte (`make
+compare-release`) and the five-lane one release 1.1's, and both placed
+netlists are proven equal to the RTL. The release note is
+[doc/release.rst](doc/release.rst), every run is listed in
+[runs/](runs/README.rst), and the recorded figures are in
 [runs/signoff.csv](runs/signoff.csv).
+
+| release 1.2 target | four lanes | five lanes | state |
+|---|---|---|---|
+| hold buffers on scan hops, at most a fifth of release 1.1's | 433, aim at most 1,116 (5,580 before) | 699, aim at most 1,896 (9,481 before) | met |
+| hold buffers | 1,269 (8,160 before) | 1,393 (13,086 before) | -- |
+| routed placed cells lower | 52,308 (59,438 before) | 66,926 (78,643 before) | met |
+| cell area lower | 8,679.5 um2 (9,293.2 before) | 11,239.2 um2 (12,230.2 before) | met |
+| power, workload at TT, lower | 71.46 mW (72.00 before) | 78.05 mW (79.02 before) | met |
+| every sign-off target kept | SIGNOFF PASS, runs 24 and 25 | SIGNOFF PASS, runs 24 and 25 | met |
+
+Before is release 1.1's layout (run 09 at four lanes, run 12 at five), and
+every release 1.2 figure is from run 24, which run 25 rebuilt equal.
 
 ### Four lanes, `dslash_tile`
 
-Figures are from run 09, the layout of commit 637a3b4, which runs 13 and 17
-rebuilt equal byte for byte (commits 079e23d and e01e40f) and signed off
-again with every recorded figure equal.
-
-| target | limit | measured | state |
+| target | limit | measured (run 24) | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 13); clean checkout of e01e40f, record equal (run 17) | met |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 24); clean checkout, record equal, and release run (run 25) | met |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 256-slice stream and 20,000 normalizer vectors on the RTL | met |
-| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked (run 15) | met |
+| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked | met |
 | throughput | at most 264 lane-cycles a site | 264 (`test=workload`) | met |
 | latency over product cycles | at most 14 | 1 (67 cycles, every site) | met |
-| setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.8 ps (func, SS), TNS 0 | met |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.3 ps (FF) | met |
+| setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.5 ps (func, SS), TNS 0 | met |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.7 ps (FF) | met |
 | outline, fixed at RTL freeze | die at most 40,707 um2 | 164.592 x 247.320 um, 40,707 um2 | met |
-| port registers within 30 ps of the mean | SS and FF | own: +16.4 ps (SS), -12.1 ps (FF); sign-off: 16.7 ps | met |
-| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.53% (3.7 mV, VDD), 0.49% VSS | met |
-| clock slew at registers (TT) | at most 60 ps | 37.4 ps | met |
-| SLVT share | at most 28% | 2.4% | met |
+| port registers within 30 ps of the mean | SS and FF | own: -25.1 ps (SS), +16.9 ps (FF); sign-off: 23.0 ps | met |
+| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.54% (3.8 mV, VDD), 0.49% VSS | met |
+| clock slew at registers (TT) | at most 60 ps | 38.3 ps | met |
+| SLVT share | at most 28% | 3.6% | met |
 | routing layers | signals M1 to M7 | M1 to M7 | met |
 | utilization at the start | about 54% | 54.2% of cells and macros, 55.4% placed | met |
-| cells | about 50,000 placed | 47,328 synthesized, 50,258 placed, 59,438 in the routed block | 18.9% over; planned size corrected |
-| power, workload at TT | none | 72.00 mW (estimate, SRAMs assumed) | -- |
+| cells | about 50,000 placed | 47,328 synthesized, 50,258 placed, 52,308 in the routed block | 4.6% over |
+| scan shift through all eight chains | every chain | 8 of 8, lengths 1,329 and 1,330 | met |
+| power, workload at TT | none | 71.46 mW (estimate, SRAMs assumed) | -- |
 
-The routed block holds 59,438 placed cells, 18.9% over the 50,000 of the
-statement of work. The plan counted synthesis and placement (50,258 cells
-once placed), but hold repair at the fast corner adds 8,160 buffers, 5,580 of
-them on scan-chain hops that have no logic to hold them. The specification
-now plans about 60,000 placed cells for the routed block, with the breakdown
-("Size" under "Floorplan"). The cell row is therefore not called met.
+The routed block holds 52,308 placed cells, 4.6% over the 50,000 of the
+statement of work, against 59,438 (18.9% over) in release 1.0 and 1.1. Of
+its 1,269 hold buffers, 433 sit on scan hops, and the rest mostly in front of
+the normalizer's, the input unit's and the projector's registers
+(specification, "Size" under "Floorplan", which now plans about 52,000).
 
 ### Five lanes, `dslash_tile_l5`
 
@@ -78,38 +108,36 @@ now plans about 60,000 placed cells for the routed block, with the breakdown
 264 unstalled cycles in periods of 52, 53, 53, 53 and 53, and a fifth lane
 takes most clover products across two sites, with two accumulator banks and
 its own copies of the site exponents. Its RTL and outline are frozen at
-commit 74db892. Figures are from run 14, the layout rebuilt from the frozen
-RTL at commit 96af1d6 (equal byte for byte to run 12's first pass and to run
-17's clean rebuild of e01e40f), unless the row names another run.
+commit 74db892. Figures are from run 24 unless the row names another run.
 
-| target | limit | measured | state |
+| target | limit | measured (run 24) | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 16 of 16 equal (run 14); clean checkout and release run of e01e40f, record equal (run 17) | met |
-| outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,501.7 um2, goal met (run 17) | met |
-| DRC, kit's deck | no violation | none in 12 draws judging 311 of 486 windows (run 16) | met where judged |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals 3 of 3 (run 24); clean checkout, record equal, and release run (run 25) | met |
+| outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,501.7 um2, goal met | met |
+| DRC, kit's deck | no violation | none in run 24's draw, which judged 98 of the 486 windows | met where judged |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
-| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value (run 15) | met |
+| placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value; the bank read is asserted within its 24 entries in every bench run | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
 | latency over product cycles | at most 14 | 9 (61 cycles, every site, against 52) | met |
-| setup, 5% OCV, 30 ps uncertainty | slack at least 0 | +43.5 ps (func, SS) | met |
-| hold, 8 ps uncertainty | slack at least 0 | +6.4 ps (FF) | met |
-| port registers within 30 ps of the mean | SS and FF | own: -19.9 ps (SS), +13.5 ps (FF); sign-off: 19.4 ps | met |
-| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 1.35% (9.4 mV, VSS), 0.65% VDD | met |
-| clock slew at registers (TT) | at most 60 ps | 32.5 ps | met |
-| SLVT share | at most 28% | 3.9% | met |
+| setup, 5% OCV, 30 ps uncertainty | slack at least 0 | +47.9 ps (func, SS) | met |
+| hold, 8 ps uncertainty | slack at least 0 | +5.6 ps (FF) | met |
+| port registers within 30 ps of the mean | SS and FF | own: -26.5 ps (SS), +16.7 ps (FF); sign-off: 26.1 ps | met |
+| static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 2.05% (14.4 mV, VSS), 0.54% VDD | met |
+| clock slew at registers (TT) | at most 60 ps | 34.4 ps | met |
+| SLVT share | at most 28% | 5.0% | met |
 | utilization at the start | about 54% | 53.7% | met |
-| cells | about 62,000 synthesized | 60,067 synthesized, 64,643 placed, 78,643 in the routed block (78,000 planned) | met |
-| power, workload at TT | none | 79.02 mW (estimate, SRAMs assumed) | -- |
+| cells | about 62,000 synthesized | 60,067 synthesized, 66,926 in the routed block (about 67,000 planned) | met |
+| power, workload at TT | none | 78.05 mW (estimate, SRAMs assumed) | -- |
 
 Closed for the derivative: the model's schedule with the short period first
 and lane 4's exponents banked (its checker fails on the old schedule for
-each), the specification and its design review (D1 to D16 in
+each), the specification and its design review (D1 to D17 in
 [doc/design_review.rst](doc/design_review.rst)), the RTL and bench at three,
 four and five lanes (run 11), synthesis at each count (42,739, 47,334 and
 60,073 cells with the macros), the floorplan with lane 4 beside the
 normalizer and its check, scan, clock trees, routing, GDS, the whole
-sign-off in both modes (runs 12 and 14), the equivalence proof of the placed
-netlist (run 15), and the hand-off views with their integration notes.
+sign-off in both modes, the equivalence proof of the placed netlist (run
+15), and the hand-off views with their integration notes.
 
 ### Equivalence at five lanes
 
@@ -119,16 +147,28 @@ that the RTL leaves x past the end, and the job held every x of the RTL
 free, so the netlist had to match each value. The 656 registers that the
 checker named are the top eight bits of every accumulator, which nothing
 reads and synthesis removes at both levels. With an x of the RTL free to
-take any value, the proof passes in 36 s. At five lanes a netlist with two
-registers swapped gives no verdict rather than a counterexample, so there a
-flow error shows only as a missing proof.
+take any value, the proof passes in 36 s. Since release 1.2 a simulation
+assertion beside the RTL checks in every five-lane bench run that the
+target is below 24 whenever the value read is taken, and `make
+check-bank-target-damaged` shows it failing on a copy of the RTL whose
+targets point past the end. At five lanes a netlist with two registers
+swapped gives no verdict rather than a counterexample, so there a flow
+error shows only as a missing proof.
 
 ## Open
 
-- The five-lane equivalence proof lets an x of the RTL take any value, so a
-  read past the end of lane 4's bank that reached an output would not show
-  in it, and for a damaged five-lane netlist the checker gives no
-  counterexample, only no proof (run 15).
+- The five-lane equivalence proof lets an x of the RTL take any value. The
+  bench's assertion shows that no bench run reads past lane 4's bank, which
+  is a simulation over the bench's inputs, not a proof for every input.
+  For a damaged five-lane netlist the checker gives no counterexample, only
+  no proof (run 15).
+- Sign-off's DRC judges a fifth of the die's windows in each run, and the
+  release 1.2 layouts are new. Run 24's draws judged 85 of
+  the 425 four-lane windows and 98 of the 486 five-lane ones, with no
+  violation, and the other windows are not judged by the kit's deck. Two
+  more four-lane draws were started and stopped before they ended, for
+  time, and are not counted. The draws of release 1.0 and 1.1 judged
+  other layouts.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -138,22 +178,25 @@ flow error shows only as a missing proof.
   typical-only SRAM views and the assumed macro power, and are estimates.
   The kit has no LVS deck: LVS traces metal and vias to the cells' pins. It
   has no antenna rules.
-- Sign-off's DRC judges a fifth of the die's windows in each run. For four
-  lanes 23 draws judged 287 of 425 windows with no violation (run 09); the
-  138 that no draw reached, 89 of them over the SRAM macros, are not judged
-  by the kit's deck. For five lanes 12 draws judged 311 of 486 windows with
-  no violation (run 16). The draws stopped once one added fewer than five
-  new windows, and the 175 never drawn (119 over the macros, 29 of fill
-  only, 27 with logic) are not judged.
 - Some compare points of sign-off's RTL check rest on random cycles (28 at
   four lanes, up to 326 at five, lane 4's products among them).
 - The Liberty views are checked on ideal clocks, so a top must balance its
   tree to the block's insertion delays. The shift models' read-back takes
   the chain list from the build, which is not a hand-off view.
 - Three lanes have no level, so no layout, timing or equivalence proof.
-- Most hold buffers sit on scan-chain hops at both levels. A chain order
-  that keeps each clock gate's flops together would likely remove many of
-  them; it is not tried.
+- The macros' clock buffers aim 45 ps ahead of the registers' mean at SS
+  from placement estimates. Two macros at four lanes arrive 43 ps later
+  than aimed and three at five up to 29 ps later (run 24), and the aim
+  saved no hold buffers at SRAM inputs (run 20). Where no tree net runs
+  near a macro's clock pin, its buffer takes its clock over a long wire on
+  a tree net, up to 91 ps in one stage at FF (run 23); a buffer beside the
+  far driver clocked three macros up to 63 ps late and was not kept.
+- Sign-off's extraction reads long wires 5 to 10% faster than the flow's,
+  so the flow mends hold to 10 ps to keep a few ps at sign-off (runs 21
+  and 23). Hold slack at FF is smaller than in release 1.1.
+- The functional hold buffers left (836 at four lanes, 694 at five) sit
+  mostly behind skew between clock-gate branches that the tree builder
+  balances coarsely; a per-gate balance of the tree is not tried.
 
 ## Building and testing
 
@@ -175,7 +218,9 @@ five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
 `make early-levels` runs it at both levels. CI then took 1,050 s on a fresh
 clone of bffbdb6 with an empty `HOME`. `make check-port-assertions` shows the macro-port assertion
-stopping a damaged copy of the RTL at three, four and five lanes.
+stopping a damaged copy of the RTL at three, four and five lanes, and `make
+check-bank-target-damaged` shows lane 4's bank assertion failing on a
+five-lane copy whose bank targets point past entry 23; CI runs both.
 
 Three lanes stay outside CI: `make bench3` runs their sign-off runs, the runs
 beyond them, the figures and the normalizer bench, and `make LANES=3 long
@@ -190,8 +235,10 @@ built. `make LEVEL=dslash_tile_l5` does the same for the derivative into
 `build/dslash_tile_l5/`. `make signoff` (with `LEVEL` as above) runs `signoff
 run signoff/LEVEL.toml` and then the project's own checks: the scan shift
 through all eight chains, the four-state check after reset, the clock report
-(port-register skew and insertion delay), the cell report, the floorplan
-check and the equivalence proof of the placed netlist. `make
+(port-register skew and insertion delay), the cell report, the hold report
+(`make hold-report`: hold buffers by origin, failing when those on scan hops
+pass the level's aim), the floorplan check and the equivalence proof of the
+placed netlist. `make
 check-views-damaged` shows each read-back of the views failing on a damaged
 copy, `make check-equivalence-damaged` shows the proof failing on a placed
 netlist with two registers swapped, and `make clock-budget` gives the skew
