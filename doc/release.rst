@@ -33,9 +33,10 @@ Sign-off
 ~~~~~~~~
 
 Run 24 signs off both levels with SIGNOFF PASS in both modes at SS and FF
-and records their figures. Release 1.2 is the commit that adds this note,
-and run 25 rebuilds both levels from a clean checkout of it and runs the
-release bars at both levels.
+and records their figures. Release 1.2 is commit 5c190c0. Run 25 rebuilt
+both levels from a clean checkout of it, each with SIGNOFF PASS, its
+record equal and the own checks passed, and the release run passed at
+both levels.
 
 =================================  ========================  ========================
 figure (run 24)                    ``dslash_tile``           ``dslash_tile_l5``

@@ -31,6 +31,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 22    3d17305+            routing ×2      +22.5 **  0        +6.0 **   0         0      --
 23    dbdfecd             sign-off        +48.5     0        +1.8      0 (68)    0      8,660 cells
 24    542fe43             sign-off ×2     +48.5     0        +5.7      0 (68)    0      8,679 cells
+25    5c190c0             release 1.2     +48.5     0        +5.7      0 (68)    0      8,679 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -52,7 +53,8 @@ layout of those settings, 22 raises the ECO round's hold margin and finds
 the clock-port budget shrunk, 23 signs off the four-lane layout with the
 budget restored and raises the margin again, and 24 signs off both levels;
 its row gives the four-lane figures, and the five-lane ones are in its
-record. A commit marked + is the
+record. Run 25 is release 1.2: both levels rebuilt from a clean checkout
+and signed off with every figure equal to run 24's, and the release runs. A commit marked + is the
 working tree after it, with the change that the run's record describes.
 
 \* synthesis's own estimate of the layout, before any repair.

@@ -33,10 +33,10 @@ and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section. Run 25 rebuilds it from a
-clean checkout with `make signoff-levels`, every recorded figure to equal
-run 24's and the own checks to pass, and runs `signoff run
-signoff/LEVEL.toml --release` at both levels. It recovers the hold buffers that release 1.0 and 1.1
+Release 1.2 is commit 5c190c0. A clean checkout of it rebuilt both levels
+with SIGNOFF PASS, every recorded figure equal to run 24's and the own
+checks passed, and `signoff run signoff/LEVEL.toml --release` passed at
+both levels (run 25). It recovers the hold buffers that release 1.0 and 1.1
 spent on scan-chain hops (runs 18 to 24):
 
 - Each scan chain is put in clock-leaf order once the clock tree stands,
@@ -216,8 +216,8 @@ stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
 five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
-`make early-levels` runs it at both levels. CI then took 1,050 s on a fresh
-clone of bffbdb6 with an empty `HOME`. `make check-port-assertions` shows the macro-port assertion
+`make early-levels` runs it at both levels. CI took 1,090 s on a fresh
+clone of 5c190c0 with an empty `HOME`, beside run 25's clean rebuild. `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes, and `make
 check-bank-target-damaged` shows lane 4's bank assertion failing on a
 five-lane copy whose bank targets point past entry 23; CI runs both.
