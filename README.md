@@ -54,7 +54,8 @@ spent on scan-chain hops (runs 18 to 24):
 - Lane 4 has a simulation assertion that its bank read stays within the 24
   accumulators whenever the value is used (finding D17).
 
-The constraints, margins, corners, modes and outlines are release 1.1's.
+The sign-off constraints, uncertainties, derates, corners, modes and
+outlines are release 1.1's.
 The four-lane netlist equals release 1.0's byte for byte (`make
 compare-release`) and the five-lane one release 1.1's, and both placed
 netlists are proven equal to the RTL. The release note is
