@@ -175,3 +175,28 @@ synth-lanes:
 	    > build/lanes$$lanes/make.log 2>&1 || { tail -5 build/lanes$$lanes/make.log; exit 1; }; \
 	  grep -E "^(cells|registers|area|worst slack) " build/lanes$$lanes/synth/summary.txt | sed "s/^/$$lanes lanes: /"; \
 	done
+
+# ECO 1
+# The ECO level dslash_tile_eco1 is release 1.2's four-lane block with the
+# saturation flag ("ECO 1: saturation flag" in the specification). Its RTL,
+# model, test cases and bench are copies of this tree's under
+# build/dslash_tile_eco1/src, with the patches in eco/ applied. A patch must
+# apply exactly: any fuzz, offset or rejected hunk stops make.
+ECO1 := build/dslash_tile_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/scan/*.sv model/*.py model/*.rst tests/cases/*))
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	tar -cf - $(ECO1_COPIED) | tar -xf - -C $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch > $(ECO1_SRC)/$$(basename $$patch).log 2>&1; \
+	  status=$$?; cat $(ECO1_SRC)/$$(basename $$patch).log; \
+	  if [ $$status -ne 0 ] || grep -qiE "offset|fuzz|hunk|reject" $(ECO1_SRC)/$$(basename $$patch).log; then \
+	    echo "$$patch does not apply cleanly"; rm -rf $(ECO1_SRC); exit 1; fi; \
+	done
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/applied

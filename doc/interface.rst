@@ -180,7 +180,7 @@ offset  name    access  reset       reset by   contents
 ======  ======  ======  ==========  =========  ===========================================================
 0x00    ID      RO      0x44534C31  --         tile identifier
 0x04    SLICES  RW      0x00000001  cfg_rst_n  [7:0] time slices per stream, 0 means 256
-0x08    STATUS  W1C     0x00000000  rst_n      bit 0 ACTIVE, bit 1 FRAMING (write 1 to clear)
+0x08    STATUS  W1C     0x00000000  rst_n      bit 0 ACTIVE, bit 1 FRAMING, bit 2 SATURATED (write 1 to clear)
 0x0C    SITES   RO      0x00000000  rst_n      results sent
 0x10    HOLD    RO      0x00000000  rst_n      ``clk`` cycles with ``hold_q`` high
 0x14    STARVE  RO      0x00000000  rst_n      ``clk`` cycles with ``owed`` high
@@ -193,6 +193,23 @@ offset  name    access  reset       reset by   contents
 - FRAMING is set by a stream beat whose ``s_axis_tlast`` breaks the rule above
   and stays set until 1 is written to bit 1 of STATUS. Writing 0 there, or
   anything to bit 0, changes nothing.
+- SATURATED (ECO 1 only) is set by a result of which at least one output
+  mantissa was clamped, and stays set until 1 is written to bit 2 of
+  STATUS. It behaves as FRAMING does: writing 0 there, or anything to the
+  other bits, changes nothing. Only the block with ECO 1
+  (``dslash_tile_eco1``) has the bit. Releases 1.0 to 1.2 of ``dslash_tile``
+  and the five-lane level ``dslash_tile_l5`` read 0 there and ignore
+  writes to it. "ECO 1: saturation flag" in the specification defines the
+  clamp: at the exponent's ceiling of 255, a value that overflows the
+  mantissa, or one whose round-up the ceiling refused.
+- A result sets SATURATED at the ``clk`` edge that ends position 7 of its
+  pipeline, the rounding stage: the edge that ends the second cycle that is
+  not stalled before the cycle in which its first beat is sent. Without a
+  stall that is the edge two cycles before the first beat's cycle, so a
+  read whose address handshake completes at the edge that ends the cycle
+  before the first beat returns the bit set. A result that is stalled
+  after its rounding stage sets the bit once, at that edge, and not again.
+  A result that a reset drops before that edge does not set it.
 - SITES counts each result whose seventh beat has been sent. HOLD and STARVE
   count the cycles in which ``hold_q`` and ``owed`` of the stall lines above
   are high, so a cycle with both is counted in both. The three counters are
@@ -246,6 +263,31 @@ Requests that meet
    * - A write of 1 to STATUS bit 1 and a framing error meet.
      - The clear acts in the first ``clk`` cycle after the write's edge. A
        framing error in that cycle leaves FRAMING set.
+   * - A write of 1 to STATUS bit 2 and a saturating result meet (ECO 1).
+     - The clear acts in the first ``clk`` cycle after the write's edge. A
+       result whose setting edge ends that cycle leaves SATURATED set. One
+       whose setting edge is the write's edge or earlier is cleared.
+   * - A write of 0 to STATUS bit 2, or of 1 to bit 0 or 1 alone, while
+       SATURATED is set (ECO 1).
+     - SATURATED stays set. A write of 1 to bit 1 clears FRAMING alone.
+   * - A read of STATUS and a write of 1 to bit 2 complete at the same edge
+       (ECO 1).
+     - The read returns SATURATED set. The clear acts in the next ``clk``
+       cycle, and a later read returns 0 unless another result set it.
+   * - ``rst_n`` falls alone in the middle of a stream with SATURATED set
+       (ECO 1).
+     - SATURATED is 0 from the first edge that samples ``rst_n`` low. The
+       results that the reset drops do not set it again, and a saturating
+       result of a stream sent after the release sets it as usual.
+   * - ``cfg_rst_n`` falls alone with SATURATED set (ECO 1).
+     - SATURATED stays set, and results go on setting it. A clear whose
+       write completes at an edge that samples ``cfg_rst_n`` low is lost
+       with the transfer.
+   * - An access in the first cycle after a reset ends (ECO 1).
+     - After ``rst_n``, a STATUS read returns 0 and a write of 1 to bit 2
+       acts once, as usual. After ``cfg_rst_n``, the first request is
+       served with the normal timing and reads or clears SATURATED as
+       usual.
    * - A counter is read while it counts.
      - The value follows the rule for counter reads under "Registers".
    * - SLICES is written while a stream runs.

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and put in clock-leaf order once the clock tree stands"
 
 # STRUCTURE
 [[allow]]
