@@ -49,9 +49,15 @@ $(BUILD)/eco/dslash_tile.odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,eco)
 
 # FINAL FILES
-$(BUILD)/final/dslash_tile.def: $(BUILD)/eco/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+# LAYOUT_STAGE is the stage whose database the final files come from, and
+# CHAINS and CHAIN_LENGTHS the scan chain files that go with it.
+LAYOUT_STAGE ?= eco
+CHAINS ?= $(BUILD)/cts/chains.txt
+CHAIN_LENGTHS ?= $(BUILD)/cts/chain_lengths.hex
+
+$(BUILD)/final/dslash_tile.def: $(BUILD)/$(LAYOUT_STAGE)/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(BUILD)/eco OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	LAYOUT_DIR=$(BUILD)/$(LAYOUT_STAGE) OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 	touch $@
 	cat $(@D)/timing_summary.txt
@@ -82,7 +88,6 @@ $(BUILD)/final/dslash_tile.png: $(BUILD)/final/dslash_tile.def scripts/layout_im
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/dslash_tile,.gds .lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .v .spef _func.sdc _shift.sdc)
 VIEW_CHECKS := $(addprefix $(VIEWS)/checks/,lef liberty_ss liberty_ff liberty_shift_ss liberty_shift_ff netlist gds)
-CHAINS := $(BUILD)/cts/chains.txt
 
 views: $(addsuffix .passed,$(VIEW_CHECKS))
 
@@ -192,11 +197,11 @@ $(BUILD)/scan_shift/cells.v: $(wildcard $(ASAP7_MODELS)/*.v)
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_MODELS)/empty.v; \
 	done > $@
 
-$(BUILD)/scan_shift/passed: $(SCAN_NETLIST) $(BUILD)/cts/chain_lengths.hex $(BUILD)/scan_shift/cells.v \
+$(BUILD)/scan_shift/passed: $(SCAN_NETLIST) $(CHAIN_LENGTHS) $(BUILD)/scan_shift/cells.v \
 		tb/scan/scan_shift_tb.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
 	rm -f $@
 	$(POPPY) sim -nospecify $(BUILD)/scan_shift/cells.v tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
-	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(BUILD)/cts/chain_lengths.hex \
+	  $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(CHAIN_LENGTHS) \
 	  > $(@D)/scan_shift.log 2>&1 || { grep -v warning $(@D)/scan_shift.log | tail -12; exit 1; }
 	grep "^scan shift" $(@D)/scan_shift.log
 	touch $@

@@ -5,7 +5,10 @@ SYNTH := gatesyn
 PNR := laypnr -threads 4 -no_splash -exit
 EQCHECK := eqcheck
 
-RTL_FILES := rtl/dslash_pkg.sv $(filter-out rtl/dslash_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR holds the RTL, the same files as rtl/ (the ECO level's patched
+# copies are made by make and may not exist yet).
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/dslash_pkg.sv $(addprefix $(RTL_DIR)/,$(filter-out dslash_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv)))))
 TOOL_VERSIONS = $(SYNTH) --version; laypnr -version
 
 # CONTENT STAMPS
@@ -85,7 +88,11 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.g
 # only such read, in the normalizer, is guarded.
 EQ_GOLDEN_X = $(if $(filter 5,$(LEVEL_LANES)),dont_care,free)
 
-$(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml tools/flow.mk $(BUILD)/place/dslash_tile.odb FORCE
+# EQ_DB is the database whose netlist is proved: the placed one, or the
+# ECO level's final one.
+EQ_DB ?= $(BUILD)/place/dslash_tile.odb
+
+$(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml tools/flow.mk $(EQ_DB) FORCE
 	$(write_stamp)
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
@@ -93,7 +100,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top dslash_tile -D DSLASH_LANES=$(LEVEL_LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	PLACED_DB=$(BUILD)/place/dslash_tile.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	PLACED_DB=$(EQ_DB) NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(PNR) -log $(EQ_DIR)/netlist.log tools/eq_netlist.tcl > /dev/null
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" -e "s|GOLDEN_X|$(EQ_GOLDEN_X)|" \
