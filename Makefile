@@ -16,6 +16,19 @@ endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 export LEVEL
 
+# The ECO level's RTL is the patched copy, its layout comes from the ECO
+# stages on release 1.2's database, and its netlist is proved from the final
+# database.
+ECO_LEVEL := dslash_tile_eco1
+ifeq ($(LEVEL),$(ECO_LEVEL))
+RTL_DIR := $(BUILD)/src/rtl
+LAYOUT_STAGE := eco1
+CHAINS := $(BUILD)/eco1_edit/chains.txt
+CHAIN_LENGTHS := $(BUILD)/eco1_edit/chain_lengths.hex
+EQ_DB := $(BUILD)/eco1/dslash_tile.odb
+FLOORPLAN_DEF := $(BUILD)/final/dslash_tile.def
+endif
+
 # The simulator's runs take the level's lane count unless LANES is given.
 LANES ?= $(LEVEL_LANES)
 
@@ -24,6 +37,7 @@ include tools/flow.mk
 -include tools/backend.mk
 
 PLACED_DEF := $(BUILD)/place/dslash_tile.def
+FLOORPLAN_DEF ?= $(PLACED_DEF)
 
 # FLOW STAGES
 .PHONY: synth floorplan pdn scan place equivalence
@@ -47,8 +61,9 @@ outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
 early: $(BUILD)/place/dslash_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-check-floorplan: $(BUILD)/place/dslash_tile.odb
-	DEF_FILE=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
+check-floorplan: $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(FLOORPLAN_DEF),$(BUILD)/place/dslash_tile.odb)
+	@mkdir -p $(BUILD)/place
+	DEF_FILE=$(FLOORPLAN_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
 
@@ -185,7 +200,7 @@ synth-lanes:
 ECO1 := build/dslash_tile_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/scan/*.sv model/*.py model/*.rst tests/cases/*))
+ECO1_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tb/scan/*.sv model/*.py model/*.rst tests/cases/*))
 
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED)
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
@@ -200,3 +215,44 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED)
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/applied
+
+# ECO STAGES
+# eco1 adds the new cells to release 1.2's final database and routes them,
+# and eco1_repair mends hold on the extracted result. make first brings the
+# four-lane level up to date, which reuses its stages while their inputs'
+# content is unchanged.
+ifeq ($(LEVEL),$(ECO_LEVEL))
+ECO1_BASE := build/dslash_tile
+
+.PHONY: eco1-base
+eco1-base:
+	$(MAKE) --no-print-directory LEVEL=dslash_tile final
+
+$(ECO1_BASE)/eco/dslash_tile.odb $(ECO1_BASE)/cts/chains.txt $(ECO1_BASE)/final/dslash_tile.def: eco1-base
+	@test -f $@
+
+$(RTL_FILES): $(ECO1_SRC)/applied
+	@test -f $@
+
+$(BUILD)/eco1_edit/inputs.sha256: flow/eco1.tcl flow/port_skew.tcl $(BACKEND_COMMON) $(ECO1_BASE)/eco/dslash_tile.odb \
+		$(ECO1_BASE)/cts/chains.txt FORCE
+	$(write_stamp)
+$(BUILD)/eco1_edit/dslash_tile.odb: $(BUILD)/eco1_edit/inputs.sha256
+	$(call run_stage,eco1)
+	@grep -E "^eco1: " $(@D)/eco1.log
+
+$(BUILD)/eco1_edit/chains.txt $(BUILD)/eco1_edit/chain_lengths.hex: $(BUILD)/eco1_edit/dslash_tile.odb
+	@test -f $@
+
+$(BUILD)/eco1_edit/extracted/dslash_tile.spef: $(BUILD)/eco1_edit/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(BUILD)/eco1_edit OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(BUILD)/eco1/inputs.sha256: flow/eco1_repair.tcl flow/port_skew.tcl tools/cts.mk $(BACKEND_COMMON) \
+		$(BUILD)/eco1_edit/dslash_tile.odb $(BUILD)/eco1_edit/extracted/dslash_tile.spef FORCE
+	$(write_stamp)
+$(BUILD)/eco1/dslash_tile.odb: $(BUILD)/eco1/inputs.sha256
+	$(call run_stage,eco1_repair)
+	@grep -E "^eco1: " $(@D)/eco1_repair.log
+endif
