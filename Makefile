@@ -102,7 +102,7 @@ early-levels:
 	  $(MAKE) --no-print-directory LEVEL=$$level early || exit 1; \
 	done
 
-ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels
+ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels ci-eco1
 	@echo "ci passed: $^"
 
 # The five-lane bench in CI: sign-off's bench, coverage and mutants, the
@@ -129,7 +129,7 @@ own-checks: backend-checks xcheck check-floorplan equivalence
 
 signoff-levels:
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVEL); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; \
 	done; \
 	exit $$status
@@ -256,3 +256,12 @@ $(BUILD)/eco1/dslash_tile.odb: $(BUILD)/eco1/inputs.sha256
 	$(call run_stage,eco1_repair)
 	@grep -E "^eco1: " $(@D)/eco1_repair.log
 endif
+
+# ECO CHECKS IN CI
+# The patches apply, the patched model passes its own check with its cases
+# current, and sign-off's lock, design and bench checks pass at the ECO
+# level.
+.PHONY: ci-eco1
+ci-eco1: $(ECO1_SRC)/applied
+	cd $(ECO1_SRC) && python3 -m model.check
+	signoff run signoff/dslash_tile_eco1.toml --only lock,design,bench

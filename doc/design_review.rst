@@ -340,3 +340,56 @@ gives it with the check that covers it.
      - Every five-lane bench run, where the assertion runs; ``make
        check-bank-target-damaged``, which passes only when the assertion
        fails on a copy of the RTL whose targets all point past entry 23.
+
+ECO 1
+-----
+
+Three findings came from a review of the plan for ECO 1 ("ECO 1: saturation
+flag" in the specification) before the first patch. The table gives each
+with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A ``cfg_clk`` clear-request flop stitched into the nearest scan hop
+       lands between two ``clk`` flops with no lockup latch, and new
+       paths between the clocks repaired only to the flow's 33 ps leave
+       about 35 ps where release 1.2 publishes 58 ps. A top built to the
+       integration notes then misses hold on the new flop's scan input at
+       FF, and the chain table becomes false.
+     - medium
+     - Each new flop hangs on its neighbour's clock leaf and stands in
+       front of that neighbour in its chain, and the ``cfg_clk`` flop in
+       front of a ``cfg_clk`` flop behind chain 2's lockup latch, which the
+       ECO stage checks. The chain list and lengths are rewritten. The
+       repair holds the ``clk``-to-``cfg_clk`` paths to the published
+       58 ps.
+     - ``make clock-budget`` and ``make scan-shift`` at the ECO level, and
+       the ECO's sign-off (crossings and hold in both modes).
+   * - E2
+     - Hold repaired on the new paths alone: rerouting moves wires beside
+       the touched nets, and an old end at release 1.2's +5.7 ps at FF can
+       go negative at sign-off.
+     - medium
+     - After the ECO route, hold is repaired on every end below the
+       flow's margin, old ones included, on the extraction of the edited
+       layout. The cells that it adds and the nets rerouted are listed in
+       the run record.
+     - The ECO's sign-off hold at SS and FF in both modes, and the
+       ``[frozen]`` figures and except list in the run record.
+   * - E3
+     - Copying the clamp conditions back to registers takes at least 176
+       cells and likely 500 to 800, since they are merged into each
+       mantissa's select, and loads about 460 existing nets.
+     - low
+     - The event is formed from the registered overflow marks and one new
+       round-up-stage flag, and the patch is written for a small cone.
+     - Cells added and nets rerouted in the ECO's run record, against the
+       budget of 30 to 200 cells and about 30 touched nets.

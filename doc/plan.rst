@@ -666,3 +666,98 @@ Power grid
    straps over each macro in a macro grid. Signals use M1 to M7, and M8 and
    M9 carry only power. Static drop is held to 3% a rail with 6 mW for each
    bank and 4 mW for each staging macro.
+
+ECO 1: saturation flag
+----------------------
+
+After release 1.2 the solver asked for a way to see that a result was
+saturated, so that it can rescale its vectors. ECO 1 adds STATUS bit 2,
+SATURATED, to the four-lane block as a functional ECO on release 1.2's
+routed database. The five-lane level stays as released, and releases 1.0
+to 1.2 read 0 in that bit. The register's behaviour and its setting edge
+are in the interface note.
+
+Event
+   A result saturates when at least one of its 24 output mantissas is
+   clamped. That happens only at the exponent's ceiling of 255 (see
+   "Normalizer"), in two ways: a value whose magnitude still has a bit at
+   15 + s or higher after the shift s (the round-up stage's overflow
+   mark), or a value that the round-up would have taken to 32768 or -32768
+   while the ceiling refused the round-up. In the model's terms, some
+   rounded value lies outside [-32767, 32767]. A zero result never
+   saturates.
+
+Cone
+   The event is formed from registers that the rounding stage already
+   has. The round-up stage gets one flag more, a round-up hit refused at the
+   ceiling, which is the round-up decision's gate with the ceiling's other
+   polarity. As the result leaves the rounding stage at the end of position
+   7 (not stalled), the OR of the 24 overflow marks and that flag sets
+   SATURATED. The clear follows FRAMING's: a request register in the
+   ``cfg_clk`` domain and its seen register in ``clk``.
+
+   ====================================  =========  =======================================
+   new register                          clock      neighbour in layout and scan chain
+   ====================================  =========  =======================================
+   ``u_normalize.round_up_refused_q``    ``clk``    ``round_up_q``, behind the round-up gate
+   ``u_cfg.saturated_q``                 ``clk``    ``framing_q``
+   ``u_cfg.clear_saturated_seen_q``      ``clk``    ``clear_framing_seen_q``
+   ``u_cfg.clear_saturated_q``           cfg_clk    ``clear_framing_q``, behind chain 2's lockup
+   ====================================  =========  =======================================
+
+   The RTL change is ``eco/rtl.patch``. Synthesis of the patched RTL, with
+   the same script, gives the reference netlist, whose registers keep
+   their names.
+
+Layout method
+   The frozen RTL, bench, constraints and scripts rebuild release 1.2's
+   four-lane database, and the ECO starts from its final database. The
+   stage ``flow/eco1.tcl`` finds every object by query (the round-up gate
+   behind ``round_up_q``, the clear request's gate behind
+   ``clear_framing_q``, FRAMING's reset, the ports' buffers) and adds the
+   cone by hand: 22 gates and the four scan flops. Each gate starts at
+   the mean place of the cells that it connects to, each flop at its
+   neighbour's, and the legalizer moves them into the nearest free sites
+   with every start cell locked. Fill is taken out and put back by row and
+   site, so only the gaps that the new cells use change. Each flop joins
+   its neighbour's clock leaf and scan enable and stands in front of the
+   neighbour in its chain. The touched signal nets lose their wires and
+   are routed again, while the clock leaves keep theirs. The stage
+   ``flow/eco1_repair.tcl`` then repairs hold on every end below the
+   flow's 10 ps margin, on the extraction of the edited DEF, with the
+   ``clk``-to-``cfg_clk`` paths held to the 58 ps that release 1.2
+   publishes. The chain list and lengths are rewritten, and a chain that
+   gains one flop changes its inversion.
+
+Frozen
+   The ECO's sign-off compares the final layout with release 1.2's final
+   DEF and keeps:
+
+   - ports, pins and pin order, because the top integrates the block by
+     its LEF;
+   - the outline, which the chip reserves for each tile;
+   - placement, so that no start cell moves or goes;
+   - the clock tree, whose cells, places and sinks set the published
+     latency and clock-port skew.
+
+   Its except list names the new flops (new sinks of the tree), the new
+   cells (``eco1_*``) and the fill cells that the new cells displaced, with
+   their reasons.
+
+Targets
+   ===========================================  ==========================================
+   target                                       bound
+   ===========================================  ==========================================
+   sign-off of ``dslash_tile_eco1``             SIGNOFF PASS, both modes at SS and FF, the
+                                                four-lane block's limits and goals
+   equivalence                                  the final netlist proved equal to the
+                                                patched RTL's synthesis and to the RTL
+   frozen                                       ports, pins, pin order, outline,
+                                                placement and clock tree kept
+   cells added                                  30 to 200, hold cells included
+   nets touched                                 about 30 existing nets
+   start cells moved or removed                 none
+   clock-port budget at FF                      ``cfg_clk`` up to 58 ps later and 35 ps
+                                                earlier than ``clk``
+   setup and hold                               at least 0 at SS and FF in both modes
+   ===========================================  ==========================================

@@ -80,9 +80,9 @@ proc port_net {port} {
 }
 
 # NEW CELLS AND NETS
-# Every new logic cell and net is named eco1_*, and the new flops take the
-# register names that synthesis gives the patched RTL, so that both
-# equivalence checks pair them with their registers.
+# Every new net is named eco1_*, each new logic cell eco1_cell_*, and the
+# new flops take the register names that synthesis gives the patched RTL,
+# so that both equivalence checks pair them with their registers.
 set touched {}
 set added {}
 
@@ -108,7 +108,7 @@ proc join_pin {inst pin net} {
 }
 
 proc new_cell {master name pins} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [string map {eco1_ eco1_cell_} $name]]
     if {$inst eq "NULL"} {
         error "eco1: could not create $name ($master)"
     }

@@ -4,7 +4,11 @@ source flow/level.tcl
 set mode $::env(VIEW_MODE)
 set ::corners ss
 source scripts/corners.tcl
-read_db $build/eco/dslash_tile.odb
+# The ECO level's settings name the stage that its final files come from.
+if {![info exists layout_stage]} {
+    set layout_stage eco
+}
+read_db $build/$layout_stage/dslash_tile.odb
 read_spef $build/final/dslash_tile.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

@@ -6,7 +6,11 @@ set ::corners [list $::env(VIEW_CORNER)]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 source scripts/corners.tcl
-read_db $build/eco/dslash_tile.odb
+# The ECO level's settings name the stage that its final files come from.
+if {![info exists layout_stage]} {
+    set layout_stage eco
+}
+read_db $build/$layout_stage/dslash_tile.odb
 file mkdir $build/views/model
 
 # CONSTRAINTS

@@ -46,8 +46,13 @@ set cells {}
 set area 0.0
 set logic_cells 0
 set slvt_cells 0
+# Fill and decaps of a finished layout (the ECO level's) are not cells of
+# the floorplan.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set box [microns [$inst getBBox]]
     set area [expr {$area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
     if {[$master isBlock]} {

@@ -10,8 +10,8 @@
 # more than the level's scan_hold_buffers (flow/levels).
 #
 # A hold buffer is a cell whose name starts with "hold", as timing repair
-# names them. Each one is counted once, by the pins that its chain of hold
-# buffers ends on:
+# names them, or "eco1_hold" for those of the ECO level. Each one is
+# counted once, by the pins that its chain of hold buffers ends on:
 #   scan hop, one leaf       scan inputs only, launch and capture flop on one
 #                            clock net (the same tree leaf)
 #   scan hop, one gate       scan inputs only, on different leaves below one
@@ -45,7 +45,7 @@ set sample [expr {[info exists ::env(SAMPLE)] ? $::env(SAMPLE) : 12}]
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
-    string match hold* [$inst getName]
+    regexp {^(eco1_)?hold} [$inst getName]
 }
 
 proc driver_of {net} {

@@ -31,6 +31,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 [frozen]
 start = "build/dslash_tile/final/dslash_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_normalize.round_up_refused_q$_DFF_P_", "u_cfg.saturated_q$_SDFFE_PP0P_", "u_cfg.clear_saturated_seen_q$_DFF_P_",
+  "u_cfg.clear_saturated_q$_SDFF_PP0_", "eco1_*"]
+reason = "the four flops of STATUS.SATURATED are new sinks on existing clock leaves (their neighbours' leaves), and eco1_* are the ECO's gates and hold buffers, placed in free sites; no start cell moves, and fill comes back unchanged outside the gaps that the new cells take"
 
 # SCAN
 [[inserted]]

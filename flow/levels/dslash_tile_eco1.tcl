@@ -6,3 +6,4 @@
 source flow/levels/dslash_tile.tcl
 set lanes 4
 set base_level dslash_tile
+set layout_stage eco1
