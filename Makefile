@@ -265,3 +265,14 @@ endif
 ci-eco1: $(ECO1_SRC)/applied
 	cd $(ECO1_SRC) && python3 -m model.check
 	signoff run signoff/dslash_tile_eco1.toml --only lock,design,bench
+
+# VIEWS AGAINST RELEASE 1.2
+# The ECO level's LEF must keep every pin of the four-lane level's, and the
+# Liberty tables that moved are listed.
+.PHONY: compare-views
+compare-views:
+	$(MAKE) --no-print-directory LEVEL=dslash_tile views
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) views
+	python3 scripts/compare_views.py --lef build/dslash_tile/views/dslash_tile.lef $(ECO1)/views/dslash_tile.lef \
+	  $(foreach view,ss ff shift_ss shift_ff,--lib build/dslash_tile/views/dslash_tile_$(view).lib $(ECO1)/views/dslash_tile_$(view).lib) \
+	  | tee $(ECO1)/views/compare.txt
