@@ -222,3 +222,70 @@ check-bank-target-damaged:
 	@if grep -q "$(BANK_MESSAGE)" $(BANK_DAMAGED)/run.log; then \
 	  echo "check-bank-target-damaged: the assertion fails on the damaged copy: $$(grep -m 1 "$(BANK_MESSAGE)" $(BANK_DAMAGED)/run.log)"; \
 	else echo "check-bank-target-damaged: the damaged copy passed the assertion, see $(BANK_DAMAGED)/run.log"; exit 1; fi
+
+# ECO 1 BENCH
+# The ECO's bench and cases are the patched copies under the ECO's build
+# folder, and its runs are those of its design description. The same bench
+# copy is also built on release 1.2's RTL, where STATUS.SATURATED is
+# missing: that check passes only when some runs fail and every error they
+# report is on SATURATED.
+ECO1_BENCH_SRC := build/dslash_tile_eco1/src
+ECO1_SIM := build/eco1_sim
+ECO1_DESIGN := designs/dslash_tile_eco1.json
+ECO1_RUNS := $(shell python3 -c 'import json, sys; \
+  print(" ".join(entry.lstrip("+").replace(" +", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  $(ECO1_DESIGN))
+ECO1_SIM_RTL := $(addprefix $(ECO1_BENCH_SRC)/,$(SIM_RTL))
+ECO1_SIM_TB := $(addprefix $(ECO1_BENCH_SRC)/,$(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH))
+ECO1_SIM_DEFINE := -DDSLASH_LANES=4
+
+$(ECO1_SIM)/verilator/$(SIM_TOP): $(ECO1_BENCH_SRC)/applied
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(ECO1_SIM_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(ECO1_SIM_RTL) $(ECO1_SIM_TB) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+$(ECO1_SIM)/unpatched/$(SIM_TOP): $(ECO1_BENCH_SRC)/applied $(SIM_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(ECO1_SIM_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_RTL) $(ECO1_SIM_TB) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: eco1-bench eco1-sim eco1-bench-unpatched
+eco1-bench: SIM_SELECTED := $(ECO1_RUNS)
+eco1-bench: $(ECO1_SIM)/verilator/$(SIM_TOP)
+	@echo "ECO 1, runs of $(ECO1_DESIGN)"
+	$(call run_bench,$(ECO1_SIM)/verilator,$(ECO1_SIM)/verilator/$(SIM_TOP))
+
+eco1-sim: SIM_SELECTED := $(ECO1_RUNS)
+eco1-sim: $(ECO1_BENCH_SRC)/applied
+	$(call run_bench,$(ECO1_SIM)/poppy,$(POPPY) sim $(POPPY_FLAGS) $(ECO1_SIM_DEFINE) --cache $(ECO1_SIM)/poppy/cache \
+	  --top $(SIM_TOP) $(ECO1_SIM_RTL) $(ECO1_SIM_TB))
+
+eco1-bench-unpatched: $(ECO1_SIM)/unpatched/$(SIM_TOP)
+	@failed=0; other=0; \
+	for run in $(ECO1_RUNS); do \
+	  plusargs="$$(echo "+$$run" | sed 's/,/ +/g')"; \
+	  log=$(ECO1_SIM)/unpatched/run.$$run.log; \
+	  $(ECO1_SIM)/unpatched/$(SIM_TOP) $$plusargs $(SIM_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v -E '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL  $$run: $$(sed -n 's/^errors: //p' $$log) errors, first: $$(grep -m 1 -E '^ERROR|%Error' $$log)"; \
+	    if grep -E '^ERROR|%Error|%Fatal' $$log | grep -q -v 'STATUS.SATURATED'; then other=1; fi; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ] && [ $$other -eq 0 ]; then \
+	  echo "PASS  eco1-bench-unpatched: $$failed runs fail on release 1.2's RTL, every error on STATUS.SATURATED"; \
+	else \
+	  echo "FAIL  eco1-bench-unpatched: $$failed runs failed, errors other than STATUS.SATURATED: $$other"; exit 1; \
+	fi
+
+# The four-state check of the ECO level, on the patched copies
+.PHONY: eco1-xcheck
+eco1-xcheck: $(ECO1_BENCH_SRC)/applied
+	@mkdir -p $(ECO1_SIM)/xcheck
+	$(POPPY) sim $(POPPY_FLAGS) $(ECO1_SIM_DEFINE) --top $(SIM_TOP) $(ECO1_SIM_RTL) $(ECO1_SIM_TB) +test=xcheck $(SIM_PERIOD) \
+	  > $(ECO1_SIM)/xcheck/xcheck.log 2>&1 || true
+	@grep -E "^ERROR" $(ECO1_SIM)/xcheck/xcheck.log | head -n 5 || true
+	@test "$$(tail -n 1 $(ECO1_SIM)/xcheck/xcheck.log)" = "BENCH PASS" && echo "PASS  xcheck, ECO 1" || \
+	  { echo "FAIL  xcheck, ECO 1, see $(ECO1_SIM)/xcheck/xcheck.log"; exit 1; }
