@@ -125,7 +125,7 @@ signoff: final views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: backend-checks xcheck check-floorplan equivalence
+own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,xcheck) check-floorplan equivalence
 
 signoff-levels:
 	status=0; \

@@ -60,7 +60,7 @@
       "+test=fullscale",
       "+test=boundary",
       "+test=roundup",
-      "+test=twostreams",
+      "+test=saturation",
       "+test=reset",
       "+test=cfgreset",
       "+test=regs"

@@ -416,3 +416,37 @@ clock tree             4.66
 Leakage is 0.89 mW of the total. The derivative spends 9% more power than
 the four-lane block on the same workload and finishes it in 18% less
 time.
+
+ECO 1
+-----
+
+The block with ECO 1, ``dslash_tile_eco1``, is ``dslash_tile`` with STATUS
+bit 2, SATURATED (see the interface note). It is made on release 1.2's
+routed database and replaces ``dslash_tile`` in a four-lane slot without
+any change at the top. ``make LEVEL=dslash_tile_eco1 views`` writes its
+views into ``build/dslash_tile_eco1/views/``, and ``make compare-views``
+compares them with the four-lane block's (output in
+``build/dslash_tile_eco1/views/compare.txt``). The figures below are from
+run 27.
+
+- The LEF keeps every one of the 326 pins in name, direction, layer and
+  shape, and the outline. Only the obstructions under the rerouted nets
+  differ (20,015 rectangles before, 19,980 after).
+- Software reads bit 2 of STATUS (0x08) and clears it by writing 1 there.
+  The bit reads 0 in release 1.2 and at five lanes.
+- Of the 1,192 tables of the functional SS model, 108 moved by more than
+  0.5 ps, and 94 of the FF model's. The largest are the setup arcs of
+  ``cfg_araddr`` at ``cfg_clk`` (up to +54 ps at SS, +24 ps at FF) and the
+  minimum period of ``cfg_clk`` (+55 ps at SS), since the read of bit 2
+  runs through the new decode of the STATUS address and its hold cells.
+  The port budget of ``cfg_araddr`` (1.0 ns of the 2.0 ns ``cfg_clk``
+  period) still holds, and sign-off times it at both corners. The shift
+  models move the same way.
+- The clock-port budget stays as release 1.2 publishes: ``cfg_clk`` may
+  reach the block up to 58 ps later and 35 ps earlier than ``clk`` at FF
+  (59.0 and 36.0 ps measured by ``make clock-budget``).
+- Four chains change length: chain 0 gains two flops (1,332), and chains
+  2 and 7 one each (1,331 and 1,330). Chains 2 and 7 therefore change
+  their inversion. The ``cfg_clk`` flop of ECO 1 stands in chain 2's tail
+  behind the lockup latch. ``build/dslash_tile_eco1/eco1_edit/chains.txt``
+  lists each chain in order.
