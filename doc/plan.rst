@@ -740,9 +740,12 @@ Frozen
    - the clock tree, whose cells, places and sinks set the published
      latency and clock-port skew.
 
-   Its except list names the new flops (new sinks of the tree), the new
-   cells (``eco1_*``) and the fill cells that the new cells displaced, with
-   their reasons.
+   Its except list names the four new flops, which are new sinks of the
+   tree. The other new cells (``eco1_*``) and the fill cells in the gaps
+   that they take change no kept item, since no start cell moves and fill
+   is not compared. Sign-off fails an except name that matches no change,
+   so they are not listed. The figure of cells added counts the new cells,
+   and the run record gives the fill that changed.
 
 Targets
    ===========================================  ==========================================

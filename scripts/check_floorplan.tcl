@@ -201,16 +201,14 @@ foreach term [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
-                incr high_signals
-            }
+# Routed signal wires (the ECO level's final DEF) are read from the DEF's
+# NETS section, since the database's wires give no shapes to a script.
+set def_text [read [set def_file [open $::env(DEF_FILE)]]]
+close $def_file
+if {[regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $def_text -> nets_text]} {
+    foreach {segment level} [regexp -all -inline {(?:ROUTED|NEW) M([0-9]+)} $nets_text] {
+        if {$level > $top_signal_layer} {
+            incr high_signals
         }
     }
 }
@@ -258,9 +256,10 @@ proc buffered_from {net} {
 set plain_flops 0
 set loose_enables 0
 set scan_flops 0
+# A finished layout also holds the chains' lockup latches (scan_lockup_*).
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DH|DL|ASYNC)} $name]} {
+    if {[regexp {^(DFF|DH|DL|ASYNC)} $name] && ![string match scan_lockup_* [$inst getName]]} {
         incr plain_flops
     }
     if {[regexp {^SDF} $name]} {

@@ -32,8 +32,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 start = "build/dslash_tile/final/dslash_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_normalize.round_up_refused_q$_DFF_P_", "u_cfg.saturated_q$_SDFFE_PP0P_", "u_cfg.clear_saturated_seen_q$_DFF_P_",
-  "u_cfg.clear_saturated_q$_SDFF_PP0_", "eco1_*"]
-reason = "the four flops of STATUS.SATURATED are new sinks on existing clock leaves (their neighbours' leaves), and eco1_* are the ECO's gates and hold buffers, placed in free sites; no start cell moves, and fill comes back unchanged outside the gaps that the new cells take"
+  "u_cfg.clear_saturated_q$_SDFF_PP0_"]
+reason = "the four flops of STATUS.SATURATED are new sinks on existing clock leaves, their neighbours' leaves; the other new cells (eco1_*) and the fill that they displaced (134 fill cells taken out, 17 changed, 142 new in their gaps) change no kept item, since no start cell moves and fill is not compared, so they are not listed"
 
 # SCAN
 [[inserted]]

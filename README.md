@@ -16,7 +16,11 @@ sources and scripts:
 
 Release 1.2 lays both out again with far fewer hold buffers. Their
 synthesized netlists are unchanged; the RTL gained one simulation
-assertion.
+assertion. Release 1.3 adds a third level, `dslash_tile_eco1`: the
+four-lane block with ECO 1, a saturation flag in STATUS, made as a
+functional ECO on release 1.2's routed database (specification, "ECO 1:
+saturation flag"). The frozen sources of `dslash_tile` are unchanged, and
+the ECO's RTL, model and bench changes are patches in [eco/](eco/).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the notes for chip
