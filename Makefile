@@ -255,6 +255,11 @@ $(BUILD)/eco1/inputs.sha256: flow/eco1_repair.tcl flow/port_skew.tcl tools/cts.m
 $(BUILD)/eco1/dslash_tile.odb: $(BUILD)/eco1/inputs.sha256
 	$(call run_stage,eco1_repair)
 	@grep -E "^eco1: " $(@D)/eco1_repair.log
+
+# The patched RTL's synthesis is the reference of sign-off's equivalence
+# check and gives the proof its hints, but no ECO stage reads it.
+signoff: $(BUILD)/synth/dslash_tile.v $(ECO1_SRC)/applied
+$(BUILD)/equivalence/inputs.sha256: $(BUILD)/synth/dslash_tile.v
 endif
 
 # ECO CHECKS IN CI

@@ -1,6 +1,68 @@
 YENISEI-DSLASH tile releases
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``dslash_tile_eco1``, the four-lane block with ECO 1:
+STATUS bit 2, SATURATED, set by a result with a clamped mantissa and
+cleared by writing 1 there. It is a functional ECO on release 1.2's routed
+four-lane database. ``dslash_tile`` and ``dslash_tile_l5`` are release
+1.2's, rebuilt unchanged from the same sources.
+
+Contents
+~~~~~~~~
+
+- The specification's section "ECO 1: saturation flag" (event, cone,
+  layout method, frozen list, targets), the interface note's bit 2 with its
+  setting edge and six new rows of requests that meet, and review findings
+  E1 to E3.
+- ``eco/``: the RTL patch (four flops and the cone from the rounding
+  stage's registers), the model patch (a flag for each result, the flags of
+  every case and a saturation case) and the bench patch (bit 2 checked on
+  every STATUS read, a directed test for each new row). make applies them
+  to copies and stops on any that does not apply exactly.
+- ``flow/eco1.tcl`` and ``flow/eco1_repair.tcl``: the ECO on the routed
+  database, found by query, with new flops on their neighbours' clock leaves
+  and scan chains, and hold mended on every end below the flow's margin.
+- ``signoff/dslash_tile_eco1.toml`` with the four-lane limits and a
+  ``[frozen]`` table, ``make compare-views`` for the views against release
+  1.2's, and the ECO level in ``make signoff-levels`` and CI.
+
+Sign-off
+~~~~~~~~
+
+Run 28 signs off ``dslash_tile_eco1`` with SIGNOFF PASS in both modes at SS
+and FF and records its figures. Run 30 rebuilds all three levels from a
+clean checkout of the release commit.
+
+=================================  ========================  ========================
+figure (run 28)                    release 1.2, four lanes   ECO 1
+=================================  ========================  ========================
+placed cells                       52,308                    52,339 (31 added)
+start cells moved, removed         --                        none
+or resized
+cell area                          8,679.5 um2               8,683.4 um2
+setup slack, worst (SS, func)      +48.5 ps, TNS 0           +48.5 ps, TNS 0
+hold slack, worst (FF)             +5.7 ps                   +5.7 ps
+clock-port skew the top may leave  58 ps later, 35 ps        59.0 ps later, 36.0 ps
+(``cfg_clk`` against ``clk``)      earlier                   earlier
+power, workload at TT              71.46 mW                  71.47 mW
+scan chains                        1,329 and 1,330 flops     1,329 to 1,332 flops
+final netlist against the RTL      equivalent                equivalent (patched RTL)
+=================================  ========================  ========================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The change touches 52 existing nets, against the plan's 30: the OR of
+  the 24 overflow marks loads each of them.
+- Chains 2 and 7 change their inversion, and a top's scan patterns for
+  release 1.2 do not fit the ECO level.
+- Release 1.2's limitations hold for the ECO level (DRC by draws, SRAM
+  views typical only, random compare points, Liberty checked on ideal
+  clocks).
+
 Release 1.2
 -----------
 

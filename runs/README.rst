@@ -32,6 +32,10 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 23    dbdfecd             sign-off        +48.5     0        +1.8      0 (68)    0      8,660 cells
 24    542fe43             sign-off ×2     +48.5     0        +5.7      0 (68)    0      8,679 cells
 25    5c190c0             release 1.2     +48.5     0        +5.7      0 (68)    0      8,679 cells
+26    d9c9f91+            ECO stages ×3   +41.6 **  0        +10.1 **  --        --     --
+27    a4a6243             ECO bench       --        --       --        --        --     --
+28    ee915ec+            sign-off, ECO   +48.5     0        +5.7      --        0      8,683 cells
+29    ee915ec             DRC draws       --        --       --        --        0      --
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -54,8 +58,18 @@ the clock-port budget shrunk, 23 signs off the four-lane layout with the
 budget restored and raises the margin again, and 24 signs off both levels;
 its row gives the four-lane figures, and the five-lane ones are in its
 record. Run 25 is release 1.2: both levels rebuilt from a clean checkout
-and signed off with every figure equal to run 24's, and the release runs. A commit marked + is the
-working tree after it, with the change that the run's record describes.
+and signed off with every figure equal to run 24's, and the release runs.
+
+Runs 26 to 30 are ECO 1, the level ``dslash_tile_eco1``: 26 the three
+passes of the ECO stages on release 1.2's database, 27 the model and
+bench patches with the bench failing on release 1.2's RTL, 28 the ECO's
+sign-off and own checks, 29 DRC draws on the layouts of release 1.2 and of
+the ECO, and 30 release 1.3, all three levels rebuilt from a clean
+checkout. The ECO rows give the ECO level's figures; global routing is
+not run again by the ECO, so it has no overflow figure.
+
+A commit marked + is the working tree after it, with the change that the
+run's record describes.
 
 \* synthesis's own estimate of the layout, before any repair.
 \*\* the router's own extraction, best of the three attempts.

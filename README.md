@@ -35,6 +35,46 @@ input pins west, output pins east. The derivative's pictures are
 [doc/images/dslash_tile_l5_routed.png](doc/images/dslash_tile_l5_routed.png)
 and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
 
+## Release 1.3
+
+Release 1.3 adds the level `dslash_tile_eco1`: the four-lane block with ECO
+1, STATUS bit 2 (SATURATED), which a result sets when one of its mantissas
+was clamped at the exponent's ceiling ([doc/interface.rst](doc/interface.rst),
+"Registers", and the specification's "ECO 1: saturation flag"). It is made
+the way the statement of work describes an ECO:
+
+- `rtl/`, `tb/`, the constraints and the flow's scripts are release 1.2's,
+  so make rebuilds release 1.2's four-lane database unchanged (final DEF
+  sha256 fb5683c8e67c, run 24's), and `dslash_tile_l5` stays as released.
+- The RTL, model and bench changes are the patches in [eco/](eco/), which
+  make applies to copies in `build/dslash_tile_eco1/src` and stops on any
+  that needs fuzz or an offset. Synthesis of the patched RTL with the same
+  script is the reference netlist of the equivalence checks.
+- Two layout stages, `flow/eco1.tcl` and `flow/eco1_repair.tcl`, add the
+  cone to release 1.2's final database by query and mend hold (runs 26 and
+  28).
+- `signoff/dslash_tile_eco1.toml` signs it off with the four-lane block's
+  limits and a `[frozen]` table against release 1.2's final DEF.
+
+| ECO 1 target | bound | measured (run 28) | state |
+|---|---|---|---|
+| sign-off of `dslash_tile_eco1`, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `[frozen]` included, figures recorded | met |
+| final netlist against the patched RTL | proof | sign-off's equiv and rtl pass; own proof EQUIVALENT, certificate checked | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | kept | kept; the 4 new flops listed as new clock sinks | met |
+| cells added | 30 to 200 | 31 (22 gates, 4 scan flops, 5 hold cells) | met |
+| start cells moved, removed or resized | none | none | met |
+| existing nets touched | about 30 | 52 (24 of them the overflow marks); 96 nets rerouted | over |
+| clock-port budget at FF (`make clock-budget`) | 58 ps later, 35 ps earlier | 59.0 and 36.0 ps | met |
+| setup and hold, SS and FF, both modes | at least 0 | +48.5 ps (SS), +5.7 ps (FF), as release 1.2 | met |
+| scan shift through all eight chains | new lengths | 8 of 8; chains 0, 2 and 7 gain 2, 1 and 1 flops | met |
+| bench checks bit 2 of every STATUS read | every run | 12 runs pass; on release 1.2's RTL 2 runs fail, every error on SATURATED (run 27) | met |
+| time from the start database to the final GDS | none | 1 min 35 s, against about 4 min for the four-lane flow from synthesis (run 30) | -- |
+
+No figure of release 1.2 moved by more than 2 ps. The change touches more
+existing nets than the plan's 30, because the OR of the 24 overflow marks
+loads each of them. Release 1.3's commit and clean-checkout runs are in run
+30.
+
 ## Release 1.2
 
 Release 1.2 is commit 5c190c0. A clean checkout of it rebuilt both levels
@@ -91,6 +131,7 @@ every release 1.2 figure is from run 24, which run 25 rebuilt equal.
 | setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.5 ps (func, SS), TNS 0 | met |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.7 ps (FF) | met |
 | outline, fixed at RTL freeze | die at most 40,707 um2 | 164.592 x 247.320 um, 40,707 um2 | met |
+| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 162 of the 425 windows so far | met where judged |
 | port registers within 30 ps of the mean | SS and FF | own: -25.1 ps (SS), +16.9 ps (FF); sign-off: 23.0 ps | met |
 | static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.54% (3.8 mV, VDD), 0.49% VSS | met |
 | clock slew at registers (TT) | at most 60 ps | 38.3 ps | met |
@@ -119,7 +160,7 @@ commit 74db892. Figures are from run 24 unless the row names another run.
 |---|---|---|---|
 | sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals 3 of 3 (run 24); clean checkout, record equal, and release run (run 25) | met |
 | outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,501.7 um2, goal met | met |
-| DRC, kit's deck | no violation | none in run 24's draw, which judged 98 of the 486 windows | met where judged |
+| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 201 of the 486 windows so far | met where judged |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
 | placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value; the bank read is asserted within its 24 entries in every bench run | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
@@ -167,13 +208,11 @@ error shows only as a missing proof.
   is a simulation over the bench's inputs, not a proof for every input.
   For a damaged five-lane netlist the checker gives no counterexample, only
   no proof (run 15).
-- Sign-off's DRC judges a fifth of the die's windows in each run, and the
-  release 1.2 layouts are new. Run 24's draws judged 85 of
-  the 425 four-lane windows and 98 of the 486 five-lane ones, with no
-  violation, and the other windows are not judged by the kit's deck. Two
-  more four-lane draws were started and stopped before they ended, for
-  time, and are not counted. The draws of release 1.0 and 1.1 judged
-  other layouts.
+- Sign-off's DRC judges a fifth of the die's windows in each run. The
+  draws of run 29, still under way at this commit, had judged 162 of the
+  425 four-lane windows, 201 of the 486 five-lane ones and 129 of the ECO
+  level's 425, all with no violation. The other windows are not judged by
+  the kit's deck.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -199,6 +238,14 @@ error shows only as a missing proof.
 - Sign-off's extraction reads long wires 5 to 10% faster than the flow's,
   so the flow mends hold to 10 ps to keep a few ps at sign-off (runs 21
   and 23). Hold slack at FF is smaller than in release 1.1.
+- ECO 1 touches 52 existing nets, against the plan's 30, because the OR of
+  the 24 overflow marks loads each of them. No mutant of sign-off's draws
+  fell in the new logic; the 13 mutants made there by hand were all caught,
+  in scratch copies that are not kept (run 27).
+- The ECO stages time the edited layout on the extraction of its DEF, as
+  the final files do. An extraction made in the same session from the
+  database read some clock arrivals 6 ps apart from it (run 26), and which
+  of the two is nearer sign-off's was not traced.
 - The functional hold buffers left (836 at four lanes, 694 at five) sit
   mostly behind skew between clock-gate branches that the tree builder
   balances coarsely; a per-gate balance of the tree is not tried.
@@ -210,7 +257,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's check (`python3 -m model.check`), and for each level
-sign-off's lock, design, bench, coverage and mutant checks. At four lanes it
+sign-off's lock, design, bench, coverage and mutant checks. For the ECO
+level it applies the patches, runs the patched model's check and
+sign-off's lock, design and bench checks. At four lanes it
 adds the normalizer bench against fresh model vectors (`make unit`), a stream
 of 256 slices (`make long`), the four-state check of the control outputs
 after reset, synthesis and the flow through placement with its floorplan
@@ -247,8 +296,17 @@ placed netlist. `make
 check-views-damaged` shows each read-back of the views failing on a damaged
 copy, `make check-equivalence-damaged` shows the proof failing on a placed
 netlist with two registers swapped, and `make clock-budget` gives the skew
-the top may leave between the two clock ports. `make signoff-levels` signs
-off both levels in turn, and `make sim` runs the bench in the simulator.
+the top may leave between the two clock ports. `make
+LEVEL=dslash_tile_eco1` builds the ECO level: it brings the four-lane level
+up to date, applies the patches in `eco/` to copies, synthesizes the
+patched RTL, runs the two ECO stages on release 1.2's final database and
+writes the final files and views into `build/dslash_tile_eco1/`. `make
+LEVEL=dslash_tile_eco1 signoff` signs it off and runs its own checks, with
+the four-state check and the equivalence proof on the patched copies, and
+`make compare-views` compares its LEF and Liberty with the four-lane
+level's. `make eco1-bench-unpatched` shows the ECO bench failing on release
+1.2's RTL. `make signoff-levels` signs off all three levels in turn, and
+`make sim` runs the bench in the simulator.
 
 The project needs the sign-off command `signoff`, Python 3, OpenROAD and
 KLayout, and the synthesis, place-and-route, simulation and equivalence tools
