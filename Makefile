@@ -265,11 +265,14 @@ endif
 # ECO CHECKS IN CI
 # The patches apply, the patched model passes its own check with its cases
 # current, and sign-off's lock, design and bench checks pass at the ECO
-# level.
+# level. The model's check runs beside sign-off's, to keep CI within 20
+# minutes.
 .PHONY: ci-eco1
 ci-eco1: $(ECO1_SRC)/applied
-	cd $(ECO1_SRC) && python3 -m model.check
-	signoff run signoff/dslash_tile_eco1.toml --only lock,design,bench
+	cd $(ECO1_SRC) && { python3 -m model.check > model_check.log 2>&1 & model=$$!; \
+	  cd $(CURDIR) && signoff run signoff/dslash_tile_eco1.toml --only lock,design,bench; status=$$?; \
+	  wait $$model || { tail -5 $(ECO1_SRC)/model_check.log; exit 1; }; \
+	  tail -1 $(ECO1_SRC)/model_check.log; exit $$status; }
 
 # VIEWS AGAINST RELEASE 1.2
 # The ECO level's LEF must keep every pin of the four-lane level's, and the
