@@ -427,7 +427,7 @@ any change at the top. ``make LEVEL=dslash_tile_eco1 views`` writes its
 views into ``build/dslash_tile_eco1/views/``, and ``make compare-views``
 compares them with the four-lane block's (output in
 ``build/dslash_tile_eco1/views/compare.txt``). The figures below are from
-run 27.
+run 28.
 
 - The LEF keeps every one of the 326 pins in name, direction, layer and
   shape, and the outline. Only the obstructions under the rerouted nets

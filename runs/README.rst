@@ -35,7 +35,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 26    d9c9f91+            ECO stages ×3   +41.6 **  0        +10.1 **  --        --     --
 27    a4a6243             ECO bench       --        --       --        --        --     --
 28    ee915ec+            sign-off, ECO   +48.5     0        +5.7      --        0      8,683 cells
-29    ee915ec             DRC draws       --        --       --        --        0      --
+29    068fa31             DRC draws       --        --       --        --        0      --
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five

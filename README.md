@@ -66,9 +66,10 @@ the way the statement of work describes an ECO:
 | existing nets touched | about 30 | 52 (24 of them the overflow marks); 96 nets rerouted | over |
 | clock-port budget at FF (`make clock-budget`) | 58 ps later, 35 ps earlier | 59.0 and 36.0 ps | met |
 | setup and hold, SS and FF, both modes | at least 0 | +48.5 ps (SS), +5.7 ps (FF), as release 1.2 | met |
+| DRC, kit's deck | no violation | none in run 28's draw and run 29's, which judged 178 of the 425 windows, 11 of the 14 with new cells | met where judged |
 | scan shift through all eight chains | new lengths | 8 of 8; chains 0, 2 and 7 gain 2, 1 and 1 flops | met |
 | bench checks bit 2 of every STATUS read | every run | 12 runs pass; on release 1.2's RTL 2 runs fail, every error on SATURATED (run 27) | met |
-| time from the start database to the final GDS | none | 1 min 35 s, against about 4 min for the four-lane flow from synthesis (run 30) | -- |
+| time from the start database to the final GDS | none | 1 min 51 s, against 4 min 42 s for the four-lane flow from synthesis to GDS, on a clean checkout (run 30) | -- |
 
 No figure of release 1.2 moved by more than 2 ps. The change touches more
 existing nets than the plan's 30, because the OR of the 24 overflow marks
@@ -131,7 +132,7 @@ every release 1.2 figure is from run 24, which run 25 rebuilt equal.
 | setup, both modes and corners, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.5 ps (func, SS), TNS 0 | met |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | +5.7 ps (FF) | met |
 | outline, fixed at RTL freeze | die at most 40,707 um2 | 164.592 x 247.320 um, 40,707 um2 | met |
-| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 162 of the 425 windows so far | met where judged |
+| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 194 of the 425 windows | met where judged |
 | port registers within 30 ps of the mean | SS and FF | own: -25.1 ps (SS), +16.9 ps (FF); sign-off: 23.0 ps | met |
 | static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.54% (3.8 mV, VDD), 0.49% VSS | met |
 | clock slew at registers (TT) | at most 60 ps | 38.3 ps | met |
@@ -160,7 +161,7 @@ commit 74db892. Figures are from run 24 unless the row names another run.
 |---|---|---|---|
 | sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals 3 of 3 (run 24); clean checkout, record equal, and release run (run 25) | met |
 | outline, fixed at RTL freeze | die at most 45,502 um2 | 174.096 x 261.360 um, 45,501.7 um2, goal met | met |
-| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 201 of the 486 windows so far | met where judged |
+| DRC, kit's deck | no violation | none in release 1.2's release run and the draws of run 29, which judged 251 of the 486 windows | met where judged |
 | bit-exact against the model | every beat | 12 bench runs, RTL and both netlists; 9 more runs, 256-slice stream and normalizer vectors on the RTL | met |
 | placed netlist equal to the RTL | proof | proven equivalent, proof certificate checked, with an x of the RTL free to take any value; the bank read is asserted within its 24 entries in every bench run | met |
 | throughput | at most 264 lane-cycles a site | 263.9062 to 264.0000 (one to five slices, unrounded) | met |
@@ -209,10 +210,13 @@ error shows only as a missing proof.
   For a damaged five-lane netlist the checker gives no counterexample, only
   no proof (run 15).
 - Sign-off's DRC judges a fifth of the die's windows in each run. The
-  draws of run 29, still under way at this commit, had judged 162 of the
-  425 four-lane windows, 201 of the 486 five-lane ones and 129 of the ECO
-  level's 425, all with no violation. The other windows are not judged by
-  the kit's deck.
+  draws of run 29 judged 194 of the 425 four-lane windows, 251 of the 486
+  five-lane ones and 178 of the ECO level's 425, all with no violation. The
+  draws still added 13 to 20 windows each when they were stopped for the
+  release runs, so the stop rule of fewer than five was not reached. The
+  other windows, most of them over the SRAM macros or in rows of fill only,
+  are not judged by the kit's deck; 3 of the 14 windows that hold the ECO's
+  new cells are among them.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
