@@ -33,8 +33,10 @@ Sign-off
 ~~~~~~~~
 
 Run 28 signs off ``dslash_tile_eco1`` with SIGNOFF PASS in both modes at SS
-and FF and records its figures. Run 30 rebuilds all three levels from a
-clean checkout of the release commit.
+and FF and records its figures. Release 1.3 is commit 068fa31. Run 30
+rebuilt all three levels from a clean checkout of it, each with SIGNOFF
+PASS, its record equal and the own checks passed, and the ECO level's
+release run passed with 30 checks.
 
 =================================  ========================  ========================
 figure (run 28)                    release 1.2, four lanes   ECO 1

@@ -36,6 +36,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 27    a4a6243             ECO bench       --        --       --        --        --     --
 28    ee915ec+            sign-off, ECO   +48.5     0        +5.7      --        0      8,683 cells
 29    068fa31             DRC draws       --        --       --        --        0      --
+30    068fa31             release 1.3     +48.5     0        +5.7      --        0      8,683 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five

@@ -73,8 +73,13 @@ the way the statement of work describes an ECO:
 
 No figure of release 1.2 moved by more than 2 ps. The change touches more
 existing nets than the plan's 30, because the OR of the 24 overflow marks
-loads each of them. Release 1.3's commit and clean-checkout runs are in run
-30.
+loads each of them.
+
+Release 1.3 is commit 068fa31. A clean checkout of it rebuilt release 1.2's
+four-lane database byte for byte, made the ECO level's layout equal to run
+28's, and signed off all three levels with `make signoff-levels`: SIGNOFF
+PASS at each, every recorded figure equal and the own checks passed. `signoff
+run signoff/dslash_tile_eco1.toml --release` passed with 30 checks, the lock and the record among them (run 30).
 
 ## Release 1.2
 
@@ -274,8 +279,8 @@ stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
 five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
-`make early-levels` runs it at both levels. CI took 1,090 s on a fresh
-clone of 5c190c0 with an empty `HOME`, beside run 25's clean rebuild. `make check-port-assertions` shows the macro-port assertion
+`make early-levels` runs it at both levels. CI took 1,126 s on a fresh
+clone of fc68647 with an empty `HOME` (run 30). `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes, and `make
 check-bank-target-damaged` shows lane 4's bank assertion failing on a
 five-lane copy whose bank targets point past entry 23; CI runs both.
