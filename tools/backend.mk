@@ -1,7 +1,7 @@
 KLAYOUT := klayout -zz
 POPPY ?= poppy
 
-BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl scripts/corners.tcl
+BACKEND_COMMON := $(FLOW_COMMON) flow/parasitics.tcl flow/hold_repair.tcl scripts/corners.tcl
 
 include tools/cts.mk
 
@@ -215,9 +215,11 @@ clock-report: $(BUILD)/final/dslash_tile.def scripts/clock_report.tcl
 # slack of the paths between them.
 .PHONY: clock-budget
 clock-budget: $(BUILD)/final/dslash_tile.def scripts/clock_budget.tcl
+	rm -f $(BUILD)/final/clock_budget.txt
 	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef REPORT_FILE=$(BUILD)/final/clock_budget.txt \
-	  $(PNR) -log $(BUILD)/final/clock_budget.log scripts/clock_budget.tcl > /dev/null || { tail -5 $(BUILD)/final/clock_budget.log; exit 1; }
-	cat $(BUILD)/final/clock_budget.txt
+	  $(PNR) -log $(BUILD)/final/clock_budget.log scripts/clock_budget.tcl > /dev/null; \
+	  status=$$?; if [ -s $(BUILD)/final/clock_budget.txt ]; then cat $(BUILD)/final/clock_budget.txt; \
+	  else tail -5 $(BUILD)/final/clock_budget.log; status=1; fi; exit $$status
 
 cell-report: $(BUILD)/final/dslash_tile.def scripts/cell_report.tcl
 	DEF_FILE=$(BUILD)/final/dslash_tile.def REPORT_FILE=$(BUILD)/final/cell_report.txt \
@@ -234,7 +236,7 @@ hold-report: $(BUILD)/final/dslash_tile.def scripts/hold_origins.tcl
 	  status=$$?; sed -n '2,/^on scan hops/p' $(BUILD)/final/hold_origins.txt; grep -E "^(ok|FAIL) " $(BUILD)/final/hold_origins.txt; \
 	  exit $$status
 
-backend-checks: scan-shift clock-report cell-report hold-report
+backend-checks: scan-shift clock-report clock-budget cell-report hold-report
 
 .PHONY: clean-backend
 clean-backend:

@@ -63,7 +63,7 @@ $(BUILD)/scan/inputs.sha256: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/pdn/dslash_ti
 $(BUILD)/scan/dslash_tile.odb: $(BUILD)/scan/inputs.sha256
 	$(call run_stage,scan)
 
-$(BUILD)/place/inputs.sha256: flow/place.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BUILD)/scan/dslash_tile.odb FORCE
+$(BUILD)/place/inputs.sha256: flow/place.tcl flow/spares.tcl flow/setup_check.tcl flow/parasitics.tcl $(FLOW_COMMON) $(BUILD)/scan/dslash_tile.odb FORCE
 	$(write_stamp)
 $(BUILD)/place/dslash_tile.odb: $(BUILD)/place/inputs.sha256
 	$(call run_stage,place)
