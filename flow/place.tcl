@@ -31,6 +31,10 @@ if {[info exists lane4_box]} {
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# Placed and fixed between global and detailed placement (flow/spares.tcl).
+source flow/spares.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
@@ -40,11 +44,11 @@ optimize_mirroring
 
 # CHECKS
 # A stage fails on an illegal cell or macro, an unconstrained or unclocked
-# endpoint, or a cell that is not on both supply nets.
+# endpoint other than a tied spare's (flow/setup_check.tcl), or a cell that
+# is not on both supply nets.
 check_placement -verbose
-if {![check_setup -verbose]} {
-    error "constraints leave endpoints unconstrained or unclocked"
-}
+source flow/setup_check.tcl
+check_constraints
 check_power_grid -net VDD
 check_power_grid -net VSS
 set core [$block getCoreArea]

@@ -64,8 +64,12 @@ set chain_count 8
 # The chains as the stitch stage left them: each element's successor.
 set next_of {}
 set latch_clock_pin {}
+# Spare flops (spare_*) are on no chain.
 foreach inst [$restitch_block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDF* $master]} {
         dict set next_of [scan_source [$inst findITerm SI]] $inst
     } elseif {[string match DLL* $master]} {

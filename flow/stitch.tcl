@@ -70,8 +70,10 @@ proc clock_root {net} {
 
 set core_flops {}
 set config_flops {}
+# Spare flops (spare_*) sit on no chain and no clock until an ECO takes
+# one.
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]

@@ -7,12 +7,14 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
 # The level's settings give the planned cells, and SLVT is allowed on at
-# most 28% of them. Taps, fillers and decaps are no cells here.
+# most 28% of them. Taps, fillers and decaps are no cells here; spare
+# cells are, and are also counted apart.
 source flow/level.tcl
 set planned $planned_cells
 set slvt_limit 0.28
 
 set cells 0
+set spares 0
 set slvt 0
 set flops 0
 set buffers 0
@@ -23,6 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    }
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt
     }
@@ -38,7 +43,8 @@ set share [expr {double($slvt) / $cells}]
 set report [open $::env(REPORT_FILE) w]
 foreach line [list \
     [format "placed cells %d, %+.1f%% against the planned %d" $cells [expr {100.0 * ($cells - $planned) / $planned}] $planned] \
-    [format "flops %d, buffers %d" $flops $buffers] \
+    [format "spare cells %d, placed cells without them %d" $spares [expr {$cells - $spares}]] \
+    [format "flops %d, buffers %d, spares included" $flops $buffers] \
     [format "SLVT cells %d, %.1f%% of all, limit %.0f%%: %s" $slvt [expr {100 * $share}] [expr {100 * $slvt_limit}] \
         [expr {$share <= $slvt_limit ? "ok" : "FAIL"}]]] {
     puts $line

@@ -48,10 +48,14 @@ set logic_cells 0
 set slvt_cells 0
 # Fill and decaps of a finished layout (the ECO level's) are not cells of
 # the floorplan.
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
     }
     set box [microns [$inst getBBox]]
     set area [expr {$area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
@@ -257,8 +261,12 @@ set plain_flops 0
 set loose_enables 0
 set scan_flops 0
 # A finished layout also holds the chains' lockup latches (scan_lockup_*).
+# Spare flops are counted apart, under SPARE CELLS.
 foreach inst $cells {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[regexp {^(DFF|DH|DL|ASYNC)} $name] && ![string match scan_lockup_* [$inst getName]]} {
         incr plain_flops
     }
@@ -302,6 +310,148 @@ if {[info exists lane4_box]} {
     }
     judge [expr {$members > 0 && $outside == 0}] \
         "lane 4: $outside of $members cells outside the box $lane4_box"
+}
+
+# SPARE CELLS
+# The groups that the level's grid and south band give, each of the
+# thirteen cells of the specification's group; every input of a group on
+# its tie-low cell, every other output open, no spare on a chain or a
+# clock net; and no logic cell farther than 20 um from a group, in a
+# straight line between centres. With SPARE_LIST, the cells placed by the
+# place stage (its spares.txt) must all stand with the same master, place
+# and orientation.
+set spare_kinds {
+    flop0 SDFHx1_ASAP7_75t_L inv0 INVx1_ASAP7_75t_L nand0 NAND2x1_ASAP7_75t_L nor0 NOR2x1_ASAP7_75t_L
+    aoi AOI21x1_ASAP7_75t_L xor XOR2x1_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+    oai OAI21x1_ASAP7_75t_L nor1 NOR2x1_ASAP7_75t_L nand1 NAND2x1_ASAP7_75t_L inv1 INVx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+}
+set spare_distance_limit 20.0
+set expected_groups [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1] + $spare_south}]
+set groups {}
+set misnamed 0
+foreach inst $spares {
+    if {[regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] && [dict exists $spare_kinds $kind]
+        && [dict get $spare_kinds $kind] eq [[$inst getMaster] getName]} {
+        dict set groups $group $kind $inst
+    } else {
+        incr misnamed
+    }
+}
+set incomplete 0
+dict for {group members} $groups {
+    if {[dict size $members] != [dict size $spare_kinds]} {
+        incr incomplete
+    }
+}
+judge [expr {[dict size $groups] == $expected_groups && $incomplete == 0 && $misnamed == 0}] \
+    "spare groups [dict size $groups], expected $expected_groups ([join $spare_grid { x }] + $spare_south); [llength $spares] spare cells, $incomplete groups incomplete, $misnamed spare cells of no group"
+
+set untied 0
+set loaded_outputs 0
+set on_chain_or_clock 0
+dict for {group members} $groups {
+    if {![dict exists $members tie]} {
+        continue
+    }
+    set tie_net [[[dict get $members tie] findITerm L] getNet]
+    foreach {kind inst} $members {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                incr on_chain_or_clock
+            }
+            if {[$iterm isInputSignal]} {
+                if {$tie_net eq "NULL" || $net ne $tie_net} {
+                    incr untied
+                }
+            } elseif {$kind ne "tie" && $net ne "NULL"
+                    && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                incr loaded_outputs
+                if {[string match flop* $kind]} {
+                    incr on_chain_or_clock
+                }
+            }
+        }
+    }
+    if {$tie_net ne "NULL"} {
+        foreach iterm [$tie_net getITerms] {
+            if {![string match "spare_${group}_*" [[$iterm getInst] getName]]} {
+                incr untied
+            }
+        }
+    }
+}
+judge [expr {$untied == 0}] "$untied spare inputs not on their group's tie cell, or tie loads outside the group"
+judge [expr {$loaded_outputs == 0}] "$loaded_outputs spare outputs with a load"
+judge [expr {$on_chain_or_clock == 0}] "$on_chain_or_clock spare pins on a chain or a clock net"
+
+# Distances on a bucket grid of group centres
+set centres {}
+dict for {group members} $groups {
+    set xs {}
+    set ys {}
+    foreach {kind inst} $members {
+        lassign [microns [$inst getBBox]] x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+set largest 0.0
+set farthest ""
+if {[llength $centres]} {
+    foreach inst $cells {
+        set name [$inst getName]
+        if {[string match spare_* $name] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        lassign [microns [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $largest} {
+            set largest $nearest
+            set farthest $name
+        }
+    }
+}
+judge [expr {[llength $centres] > 0 && $largest <= $spare_distance_limit}] \
+    [format "largest distance from a logic cell to a spare group %.1f um (%s), limit %.0f um" \
+        $largest $farthest $spare_distance_limit]
+
+if {[info exists ::env(SPARE_LIST)]} {
+    set changed {}
+    set listed 0
+    set list_file [open $::env(SPARE_LIST)]
+    foreach line [split [read $list_file] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        incr listed
+        lassign $line name master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name removed"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            lappend changed "$name resized"
+        } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            lappend changed "$name moved"
+        }
+    }
+    close $list_file
+    judge [expr {$listed > 0 && $listed == [llength $spares] && [llength $changed] == 0}] \
+        "spare cells against the place stage's list: $listed listed, [llength $spares] here, [llength $changed] removed, moved or resized [lrange $changed 0 3]"
 }
 
 puts "$failures failed"

@@ -21,6 +21,8 @@
 #   scan hop, from a port    scan inputs only, driven from a scan_in buffer
 #   clk/cfg_clk crossing     launch and capture on different clocks
 #   functional, UNIT         data, enable and SRAM pins, by the capture's unit
+#   output port              a gate whose worst min path ends at an output
+#                            port (the chains' ends at scan_out)
 #   mixed                    scan and functional pins behind one buffer
 # The script fails on a buffer that fits none of these.
 set platform $::env(PLATFORM_DIR)
@@ -251,7 +253,9 @@ foreach inst [$block getInsts] {
                 error "no min path through $name"
             }
             set end [[[lindex $ends 0] path] pin]
-            if {[string match fakeram* [get_property [get_property $end instance] ref_name]]} {
+            if {[llength [get_ports -quiet [get_full_name $end]]]} {
+                set kind "output port"
+            } elseif {[string match fakeram* [get_property [get_property $end instance] ref_name]]} {
                 set kind "functional, SRAM inputs"
                 dict set macro_inputs $name 1
             } else {
@@ -378,7 +382,7 @@ foreach {label count} {"register to register" 12 "input port to register" 5 "reg
 # The worst hold end among all scan inputs at FF, buffered or not.
 set scan_inputs {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend scan_inputs [string map {\\ {}} [$inst getName]]/SI
     }
 }

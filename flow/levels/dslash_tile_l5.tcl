@@ -18,6 +18,19 @@ set spine 25.0
 set lane4_cells {u_array.g_lane4.u_lane.*}
 set lane4_box {122.0 90.0 172.0 140.0}
 
+# SPARE CELLS
+# Columns and rows of the spare groups' grid, and the south band's extra
+# groups ("Spare cells" in the specification). Six columns on this 174.1 um
+# core would stand 29.0 um apart, over the 28.3 um that the distance rule
+# allows, so the grid has seven: 24.87 x 26.14 um.
+set spare_grid {7 10}
+set spare_south 4
+
+# CLOCK-PORT BUDGET
+# How much later and earlier than clk the cfg_clk port may arrive at FF,
+# as the integration notes publish: 56 and 39 ps
+set clock_budget {56 39}
+
 # REPORTS
 # Hold buffers on scan hops in the routed block: a fifth of the
 # 9,481 in release 1.1 (run 14)

@@ -1,0 +1,81 @@
+"""Copy of a DEF with one spare group taken out: its cells and its tie
+net. The floorplan check must fail on it (largest distance to a group).
+The group taken out is the one nearest to the most other cells, by their
+placed origins.
+
+    python3 scripts/damage_spares.py IN.def OUT.def
+"""
+import re
+import sys
+
+
+def strip_section(lines, section, drop):
+    """Drop the entries of a DEF section whose first line drop() accepts,
+    and correct the section's count."""
+    out = []
+    inside = False
+    skipping = False
+    removed = 0
+    head_at = None
+    for line in lines:
+        if re.match(rf"^{section} \d+ ;", line):
+            inside = True
+            head_at = len(out)
+            out.append(line)
+            continue
+        if inside and line.startswith(f"END {section}"):
+            inside = False
+        if inside:
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                skipping = drop(stripped)
+                if skipping:
+                    removed += 1
+            if skipping:
+                if stripped.endswith(";"):
+                    skipping = False
+                continue
+        out.append(line)
+    if head_at is None:
+        sys.exit(f"no {section} section")
+    count = int(out[head_at].split()[1])
+    out[head_at] = f"{section} {count - removed} ;\n"
+    return out, removed
+
+
+def busiest_group(lines):
+    """The spare group that is nearest to the most non-spare cells."""
+    places = re.findall(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", "".join(lines), re.M)
+    groups = {}
+    for name, master, x, y in places:
+        found = re.match(r"spare_(\d+)_", name)
+        if found:
+            groups.setdefault(found.group(1), []).append((int(x), int(y)))
+    if not groups:
+        sys.exit("no spare groups in the DEF")
+    centres = {group: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+               for group, points in groups.items()}
+    served = dict.fromkeys(centres, 0)
+    for name, master, x, y in places:
+        if name.startswith("spare_") or re.match(r"(TAPCELL|FILLER|DECAP|fakeram)", master):
+            continue
+        x, y = int(x), int(y)
+        nearest = min(centres, key=lambda group: (centres[group][0] - x) ** 2 + (centres[group][1] - y) ** 2)
+        served[nearest] += 1
+    return max(served, key=lambda group: (served[group], -int(group)))
+
+
+def main():
+    source, target = sys.argv[1], sys.argv[2]
+    lines = open(source).readlines()
+    group = busiest_group(lines)
+    prefix = f"- spare_{group}_"
+    lines, cells = strip_section(lines, "COMPONENTS", lambda entry: entry.startswith(prefix))
+    lines, nets = strip_section(lines, "NETS", lambda entry: entry.split()[1] == f"spare_{group}_low")
+    if cells != 13 or nets != 1:
+        sys.exit(f"group {group}: {cells} cells and {nets} tie nets found, not 13 and 1")
+    open(target, "w").writelines(lines)
+    print(f"spare group {group} taken out: {cells} cells and its tie net")
+
+
+main()
