@@ -3,6 +3,7 @@ source scripts/corners.tcl
 read_db $build/stitch/dslash_tile.odb
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
+source flow/hold_repair.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 set block [ord::get_db_block]
@@ -73,8 +74,8 @@ foreach net [$block getNets] {
 }
 puts "trunk nets with double width and spacing: $trunks"
 
-# Each macro takes the nearest net of the ungated clk tree that drives
-# registers or clock gates, so it is clocked with them.
+# The nets of the ungated clk tree that drive registers or clock gates,
+# reached from the port through buffers alone.
 proc clock_tree_nets {} {
     set found {}
     set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -86,7 +87,7 @@ proc clock_tree_nets {} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             } else {
                 set feeds 1
@@ -100,85 +101,24 @@ proc clock_tree_nets {} {
 }
 
 # MACRO CLOCKS
-# Each macro gets a clock buffer of its own beside its clock pin. The
-# macros need 50 ps of hold on every input, and a macro clocked after the
-# registers that feed it needs that much more, which hold repair would
-# pay in buffers. Their setup has over 200 ps to spare both ways, so the
-# buffer takes the net of the ungated clk tree that brings the pin about
-# 45 ps ahead of the registers' mean arrival at SS.
+# Each macro's clock pin joins the leaf net whose driver is nearest. Its
+# own clock buffer, aimed 45 ps ahead of the registers, missed that aim at
+# FF by up to 52 ps even when tried on every tree net, and put 867 hold
+# buffers at SRAM inputs against 99 without it (run 31).
 source scripts/clock_report.tcl
 set_propagated_clock [all_clocks]
-set macro_lead 45.0
-
-proc clk_arrival {iterm} {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    with_output_to_variable text [list report_arrival -scene ss -digits 3 [get_pins [string map {\\ {}} $name]]]
-    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no clk arrival at $name"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-proc nearest_net {iterm nets} {
-    set best ""
-    foreach net $nets {
-        set length [distance $iterm [driver_of $net]]
-        if {$best eq "" || $length < $best_length} {
-            set best $net
-            set best_length $length
-        }
-    }
-    return $best
-}
-
 set tree_nets [clock_tree_nets]
-set macro_buffers {}
 foreach pin $macro_clocks {
-    set macro [$pin getInst]
-    set box [$macro getBBox]
-    lassign [$pin getAvgXY] - x y
-    set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3 * $dbu : [$box xMax] + $dbu}]
-    set name "clkbuf_macro_[string map {. _} [$macro getName]]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    [$buffer findITerm A] connect [nearest_net [$buffer findITerm A] $tree_nets]
-    lappend macro_buffers $pin $buffer
-}
-estimate_parasitics -placement
-set target [expr {[mean [dict values [register_arrivals clk ss]]] - $macro_lead}]
-set candidates {}
-foreach net $tree_nets {
-    set driver [driver_of $net]
-    lappend candidates [list $net $driver [clk_arrival $driver]]
-}
-foreach {pin buffer} $macro_buffers {
-    # The buffer's own delay and wire, from the first net.
-    set input [$buffer findITerm A]
-    set first [$input getNet]
-    set first_driver [driver_of $first]
-    set own [expr {[clk_arrival $pin] - [clk_arrival $first_driver] - 0.15 * [distance $input $first_driver] / double($dbu)}]
-    set best $first
-    set best_gap ""
-    foreach candidate $candidates {
-        lassign $candidate net driver at
-        set gap [expr {abs($at + 0.15 * [distance $input $driver] / double($dbu) + $own - $target)}]
-        if {$best_gap eq "" || $gap < $best_gap} {
-            set best $net
-            set best_gap $gap
+    set nearest ""
+    foreach net $tree_nets {
+        set length [distance $pin [driver_of $net]]
+        if {$nearest eq "" || $length < $nearest_length} {
+            set nearest $net
+            set nearest_length $length
         }
     }
-    $input disconnect
-    $input connect $best
-}
-estimate_parasitics -placement
-foreach {pin buffer} $macro_buffers {
-    puts [format "%s clock buffer on %s, arrival %.1f ps at SS against %.1f aimed" [[$pin getInst] getName] \
-        [[[$buffer findITerm A] getNet] getName] [clk_arrival $pin] $target]
+    $pin connect $nearest
+    puts "[[$pin getInst] getName] clock pin on [$nearest getName]"
 }
 
 # CFG_CLK BALANCE
@@ -316,13 +256,7 @@ repair_design
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0
-# Hold repair may use the kit's hold cells (HB*xp67), which the library
-# list bars with the other weak cells: one of them stands for two or three
-# of the smallest buffers. HOLD_REPAIR_ARGS holds the repair's own options,
-# which keep it from padding ends that meet the margin: that padding had
-# put 583 buffers on 4 failing ends in one ECO round.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 {*}$hold_repair_args
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

@@ -6,6 +6,7 @@ read_sdc constraints/func.sdc
 source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
+source flow/hold_repair.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
 file mkdir $build/eco
 
@@ -62,13 +63,7 @@ if {$setup_miss || $hold_miss || $slew_misses} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
-    # Hold repair may use the kit's hold cells (HB*xp67), which the library
-    # list bars with the other weak cells: one of them stands for two or
-    # three of the smallest buffers. HOLD_REPAIR_ARGS holds the repair's own
-    # options, which keep it from padding ends that meet the margin: that
-    # padding had put 583 buffers on 4 failing ends in one ECO round.
-    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+    repair_hold $hold_margin
 
     set locked {}
     foreach inst [$block getInsts] {

@@ -3,13 +3,12 @@ source scripts/corners.tcl
 read_db $build/eco1_edit/dslash_tile.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source flow/port_skew.tcl
-# Release 1.2 publishes that cfg_clk may arrive up to 58 ps after clk at FF.
 # The new clk-to-cfg_clk path (SATURATED into the read data) is repaired
-# to that with sign-off's 8 ps on top, less the 10 ps margin below.
-set_clock_uncertainty -hold 56 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# to the published clock-port budget, as every crossing path is.
+source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
+source flow/hold_repair.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 set block [ord::get_db_block]
@@ -61,8 +60,7 @@ if {$setup_miss || $hold_miss} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
-    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+    repair_hold $hold_margin
 
     set locked {}
     foreach inst [$block getInsts] {

@@ -6,6 +6,7 @@ read_sdc constraints/func.sdc
 source flow/port_skew.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
+source flow/hold_repair.tcl
 file mkdir $build/route
 
 # LAYERS
@@ -25,13 +26,7 @@ report_worst_slack -min -digits 1 >> $build/route/global_route.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-# Hold repair may use the kit's hold cells (HB*xp67), which the library
-# list bars with the other weak cells: one of them stands for two or three
-# of the smallest buffers. HOLD_REPAIR_ARGS holds the repair's own options,
-# which keep it from padding ends that meet the margin: that padding had
-# put 583 buffers on 4 failing ends in one ECO round.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 {*}$hold_repair_args
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -1,5 +1,7 @@
 # Worst slack of the paths between clk and cfg_clk at each corner, which
-# bounds the skew that the top may leave between the two clock ports.
+# bounds the skew that the top may leave between the two clock ports. At
+# FF the hold slack from clk to cfg_clk must reach the level's published
+# later bound, and that from cfg_clk to clk its earlier bound.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -24,13 +26,31 @@ proc worst {corner side from to} {
     error "no path from $from to $to at $corner ($side)"
 }
 
+source flow/level.tcl
+lassign $clock_budget budget_later budget_earlier
 set report [open $::env(REPORT_FILE) w]
+set failed 0
 foreach corner {ss ff} {
     foreach {from to} {clk cfg_clk cfg_clk clk} {
+        set hold [worst $corner min $from $to]
         set line [format "%-2s %-7s to %-7s setup %7.1f ps  hold %7.1f ps" $corner $from $to \
-            [worst $corner max $from $to] [worst $corner min $from $to]]
+            [worst $corner max $from $to] $hold]
         puts $line
         puts $report $line
+        set hold_at_ff($from) $hold
+    }
+}
+foreach {from bound text} [list clk $budget_later later cfg_clk $budget_earlier earlier] {
+    set ok [expr {$hold_at_ff($from) >= $bound}]
+    set line [format "%-4s cfg_clk may arrive %.1f ps %s than clk at FF, published %d ps" \
+        [expr {$ok ? "ok" : "FAIL"}] $hold_at_ff($from) $text $bound]
+    puts $line
+    puts $report $line
+    if {!$ok} {
+        set failed 1
     }
 }
 close $report
+if {$failed} {
+    exit 1
+}

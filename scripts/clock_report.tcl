@@ -144,6 +144,23 @@ foreach line $lines {
     puts $line
     puts $report $line
 }
+
+# MACROS
+# Each SRAM's clock arrival, and how far ahead of the registers' mean
+# arrival it comes (negative: after it).
+foreach corner {ss ff} {
+    set average [mean [dict values [register_arrivals clk $corner]]]
+    foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $inst/clk]]
+        if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            error "no clk arrival at $inst/clk"
+        }
+        set at [expr {($early + $late) / 2.0}]
+        set line [format "%-3s macro %-22s clock %6.1f  %+6.1f ahead of the registers' mean" $corner $inst $at [expr {$average - $at}]]
+        puts $line
+        puts $report $line
+    }
+}
 close $report
 
 # A port register beyond 30 ps of its clock's mean fails the check.
