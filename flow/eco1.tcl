@@ -58,7 +58,10 @@ proc expect_master {inst pattern what} {
     }
 }
 
-# Hold and repair buffers may stand between the gates.
+# Hold cells and repair buffers may stand on any short path of a new
+# layout, so every driver is found through them: gate_driver gives the
+# first cell in front of a net that is no buffer, and source_net the net
+# that this cell drives.
 proc gate_driver {net} {
     set driver [net_driver $net]
     while {$driver ne "NULL" && [regexp {^(HB|BUF)} [master_of $driver]]} {
@@ -67,14 +70,35 @@ proc gate_driver {net} {
     return $driver
 }
 
-# The net after an input port's buffer
+proc source_net {net} {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [regexp {^(HB|BUF)} [master_of $driver]]} {
+        set net [pin_net $driver A]
+        set driver [net_driver $net]
+    }
+    return $net
+}
+
+# The net after an input port's buffer, through any hold cells in front
+# of that buffer.
 proc port_net {port} {
     set net [[$::block findBTerm $port] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-        error "eco1: port $port has [llength $loads] loads, not its buffer alone"
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "eco1: port $port has [llength $loads] loads on [$net getName], not its buffer alone"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match HB* [master_of $buffer]]} {
+            break
+        }
+        set net [pin_net $buffer Y]
     }
-    set buffer [[lindex $loads 0] getInst]
     expect_master $buffer BUF* "the buffer of $port"
     pin_net $buffer Y
 }
@@ -167,11 +191,11 @@ for {set index 0} {$index < 24} {incr index} {
 # round_up_q takes AOI21(A1, A2, at_ceiling), where A1 & A2 is "no
 # round-up hit". The refused flag is the same gate with the register's QN
 # (not at ceiling) as B.
-set round_up_gate [net_driver [pin_net $round_up D]]
+set round_up_gate [gate_driver [pin_net $round_up D]]
 expect_master $round_up_gate AOI21* "the driver of round_up_q/D"
-set ceiling_inverter [net_driver [pin_net $round_up_gate B]]
+set ceiling_inverter [gate_driver [pin_net $round_up_gate B]]
 expect_master $ceiling_inverter INV* "the driver of the round-up gate's B"
-if {[pin_net $ceiling_inverter A] ne [pin_net $at_ceiling QN]} {
+if {[source_net [pin_net $ceiling_inverter A]] ne [pin_net $at_ceiling QN]} {
     error "eco1: the round-up gate's B is not at_ceiling_q inverted"
 }
 set refused_d [new_net eco1_round_up_refused_d]
@@ -218,13 +242,16 @@ place_near $gate [list $round_valid $hold_copy]
 # CLEAR REQUEST, CFG_CLK
 # clear_framing_q takes AND4(decode, decode, write, AND2(wdata[1], rest)).
 # The SATURATED request is the same AND4 with wdata[2] in that AND2.
+# Buffers are followed on both sides of the comparison, the ports' own
+# included, so that a hold cell in front of either gate input is no bar.
+set wdata_one [source_net [port_net cfg_wdata[1]]]
 set request_gate [gate_driver [pin_net $clear_framing D]]
 expect_master $request_gate AND4* "the gate of clear_framing_q/D"
 set data_gate NULL
 foreach pin {A B C D} {
     set driver [gate_driver [pin_net $request_gate $pin]]
     if {$driver ne "NULL" && [string match AND2* [master_of $driver]]
-        && [lsearch -exact [list [pin_net $driver A] [pin_net $driver B]] [port_net cfg_wdata[1]]] >= 0} {
+        && [lsearch -exact [list [source_net [pin_net $driver A]] [source_net [pin_net $driver B]]] $wdata_one] >= 0} {
         set data_gate $driver
         set data_pin $pin
     }
@@ -232,7 +259,7 @@ foreach pin {A B C D} {
 if {$data_gate eq "NULL"} {
     error "eco1: no AND2 with cfg_wdata\[1\] in front of clear_framing_q"
 }
-set rest_pin [expr {[pin_net $data_gate A] eq [port_net cfg_wdata[1]] ? "B" : "A"}]
+set rest_pin [expr {[source_net [pin_net $data_gate A]] eq $wdata_one ? "B" : "A"}]
 set data_bit [new_net eco1_clear_saturated_data]
 set gate [new_cell AND2x2_ASAP7_75t_L eco1_clear_saturated_data [list \
     A [port_net cfg_wdata[2]] B [pin_net $data_gate $rest_pin] Y $data_bit]]
@@ -266,14 +293,14 @@ place_near $gate [list $framing]
 # The reset comes from FRAMING's own gate, NOR2(next, reset), rather
 # than from the rst_n port's buffer: a load there slowed the whole reset
 # tree by 7 ps.
-set framing_gate [net_driver [pin_net $framing D]]
+set framing_gate [gate_driver [pin_net $framing D]]
 expect_master $framing_gate NOR2* "the driver of framing_q/D"
 set reset NULL
 foreach pin {A B} {
     set driver [gate_driver [pin_net $framing_gate $pin]]
     set feedback 0
     foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] eq [pin_net $framing QN]} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq [pin_net $framing QN]} {
             set feedback 1
         }
     }
