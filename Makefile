@@ -27,6 +27,7 @@ CHAINS := $(BUILD)/eco1_edit/chains.txt
 CHAIN_LENGTHS := $(BUILD)/eco1_edit/chain_lengths.hex
 EQ_DB := $(BUILD)/eco1/dslash_tile.odb
 FLOORPLAN_DEF := $(BUILD)/final/dslash_tile.def
+SPARE_LIST := build/dslash_tile/place/spares.txt
 endif
 
 # The simulator's runs take the level's lane count unless LANES is given.
@@ -38,6 +39,9 @@ include tools/flow.mk
 
 PLACED_DEF := $(BUILD)/place/dslash_tile.def
 FLOORPLAN_DEF ?= $(PLACED_DEF)
+# The spare cells as the place stage put them, which every later layout
+# must keep.
+SPARE_LIST ?= $(BUILD)/place/spares.txt
 
 # FLOW STAGES
 .PHONY: synth floorplan pdn scan place equivalence
@@ -63,16 +67,46 @@ early: $(BUILD)/place/dslash_tile.odb
 
 check-floorplan: $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(FLOORPLAN_DEF),$(BUILD)/place/dslash_tile.odb)
 	@mkdir -p $(BUILD)/place
-	DEF_FILE=$(FLOORPLAN_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	DEF_FILE=$(FLOORPLAN_DEF) SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
+
+# The same check on the finished layout, whose spare cells must stand as
+# the place stage put them.
+.PHONY: check-final-floorplan
+check-final-floorplan: $(BUILD)/final/dslash_tile.def
+	DEF_FILE=$< SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/final/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/final/check_floorplan.log; exit 1; }
+	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/final/check_floorplan.log
+
+# DAMAGED SPARES
+# The place stage's constraint check must stop on a spare flop with one
+# input off its tie cell and on an ordinary flop with its clock cut, and
+# the floorplan check must fail its distance rule on a placed DEF with one
+# spare group taken out.
+.PHONY: check-spares-damaged
+check-spares-damaged: $(BUILD)/place/dslash_tile.odb scripts/damage_place_check.tcl scripts/damage_spares.py
+	@mkdir -p $(BUILD)/place/damaged
+	for damage in spare_untied clock_cut; do \
+	  DAMAGE=$$damage $(PNR) -log $(BUILD)/place/damaged/$$damage.log scripts/damage_place_check.tcl > /dev/null; status=$$?; \
+	  grep -E "^(damage|check stopped|FAIL)" $(BUILD)/place/damaged/$$damage.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^check stopped" $(BUILD)/place/damaged/$$damage.log; then \
+	    echo "constraint check: passed the damaged copy ($$damage)"; exit 1; fi; \
+	done
+	python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/one_group_out.def
+	@DEF_FILE=$(BUILD)/place/damaged/one_group_out.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/place/damaged/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^FAIL " $(BUILD)/place/damaged/check_floorplan.log; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL largest distance" $(BUILD)/place/damaged/check_floorplan.log; then \
+	    echo "floorplan check: fails its distance rule with one spare group out"; \
+	  else echo "floorplan check: passed a layout with one spare group out"; exit 1; fi
 
 # Worst placed path of each group (lane 4's loop, the normalizer's sums,
 # the broadcasts) in build/LEVEL/place/group_paths.rpt.
 placed-paths: $(BUILD)/place/dslash_tile.odb scripts/placed_paths.tcl
 	$(PNR) -log $(BUILD)/place/placed_paths.log scripts/placed_paths.tcl | grep -E "^[a-zA-Z0-9 ]+: -?[0-9.]+$$"
 
-ci-flow: place check-floorplan equivalence early
+ci-flow: place check-floorplan check-spares-damaged equivalence early
 
 # Reference register bits against the placed netlist's flops, by name,
 # from the inputs of the last equivalence run.
@@ -125,7 +159,7 @@ signoff: final views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,xcheck) check-floorplan equivalence
+own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,xcheck check-final-floorplan) check-floorplan equivalence
 
 signoff-levels:
 	status=0; \
@@ -143,6 +177,22 @@ IMAGE_PREFIX := $(if $(filter dslash_tile,$(LEVEL)),,$(LEVEL)_)
 # The viewer leaves out cells that come out under about a pixel high, so
 # the five-lane die, 6% wider, takes a wider picture.
 DOC_IMAGE_WIDTH := $(if $(filter dslash_tile,$(LEVEL)),700,760)
+
+# Pictures with cells marked in red, from the DEF: the placed four-lane
+# level's spare groups (doc/images/spares.png) and the ECO level's added
+# cells on its routed layout (doc/images/dslash_tile_eco1_cells.png).
+MARKED_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_256x256.lef fakeram_256x128.lef)
+ECO1_CELLS := eco1_* u_normalize.round_up_refused_q* u_cfg.clear_saturated_q* u_cfg.clear_saturated_seen_q* u_cfg.saturated_q*
+
+.PHONY: marked-images
+marked-images: scripts/marked_image.py
+	$(MAKE) --no-print-directory LEVEL=dslash_tile build/dslash_tile/place/dslash_tile.odb
+	$(KLAYOUT) -r scripts/marked_image.py -rd def_file=build/dslash_tile/place/dslash_tile.def -rd lef_files="$(MARKED_LEFS)" \
+	  -rd image_file=doc/images/spares.png -rd width=700 -rd mark="spare_*"
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) $(ECO1)/final/dslash_tile.def
+	$(KLAYOUT) -r scripts/marked_image.py -rd def_file=$(ECO1)/final/dslash_tile.def -rd lef_files="$(MARKED_LEFS)" \
+	  -rd image_file=doc/images/dslash_tile_eco1_cells.png -rd width=700 -rd mark="$(ECO1_CELLS)"
 
 .PHONY: layout-image doc-image
 doc-image: $(BUILD)/place/dslash_tile.odb $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
