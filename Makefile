@@ -89,9 +89,9 @@ check-spares-damaged: $(BUILD)/place/dslash_tile.odb scripts/damage_place_check.
 	@mkdir -p $(BUILD)/place/damaged
 	for damage in spare_untied clock_cut; do \
 	  DAMAGE=$$damage $(PNR) -log $(BUILD)/place/damaged/$$damage.log scripts/damage_place_check.tcl > /dev/null; status=$$?; \
-	  grep -E "^(damage|check stopped|FAIL)" $(BUILD)/place/damaged/$$damage.log; \
+	  grep -E "^(damage|check stopped|FAIL|  unclocked)" $(BUILD)/place/damaged/$$damage.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^check stopped" $(BUILD)/place/damaged/$$damage.log; then \
-	    echo "constraint check: passed the damaged copy ($$damage)"; exit 1; fi; \
+	    echo "constraint check: not seen to stop on the damaged copy ($$damage), see $(BUILD)/place/damaged/$$damage.log"; exit 1; fi; \
 	done
 	python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/one_group_out.def
 	@DEF_FILE=$(BUILD)/place/damaged/one_group_out.def openroad -no_splash -exit scripts/check_floorplan.tcl \

@@ -2,8 +2,9 @@
 # copy of the placed database, in memory. DAMAGE names the fault:
 #   spare_untied   one spare flop's data input taken off its tie cell
 #   clock_cut      one ordinary flop's clock pin taken off its net
-# The check must stop with its error and name the pin; the script then
-# prints "check stopped" and exits 0, and exits 1 if the check passes.
+# The check must stop with its error; the script then prints "check
+# stopped" and exits 0, and exits 1 if the check passes. The tie nets are
+# dont_touch, which a spare's pin must first be freed from.
 source flow/level.tcl
 source flow/libraries.tcl
 read_db $build/place/dslash_tile.odb
@@ -24,6 +25,7 @@ proc first_inst {pattern spare} {
 switch $::env(DAMAGE) {
     spare_untied {
         set inst [first_inst spare_*_flop0 1]
+        [[$inst findITerm D] getNet] setDoNotTouch 0
         [$inst findITerm D] disconnect
         puts "damage: [$inst getName]/D taken off its tie cell"
     }
