@@ -152,10 +152,14 @@ ci-l5:
 all: final views
 
 # The project's own checks run after the sign-off command whatever its
-# verdict, so that one run shows every miss.
+# verdict, so that one run shows every miss. SIGNOFF_FLAGS passes options
+# to the sign-off command (--release for a release, --record to renew the
+# recorded figures).
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
