@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import glob
 import json
 import math
@@ -57,12 +58,32 @@ def contents(def_file, width, height):
     return kinds
 
 
+# Windows that hold the origin of a component whose name matches one of
+# the patterns (shell style), such as the spare groups or an ECO's cells.
+def marked(def_file, width, height, patterns):
+    windows = set()
+    inside = False
+    with open(def_file) as file:
+        for line in file:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*- (\S+) \S+ .*\( (-?\d+) (-?\d+) \)", line) if inside else None
+            if match and any(fnmatch.fnmatchcase(match.group(1).replace("\\", ""), pattern) for pattern in patterns):
+                windows.add((math.floor(int(match.group(2)) / 1000 / width), math.floor(int(match.group(3)) / 1000 / height)))
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER, the --out folder of a drc run")
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
     parser.add_argument("--def", dest="def_file", help="the routed DEF, to say what stands in windows not judged")
+    parser.add_argument("--mark", action="append", default=[], metavar="LABEL=PATTERNS",
+                        help="count the windows that hold cells whose names match the patterns (with --def)")
     args = parser.parse_args()
 
     columns = math.ceil(args.width / WINDOW)
@@ -101,6 +122,16 @@ def main():
             print(f"not judged, {text}: {len(windows)} " + " ".join(f"({column},{row})" for column, row in windows))
     elif missing:
         print("not judged: " + " ".join(f"({column},{row})" for column, row in missing))
+    for item in args.mark:
+        if not args.def_file:
+            sys.exit("--mark needs --def")
+        label, _, patterns = item.partition("=")
+        windows = marked(args.def_file, args.width / columns, args.height / rows, patterns.split())
+        if not windows:
+            sys.exit(f"{label}: no cell matches {patterns}")
+        left = sorted(windows - judged)
+        print(f"windows with {label}: {len(windows & judged)} of {len(windows)} judged; not judged: "
+              + " ".join(f"({column},{row})" for column, row in left))
     sys.exit(1 if failed else 0)
 
 

@@ -26,14 +26,14 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ECO 1
-# The ECO is made on release 1.2's final four-lane database, which make
-# rebuilds from the unchanged sources.
+# The ECO is made on the four-lane level's final database (release 1.4's
+# base revision, with spare cells), which make builds first.
 [frozen]
 start = "build/dslash_tile/final/dslash_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_normalize.round_up_refused_q$_DFF_P_", "u_cfg.saturated_q$_SDFFE_PP0P_", "u_cfg.clear_saturated_seen_q$_DFF_P_",
   "u_cfg.clear_saturated_q$_SDFF_PP0_"]
-reason = "the four flops of STATUS.SATURATED are new sinks on existing clock leaves, their neighbours' leaves; the other new cells (eco1_*) and the fill that they displaced (134 fill cells taken out, 17 changed, 142 new in their gaps) change no kept item, since no start cell moves and fill is not compared, so they are not listed"
+reason = "the four flops of STATUS.SATURATED are new sinks on existing clock leaves, their neighbours' leaves; no spare cell is used; the other new cells (eco1_*) and the fill that they displaced (139 fill cells taken out, 17 changed, 141 new in their gaps, run 33) change no kept item, since no start cell moves and fill is not compared, so they are not listed"
 
 # SCAN
 [[inserted]]
