@@ -393,3 +393,76 @@ with the test or run that covers it.
        round-up-stage flag, and the patch is written for a small cone.
      - Cells added and nets rerouted in the ECO's run record, against the
        budget of 30 to 200 cells and about 30 touched nets.
+
+Spare cells
+-----------
+
+Four findings came from a review of the base revision with spare cells
+("Spare cells" in the specification) before the first script. The table
+gives each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - About 110 spare flops with clock, data, scan input and enable on a
+       tie cell. The place stage's constraint check lists every register
+       clock pin without a clock and stops, so CI's flow fails. The
+       floorplan check counts them as scan flops whose enable is not
+       ``scan_en``, and the chain stitching and leaf reordering stop on a
+       flop with no clock from a port.
+     - high
+     - Every spare carries the prefix ``spare_``. The place stage's check
+       accepts an unclocked or unconstrained pin only on a spare whose
+       input pins all sit on its own group's tie cell
+       (``flow/setup_check.tcl``). Stitching and reordering skip the
+       spares, and the floorplan check counts them apart.
+     - CI's flow through placement with the spares in, and
+       ``make check-spares-damaged``, in which the check stops on a spare
+       flop with its data input untied and on an ordinary flop with its
+       clock cut.
+   * - S2
+     - The published clock-port budget (``cfg_clk`` up to 58 ps later and
+       35 ps earlier than ``clk`` at FF, 56 and 39 ps at five lanes) is
+       what release 1.2's layout happened to give. Its repair setting
+       guarantees 25 ps, so a new layout can pass the flow and sign-off
+       at 35 ps and leave a top closed to 58 ps with hold misses of up to
+       33 ps.
+     - high
+     - The layout stages repair the paths between the clocks to the
+       published bound plus sign-off's 8 ps, less the flow's 10 ps margin
+       (``flow/port_skew.tcl``, from the level's ``clock_budget``), and
+       ``make clock-budget`` fails below the published figures.
+     - ``make clock-budget`` at both levels and at the ECO level, which
+       runs among the own checks of ``make signoff``.
+   * - S3
+     - 45 groups on a 5 x 9 grid (32.9 x 27.5 um) leave a logic cell
+       21.2 um from the nearest group once the points on macros are
+       moved, and 55 at five lanes leave 20.9 um. The 20 um rule had no
+       stated measure.
+     - low
+     - The distance is measured in a straight line between the centres of
+       the cell and the group. The grid pitch is at most 28.3 um each way
+       (6 x 9 at four lanes, 7 x 10 at five, since six columns of the
+       174.1 um core stand 29.0 um apart), with four more groups in the
+       south band.
+     - The floorplan check's largest distance at both levels, placed and
+       finished, and ``make check-spares-damaged``, in which it fails with
+       one group taken out.
+   * - S4
+     - The ECO 1 script looks up the round-up flag's AOI21, its inverter
+       on ``at_ceiling_q`` and FRAMING's NOR2 as direct drivers. On a new
+       layout hold repair can put a hold cell on any of these short paths,
+       and the script then stops, which leaves the later metal-only ECO no
+       start.
+     - medium
+     - ``flow/eco1.tcl`` finds every driver through buffers and hold
+       cells, the input ports' buffers and the nets it compares included.
+     - ECO 1 made again on the new four-lane base, with ``[frozen]`` and
+       sign-off passing, in its own run record.

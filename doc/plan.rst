@@ -764,3 +764,116 @@ Targets
                                                 earlier than ``clk``
    setup and hold                               at least 0 at SS and FF in both modes
    ===========================================  ==========================================
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a late fix can go
+into the metal masks alone while every cell and its place, fill included,
+stays as it is. ECO 1 had no spares to use and changed every layer.
+
+Group
+   A group holds what a register or decode fix takes, each cell at the
+   smallest drive that the flow allows, abutted in one row:
+
+   ==========================  =====  ==========================
+   cell                        count  master
+   ==========================  =====  ==========================
+   scan flop                   2      ``SDFHx1_ASAP7_75t_L``
+   inverter                    2      ``INVx1_ASAP7_75t_L``
+   NAND2                       2      ``NAND2x1_ASAP7_75t_L``
+   NOR2                        2      ``NOR2x1_ASAP7_75t_L``
+   AOI21                       1      ``AOI21x1_ASAP7_75t_L``
+   OAI21                       1      ``OAI21x1_ASAP7_75t_L``
+   XOR2                        1      ``XOR2x1_ASAP7_75t_L``
+   buffer                      1      ``BUFx2_ASAP7_75t_L``
+   tie-low                     1      ``TIELOx1_ASAP7_75t_L``
+   ==========================  =====  ==========================
+
+   The 13 cells are 6.26 um wide together. Every input of the group, the
+   flops' clock, data, scan input and scan enable included, is on the
+   group's tie-low cell, and every output is open. Cell names are
+   ``spare_G_KIND`` (``spare_12_flop0``, ``spare_12_tie``), and no other
+   cell name starts with ``spare_``. A spare flop holds no state and sits
+   on no chain and no clock tree until an ECO connects it.
+
+Spread and count
+   No logic cell may lie farther than 20 um from a group, measured in a
+   straight line from the cell's centre to the group's centre. A
+   rectangular grid of pitch p by q leaves at most half its diagonal, so
+   a pitch of at most 28.3 um each way meets the rule with some room for
+   points that must move. Grid points sit at the centres of equal cells
+   of the core: 6 x 9 at four lanes (27.43 x 27.48 um) and 7 x 10 at five
+   (24.87 x 26.14 um), since six columns of the 174.1 um core stand
+   29.0 um apart. Four more groups go in the south band, where the
+   configuration block and the sequencer sit and register fixes fall
+   most. They sit between the first row's points, on the four column
+   boundaries nearest the mean place of those units' named cells. That
+   gives 58 groups (754 cells) at four lanes and 74 (962 cells) at five.
+
+   A point that falls on a macro, within 5 um of one (its halo and the
+   column where macro clock cells used to stand) or within 5 um of a
+   signal pin (the port buffers) moves to the nearest free stretch of a
+   row, measured the same way. The flow reserves no clock-tree channel.
+   The points on the bank block collect in the spine and along the
+   staging macros' east edge, several groups a few rows apart.
+
+Stage
+   ``flow/spares.tcl`` runs in the place stage after global placement and
+   before repair and detailed placement, so the legalizer moves the
+   logic out of the groups' stretches. Each group is fixed (``FIRM``) in
+   its row and orientation, and its list goes to ``spares.txt`` in the
+   place stage's folder. The gates, tie cells and tie nets are
+   ``dont_touch``, so no repair resizes, removes or buffers them. The
+   flops are not, because a ``dont_touch`` flop stops the clock-tree
+   builder. Setup and hold see no path through a spare, since its inputs
+   are constant.
+
+   Every stage that expects clocked, stitched flops leaves the spares
+   out. The place stage's constraint check (``flow/setup_check.tcl``)
+   accepts an unclocked or unconstrained pin only on a spare whose input
+   pins all sit on its own group's tie cell, the rule that sign-off
+   applies to constant pins. The chain stitching and the clock-leaf
+   reordering skip ``spare_*``, and the floorplan check counts them apart
+   from the scan flops.
+
+Checks
+   The floorplan check (``make check-floorplan`` on the placed DEF, and
+   ``make check-final-floorplan`` on the final one) counts the groups
+   against the level's grid, checks each group's 13 cells, that every
+   spare input is on its group's tie cell and every output open, that no
+   spare pin is on a chain or a clock net, and measures the largest
+   distance from a logic cell to a group. Against the place stage's list
+   it shows that no later stage removed, moved or resized a spare. The
+   equivalence proofs pass with the spares in the netlist.
+
+   ==============================  ============  ============
+   figure                          four lanes    five lanes
+   ==============================  ============  ============
+   groups                          58            74
+   spare cells                     754           962
+   largest distance, placed        19.3 um       18.0 um
+   area                            98 um2        125 um2
+   share of placed cells           1.4%          1.4%
+   ==============================  ============  ============
+
+Cost
+   Leakage, and about 1.4% more placed cells and 1.2% more cell area.
+   Routing changes only by the tie nets, each within its group.
+
+Taking a spare
+   A metal-only ECO changes wires and vias alone. Each spare input that
+   the fix uses comes off the tie net and goes to its new net, and each
+   used output is wired to its loads. The tie net is ``dont_touch``, so
+   the ECO must clear that before it moves a pin. A spare flop also takes:
+
+   - a clock leaf of its own clock, the leaf net nearest it, wired to its
+     clock pin like any sink of that leaf;
+   - the scan enable net of its neighbours on that leaf;
+   - a place in a chain stretch of its own clock, its scan input from the
+     flop in front and its output to the next flop's scan input, with the
+     chain list, lengths and inversion rewritten.
+
+   A ``cfg_clk`` flop joins the ``cfg_clk`` stretch at the tail of chain
+   2, behind its lockup latch, as ``u_cfg.clear_saturated_q`` does in
+   ECO 1. The group's tie cell stays and keeps the unused inputs low.
