@@ -155,9 +155,9 @@ the registers, on the routed extraction (``make clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      281.0      234.9 to 312.3
+clk        SS      276.6      222.4 to 314.6
 cfg_clk    SS      273.4      272.1 to 275.0
-clk        FF      173.2      148.0 to 192.7
+clk        FF      170.4      138.5 to 207.8
 cfg_clk    FF      160.0      159.1 to 161.1
 =========  ======  =========  ================
 
@@ -169,20 +169,20 @@ at FF binds in both directions:
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
 later by at most                  58 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +58.0 ps at FF)
+                                  +77.9 ps at FF)
 earlier by at most                35 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +35.9 ps at FF)
+                                  +35.4 ps at FF)
 ================================  ========================================
 
 Both bounds already include the block's own 8 ps of hold uncertainty. The
-layout stages repair the paths between the two clocks with 25 ps more hold
-uncertainty than sign-off (``flow/port_skew.tcl``), so each bound is at
-least 25 ps. Each SRAM's clock pin has a clock buffer of its own beside
-it, on a net of the register tree; the macros' clocks arrive at 235 to
-280 ps at SS against the registers' mean of 281 ps, with at most 33 ps of
-slew at the pin. Every port register is within 30 ps of its clock's mean
-arrival (worst -25.1 ps at SS and +16.9 ps at FF), which the port budgets
-below rely on.
+layout stages repair the paths between the two clocks to these published
+bounds (``flow/port_skew.tcl``, from the level's ``clock_budget``), and
+``make clock-budget`` fails below them. From release 1.4 each SRAM's clock
+pin sits on the nearest leaf of the register tree, with no buffer of its
+own. The macros' clocks arrive at 222 to 315 ps at SS against the
+registers' mean of 277 ps (``make clock-report`` lists each). Every port
+register is within 30 ps of its clock's mean arrival (worst +27.7 ps at
+SS and +19.0 ps at FF), which the port budgets below rely on.
 
 Port budgets
 ------------
@@ -254,19 +254,40 @@ Power
 -----
 
 The workload run (``test=workload``, 5 slices, 160 sites, 11.6 us) gives
-71.46 mW at TT in sign-off's power check, 830 nJ for the run:
+71.47 mW at TT in sign-off's power check, 830 nJ for the run (run 32):
 
 =====================  ========
 part                   mW
 =====================  ========
 SRAM macros            49.16
-combinational logic    11.76
-registers              6.99
-clock tree             3.54
+combinational logic    11.83
+registers              7.01
+clock tree             3.47
 =====================  ========
 
 Leakage is 0.86 mW of the total. The SRAM figure comes from the SRAM views
 and the assumed 6 and 4 mW a macro, and is an estimate.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry groups of spare cells for later
+metal-only fixes ("Spare cells" in the specification): 58 groups at four
+lanes and 74 at five, each 13 cells in one row stretch of 6.26 um. They
+lie on a grid over the whole core, with four more groups in the south
+band, and where a grid point fell on the bank block they stand in the
+spine and along the staging macros' east edge. No logic cell is farther
+than 20 um from a group. ``build/LEVEL/place/spares.txt`` lists every
+spare cell with its place, and ``doc/images/spares.png`` shows
+the four-lane groups in red.
+
+The spares change no port, pin or view. Their inputs sit on a tie-low
+cell of their own group and their outputs are open, so the timing models,
+the scan chains and the clock trees do not see them. In the netlist and
+the SPEF they are ordinary cells named ``spare_*``, and their tie nets
+``spare_*_low``. The netlist read-back counts their open outputs among
+the drivers without parasitics. They add leakage, and about 1.4% to the
+placed cells.
 
 Five-lane derivative
 --------------------
