@@ -374,25 +374,25 @@ LEVEL=dslash_tile_l5 clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      301.7      243.4 to 334.2
-cfg_clk    SS      293.2      291.9 to 294.9
-clk        FF      187.0      153.3 to 213.2
-cfg_clk    FF      171.8      170.6 to 173.3
+clk        SS      300.0      284.3 to 329.3
+cfg_clk    SS      293.0      291.6 to 294.7
+clk        FF      183.8      172.6 to 211.8
+cfg_clk    FF      171.7      170.5 to 173.2
 =========  ======  =========  ================
 
 Every port register is within 30 ps of its clock's mean arrival (worst
--26.5 ps at SS and +16.7 ps at FF, sign-off's port skew 26.1 ps). The
-macros' clocks arrive at 243 to 286 ps at SS against the registers' mean
-of 302 ps. The skew that the top may leave between the clock ports
++16.7 ps at SS and +14.1 ps at FF, sign-off's port skew 16.1 ps). The
+macros' clocks arrive at 320 to 329 ps at SS against the registers' mean
+of 300 ps. The skew that the top may leave between the clock ports
 (``make LEVEL=dslash_tile_l5 clock-budget`` on the same layout):
 
 ================================  ========================================
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
 later by at most                  56 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +56.7 ps at FF)
+                                  +73.4 ps at FF)
 earlier by at most                39 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +39.5 ps at FF)
+                                  +44.4 ps at FF)
 ================================  ========================================
 
 Scan
@@ -415,7 +415,7 @@ chain  flops   contents
 7      1,703   clk
 =====  ======  ===============================================================
 
-As at four lanes the flops come leaf by leaf: 1,331 of the 13,613 hops
+As at four lanes the flops come leaf by leaf: 1,334 of the 13,613 hops
 between flops cross from one leaf to another.
 ``build/dslash_tile_l5/cts/chains.txt`` lists each chain in order.
 
@@ -423,15 +423,15 @@ Power
 ~~~~~
 
 The workload run (``test=workload``, 5 slices, 160 sites, 9.50 us) gives
-78.05 mW at TT, 741.4 nJ for the run:
+78.10 mW at TT, 741.8 nJ for the run (run 32):
 
 =====================  ========
 part                   mW
 =====================  ========
 SRAM macros            49.18
-combinational logic    15.08
-registers              9.13
-clock tree             4.66
+combinational logic    15.11
+registers              9.12
+clock tree             4.68
 =====================  ========
 
 Leakage is 0.89 mW of the total. The derivative spends 9% more power than
@@ -442,31 +442,32 @@ ECO 1
 -----
 
 The block with ECO 1, ``dslash_tile_eco1``, is ``dslash_tile`` with STATUS
-bit 2, SATURATED (see the interface note). It is made on release 1.2's
-routed database and replaces ``dslash_tile`` in a four-lane slot without
-any change at the top. ``make LEVEL=dslash_tile_eco1 views`` writes its
-views into ``build/dslash_tile_eco1/views/``, and ``make compare-views``
-compares them with the four-lane block's (output in
+bit 2, SATURATED (see the interface note). From release 1.4 it is made on
+the base revision's routed four-lane database, spares included, and
+replaces ``dslash_tile`` in a four-lane slot without any change at the
+top. ``make LEVEL=dslash_tile_eco1 views`` writes its views into
+``build/dslash_tile_eco1/views/``, and ``make compare-views`` compares
+them with the four-lane block's (output in
 ``build/dslash_tile_eco1/views/compare.txt``). The figures below are from
-run 28.
+run 33.
 
 - The LEF keeps every one of the 326 pins in name, direction, layer and
   shape, and the outline. Only the obstructions under the rerouted nets
-  differ (20,015 rectangles before, 19,980 after).
+  differ.
 - Software reads bit 2 of STATUS (0x08) and clears it by writing 1 there.
   The bit reads 0 in release 1.2 and at five lanes.
-- Of the 1,192 tables of the functional SS model, 108 moved by more than
-  0.5 ps, and 94 of the FF model's. The largest are the setup arcs of
-  ``cfg_araddr`` at ``cfg_clk`` (up to +54 ps at SS, +24 ps at FF) and the
-  minimum period of ``cfg_clk`` (+55 ps at SS), since the read of bit 2
-  runs through the new decode of the STATUS address and its hold cells.
-  The port budget of ``cfg_araddr`` (1.0 ns of the 2.0 ns ``cfg_clk``
-  period) still holds, and sign-off times it at both corners. The shift
+- Of the 1,192 tables of the functional SS model, 98 moved by more than
+  0.5 ps, and 83 of the FF model's. The largest are the hold arcs of
+  ``cfg_araddr`` at ``cfg_clk`` (up to +117.7 ps at SS, +65.9 ps at FF),
+  since the new decode of the STATUS address is a short path into
+  ``rdata_q[2]``. The block holds them against the port budget's minimum
+  input delay of 0, and sign-off times them at both corners. The shift
   models move the same way.
-- The clock-port budget stays as release 1.2 publishes: ``cfg_clk`` may
-  reach the block up to 58 ps later and 35 ps earlier than ``clk`` at FF
-  (59.0 and 36.0 ps measured by ``make clock-budget``).
-- Four chains change length: chain 0 gains two flops (1,332), and chains
+- The clock-port budget is the four-lane block's: ``cfg_clk`` may reach
+  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (68.2
+  and 35.4 ps measured by ``make clock-budget``).
+- No spare cell is used or moved by ECO 1.
+- Three chains change length: chain 0 gains two flops (1,332), and chains
   2 and 7 one each (1,331 and 1,330). Chains 2 and 7 therefore change
   their inversion. The ``cfg_clk`` flop of ECO 1 stands in chain 2's tail
   behind the lockup latch. ``build/dslash_tile_eco1/eco1_edit/chains.txt``

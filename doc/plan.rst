@@ -602,7 +602,10 @@ Size
    to 24). The routed block then holds 52,308 placed cells, 4.6% over the
    statement of work, with 1,269 hold buffers, 433 of them on scan hops. The
    planned size of the routed four-lane block is about 52,000 placed
-   cells.
+   cells. Release 1.4 adds 754 spare cells and drops the macros' own clock
+   buffers, and its routed block holds 53,129 placed cells, 52,375 without
+   the spares, with 1,390 hold buffers (run 32). The table below is
+   release 1.2's.
 
    ==================================  ======  =======  ===========
    origin, routed                      run 24  share    run 09
@@ -672,9 +675,10 @@ ECO 1: saturation flag
 
 After release 1.2 the solver asked for a way to see that a result was
 saturated, so that it can rescale its vectors. ECO 1 adds STATUS bit 2,
-SATURATED, to the four-lane block as a functional ECO on release 1.2's
-routed database. The five-lane level stays as released, and releases 1.0
-to 1.2 read 0 in that bit. The register's behaviour and its setting edge
+SATURATED, to the four-lane block as a functional ECO on its routed
+database: release 1.2's in release 1.3, and from release 1.4 the base
+revision's with spare cells ("Spare cells" below). The five-lane level
+has no ECO 1, and releases 1.0 to 1.2 read 0 in that bit. The register's behaviour and its setting edge
 are in the interface note.
 
 Event
@@ -710,9 +714,10 @@ Cone
    their names.
 
 Layout method
-   The frozen RTL, bench, constraints and scripts rebuild release 1.2's
-   four-lane database, and the ECO starts from its final database. The
-   stage ``flow/eco1.tcl`` finds every object by query (the round-up gate
+   The frozen RTL, bench, constraints and scripts rebuild the four-lane
+   database, and the ECO starts from its final database. The
+   stage ``flow/eco1.tcl`` finds every object by query, through any
+   buffers and hold cells that repair put on a short path (the round-up gate
    behind ``round_up_q``, the clear request's gate behind
    ``clear_framing_q``, FRAMING's reset, the ports' buffers) and adds the
    cone by hand: 22 gates and the four scan flops. Each gate starts at
@@ -725,13 +730,13 @@ Layout method
    are routed again, while the clock leaves keep theirs. The stage
    ``flow/eco1_repair.tcl`` then repairs hold on every end below the
    flow's 10 ps margin, on the extraction of the edited DEF, with the
-   ``clk``-to-``cfg_clk`` paths held to the 58 ps that release 1.2
-   publishes. The chain list and lengths are rewritten, and a chain that
+   ``clk``-to-``cfg_clk`` paths held to the published clock-port budget,
+   58 ps later and 35 ps earlier. The chain list and lengths are rewritten, and a chain that
    gains one flop changes its inversion.
 
 Frozen
-   The ECO's sign-off compares the final layout with release 1.2's final
-   DEF and keeps:
+   The ECO's sign-off compares the final layout with the four-lane
+   block's final DEF and keeps:
 
    - ports, pins and pin order, because the top integrates the block by
      its LEF;

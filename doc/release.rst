@@ -1,6 +1,77 @@
 YENISEI-DSLASH tile releases
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 is a base revision of both layouts. ``dslash_tile`` and
+``dslash_tile_l5`` are laid out again from their unchanged netlists with
+groups of spare cells for later metal-only fixes, and ECO 1 is made again
+by its own scripts on the new four-lane database. The RTL, bench,
+constraints, outlines, pins and macro places are release 1.3's.
+
+Contents
+~~~~~~~~
+
+- The specification's section "Spare cells" (group, count and grid, the
+  distance rule, the placing stage, cost, how an ECO takes a spare) and
+  review findings S1 to S4 with their covering checks.
+- ``flow/spares.tcl``: 58 groups at four lanes and 74 at five, placed and
+  fixed after global placement. ``flow/setup_check.tcl``: the place
+  stage's constraint check, which accepts unclocked pins only on tied
+  spares. Stitching and leaf reordering skip the spares.
+- The floorplan check counts the groups, measures the largest distance to
+  a group, and checks the spares' ties, open outputs and places at the
+  place stage and in the final layout. ``make check-spares-damaged``
+  shows the constraint check and the distance rule failing on damaged
+  copies.
+- The paths between ``clk`` and ``cfg_clk`` are repaired to the published
+  clock-port budget, and ``make clock-budget`` fails below it.
+- The SRAMs' own clock buffers are removed (run 31), and the hold-repair
+  call stands once, in ``flow/hold_repair.tcl``.
+- ``flow/eco1.tcl`` finds every driver through buffers and hold cells.
+- Pictures of the spare groups and of the ECO's cells (``make
+  marked-images``).
+
+Sign-off
+~~~~~~~~
+
+Runs 32 and 33 sign off all three levels with SIGNOFF PASS in both modes
+at SS and FF, and renew their recorded figures.
+
+=================================  ===============  ===============  ===============
+figure                             four lanes       five lanes       ECO 1
+=================================  ===============  ===============  ===============
+spare groups (cells)               58 (754)         74 (962)         58 (754), none
+                                                                     used or moved
+largest distance to a group        19.3 um          18.0 um          19.3 um
+placed cells                       53,129           68,079           53,159
+cell area                          8,790.1 um2      11,403.7 um2     8,794.0 um2
+setup slack, worst (SS, func)      +12.2 ps, TNS 0  +50.4 ps, TNS 0  +11.3 ps, TNS 0
+hold slack, worst (FF)             +7.0 ps          +8.8 ps          +7.1 ps
+clock-port budget at FF, later     77.9 / 35.4 ps   73.4 / 44.4 ps   68.2 / 35.4 ps
+and earlier (published)            (58 / 35)        (56 / 39)        (58 / 35)
+hold buffers (at SRAM inputs)      1,390 (99)       1,472 (512)      1,394 (100)
+power, workload at TT              71.47 mW         78.10 mW         71.48 mW
+=================================  ===============  ===============  ===============
+
+ECO 1 adds 30 cells (22 gates, 4 scan flops, 4 hold cells) and moves,
+removes or resizes none.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM clock pins sit on the nearest leaf and arrive up to 37 ps after
+  the registers' mean at FF, and the clock-tree stage pads their write
+  data: 99 and 512 hold buffers at SRAM inputs, against 57 and 36 in
+  release 1.2.
+- The four-lane setup slack is +12.2 ps, on the path from ``rst_n`` to a
+  clock gate behind a hold cell on the reset port's buffer.
+- The five-lane grid is 7 x 10, so that level carries 74 groups rather
+  than the plan's 64.
+- No metal-only ECO has taken a spare yet.
+- DRC draws judged part of each level's windows (run 34).
+
 Release 1.3
 -----------
 

@@ -37,6 +37,9 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 28    ee915ec+            sign-off, ECO   +48.5     0        +5.7      --        0      8,683 cells
 29    068fa31             DRC draws       --        --       --        --        0      --
 30    068fa31             release 1.3     +48.5     0        +5.7      --        0      8,683 cells
+31    ce670cf+            layouts, trials +6.3 **   0        +9.9 **   0         --     --
+32    ce670cf             sign-off ×2     +12.2     0        +7.0      0         0      8,790 cells
+33    c7d2afe             sign-off, ECO   +11.3     0        +7.1      --        0      8,794 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -68,6 +71,13 @@ sign-off and own checks, 29 DRC draws on the layouts of release 1.2 and of
 the ECO, and 30 release 1.3, all three levels rebuilt from a clean
 checkout. The ECO rows give the ECO level's figures; global routing is
 not run again by the ECO, so it has no overflow figure.
+
+Runs 31 to 35 are release 1.4, the base revision with spare cells: 31
+the first layouts of both levels and the trials of the macros' clock
+buffers, 32 the sign-off of both levels with their figures renewed (the
+row gives four lanes; five lanes are in its record), 33 ECO 1 made again on
+the new four-lane database, 34 DRC draws on all three levels, and 35 the
+release, all three levels rebuilt from a clean checkout.
 
 A commit marked + is the working tree after it, with the change that the
 run's record describes.

@@ -15,18 +15,18 @@ dslash_tile,timed_endpoints,45450
 dslash_tile,wire_length_um,544798
 dslash_tile_eco1,bench_lane_cycles_per_site,264
 dslash_tile_eco1,bench_latency_over_product_cycles,1
-dslash_tile_eco1,cell_area_um2,8683.44
+dslash_tile_eco1,cell_area_um2,8793.97
 dslash_tile_eco1,core_area_um2,40706.9
 dslash_tile_eco1,die_area_um2,40706.9
 dslash_tile_eco1,excepted_endpoints,0
 dslash_tile_eco1,exceptions,2
-dslash_tile_eco1,hold_slack_ns,0.005699
+dslash_tile_eco1,hold_slack_ns,0.007054
 dslash_tile_eco1,period_ns,1
-dslash_tile_eco1,power_mw,71.4674
-dslash_tile_eco1,setup_slack_ns,0.048548
+dslash_tile_eco1,power_mw,71.4768
+dslash_tile_eco1,setup_slack_ns,0.011348
 dslash_tile_eco1,synth_cells,47324
 dslash_tile_eco1,timed_endpoints,45466
-dslash_tile_eco1,wire_length_um,545778
+dslash_tile_eco1,wire_length_um,545722
 dslash_tile_l5,bench_lane_cycles_per_site,264
 dslash_tile_l5,bench_latency_over_product_cycles,9
 dslash_tile_l5,cell_area_um2,11403.7

@@ -18,9 +18,11 @@ Release 1.2 lays both out again with far fewer hold buffers. Their
 synthesized netlists are unchanged; the RTL gained one simulation
 assertion. Release 1.3 adds a third level, `dslash_tile_eco1`: the
 four-lane block with ECO 1, a saturation flag in STATUS, made as a
-functional ECO on release 1.2's routed database (specification, "ECO 1:
+functional ECO on the routed four-lane database (specification, "ECO 1:
 saturation flag"). The frozen sources of `dslash_tile` are unchanged, and
 the ECO's RTL, model and bench changes are patches in [eco/](eco/).
+Release 1.4 is a base revision of both layouts with spare cells for later
+metal-only fixes, with ECO 1 made again on the new four-lane database.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the notes for chip
@@ -28,12 +30,103 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed four-lane block of release 1.2 (`make
-doc-image`): the four spinor banks and their spine on the west side, the two
-staging macros east of them, the lanes and the normalizer in the east half,
-input pins west, output pins east. The derivative's pictures are
+The picture is the routed four-lane block of release 1.4 (`make
+doc-image`, run 32's layout): the four spinor banks and their spine on the
+west side, the two staging macros east of them, the lanes and the
+normalizer in the east half, input pins west, output pins east. The
+derivative's pictures are
 [doc/images/dslash_tile_l5_routed.png](doc/images/dslash_tile_l5_routed.png)
-and its placed view (`make LEVEL=dslash_tile_l5 doc-image`).
+and its placed view (`make LEVEL=dslash_tile_l5 doc-image`). `make
+marked-images` draws the four-lane spare groups
+([doc/images/spares.png](doc/images/spares.png)) and the ECO level's added
+cells ([doc/images/dslash_tile_eco1_cells.png](doc/images/dslash_tile_eco1_cells.png))
+in red.
+
+## Release 1.4
+
+Release 1.4 lays out `dslash_tile` and `dslash_tile_l5` again from their
+unchanged netlists, and makes ECO 1 again on the new four-lane database.
+The RTL, bench, constraints, outlines, pins and macro places are release
+1.3's. What changed in the layout (specification, "Spare cells";
+review findings S1 to S4 in [doc/design_review.rst](doc/design_review.rst)):
+
+- Spare groups (two scan flops, two each of INV, NAND2 and NOR2, AOI21,
+  OAI21, XOR2, a buffer and a tie-low cell, all inputs tied, outputs open)
+  are placed after global placement on a grid of at most 28.3 um pitch,
+  with four more in the south band, and fixed (`flow/spares.tcl`). The
+  place stage's constraint check accepts unclocked pins only on tied
+  spares (`flow/setup_check.tcl`), and stitching and leaf reordering skip
+  them.
+- The layout stages repair the paths between `clk` and `cfg_clk` to the
+  published clock-port budget (`flow/port_skew.tcl`), and `make
+  clock-budget` fails below it.
+- The SRAMs' own clock buffers are removed: one run of each choice showed
+  that no tree net near the macros is early enough to reach the 45 ps aim,
+  and the attempt put 867 hold buffers at SRAM inputs, against 99 without
+  the buffers (run 31).
+- The hold-repair call and its explanation stand once, in
+  `flow/hold_repair.tcl`.
+- `flow/eco1.tcl` finds every driver through buffers and hold cells. On
+  the new base FRAMING's gate and the `cfg_wdata[1]` gate sit behind hold
+  cells, where release 1.3's script stopped.
+
+| release 1.4 target | four lanes | five lanes | state |
+|---|---|---|---|
+| sign-off, both modes, SS and FF, records renewed | SIGNOFF PASS, 28 checks (run 32) | SIGNOFF PASS, 28 checks (run 32) | met |
+| spare groups, grid pitch at most 28.3 um, plus the south band | 58: 6 x 9 at 27.43 x 27.48 um, and 4 | 74: 7 x 10 at 24.87 x 26.14 um, and 4 | met |
+| largest distance, logic cell to a group centre | 19.3 um, limit 20 | 18.0 um, limit 20 | met |
+| spare inputs tied, outputs open, none on a chain or clock net, none removed, moved or resized by a later stage | floorplan check, placed and final | floorplan check, placed and final | met |
+| constraint check fails on a spare with an input untied and on a flop with its clock cut (S1) | both seen failing (`make check-spares-damaged`) | -- | met |
+| floorplan check fails with one group out (S3) | 29.7 um, seen failing | -- | met |
+| clock-port budget at FF, later / earlier (S2) | 77.9 / 35.4 ps against 58 / 35 | 73.4 / 44.4 ps against 56 / 39 | met |
+| setup and hold at least 0 | +12.2 ps (SS), +7.0 ps (FF) | +50.4 ps (SS), +8.8 ps (FF) | met |
+| placed netlist equal to the RTL with the spares in | proof EQUIVALENT, sign-off's equiv passes | proof EQUIVALENT, sign-off's equiv passes | met |
+| own checks: scan shift, four-state, clock, cell and hold reports, floorplan | pass | pass | met |
+| SRAM clock buffers reach their aim or go | removed (run 31) | removed | met |
+
+Figures beside release 1.2 (run 32; release 1.3 kept release 1.2's base):
+
+| figure | 1.2, four lanes | 1.4, four lanes | 1.2, five lanes | 1.4, five lanes |
+|---|---|---|---|---|
+| setup WNS (SS), TNS | +48.5 ps, 0 | +12.2 ps, 0 | +47.9 ps, 0 | +50.4 ps, 0 |
+| hold (FF) | +5.7 ps | +7.0 ps | +5.6 ps | +8.8 ps |
+| hold buffers, scan hops / functional | 433 / 836 | 415 / 975 | 699 / 694 | 557 / 915 |
+| of them at SRAM inputs | 57 | 99 | 36 | 512 |
+| placed cells (without spares) | 52,308 | 53,129 (52,375) | 66,926 | 68,079 (67,117) |
+| cell area | 8,679.5 um2 | 8,790.1 um2 | 11,239.2 um2 | 11,403.7 um2 |
+| wire length | 544,855 um | 544,798 um | 779,761 um | 783,428 um |
+| power, workload at TT | 71.46 mW | 71.47 mW | 78.05 mW | 78.10 mW |
+| static IR drop, worst rail | 0.54% | 0.54% | 2.05% | 0.54% |
+| SLVT share | 3.6% | 3.2% | 5.0% | 5.0% |
+
+The four-lane setup fell because a hold cell that the ECO round put on
+`rst_n`'s port buffer now lies on the path from `rst_n` to the
+projector's clock gate, whose clock comes 115 ps before the registers'
+mean. The SRAM-input hold buffers rose because the macros now arrive up to
+37 ps after the registers' mean at FF, and the clock-tree stage pads their
+write data far past need (run 31). Run 32 explains each figure that moved
+by more than 5%.
+
+### ECO 1 on the new base
+
+ECO 1 is made again by `flow/eco1.tcl` and `flow/eco1_repair.tcl` on the
+new four-lane database, and `signoff/dslash_tile_eco1.toml` compares its
+final layout with that base's final DEF (run 33).
+
+| ECO 1 target | bound | measured (run 33) | state |
+|---|---|---|---|
+| sign-off of `dslash_tile_eco1`, `[frozen]` against the new base | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7, figures recorded | met |
+| cells added | 30 to 200 | 30 (22 gates, 4 scan flops, 4 hold cells) | met |
+| start cells moved, removed or resized | none | none; 95 nets rerouted | met |
+| spare cells used or moved | none | none, all 754 where the place stage put them | met |
+| clock-port budget at FF | 58 ps later, 35 ps earlier | 68.2 and 35.4 ps | met |
+| setup and hold, SS and FF | at least 0 | +11.3 ps (SS), +7.1 ps (FF), against the base's +12.2 and +7.0 | met |
+| new paths' worst slack | reported | setup +673.6 ps into the new flops and +695.3 ps from them (SS), hold +18.1 and +43.2 ps (FF), +21.7 ps into `rdata_q[2]` | -- |
+| drivers found through hold cells (S4) | every lookup | on the new base and on a copy with 8 more hold cells on the looked-up paths | met |
+| own checks: scan shift, four-state, clock, cell and hold reports, floorplan, proof | pass | pass; chains of 1,332 flops at most | met |
+
+The base's figures moved by at most 0.9 ps of setup and 0.1 ps of hold.
+The ECO touches the same 52 existing nets as in release 1.3.
 
 ## Release 1.3
 
@@ -214,14 +307,11 @@ error shows only as a missing proof.
   is a simulation over the bench's inputs, not a proof for every input.
   For a damaged five-lane netlist the checker gives no counterexample, only
   no proof (run 15).
-- Sign-off's DRC judges a fifth of the die's windows in each run. The
-  draws of run 29 judged 194 of the 425 four-lane windows, 251 of the 486
-  five-lane ones and 178 of the ECO level's 425, all with no violation. The
-  draws still added 13 to 20 windows each when they were stopped for the
-  release runs, so the stop rule of fewer than five was not reached. The
-  other windows, most of them over the SRAM macros or in rows of fill only,
-  are not judged by the kit's deck; 3 of the 14 windows that hold the ECO's
-  new cells are among them.
+- Sign-off's DRC judges a fifth of the die's windows in each run, and
+  every run of release 1.4 found no violation. Run 34 draws more windows on
+  the release layouts of all three levels, with those holding spare groups
+  and ECO cells counted apart; its record gives where the draws stopped.
+  The windows that no draw judged are not checked by the kit's deck.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -237,13 +327,23 @@ error shows only as a missing proof.
   tree to the block's insertion delays. The shift models' read-back takes
   the chain list from the build, which is not a hand-off view.
 - Three lanes have no level, so no layout, timing or equivalence proof.
-- The macros' clock buffers aim 45 ps ahead of the registers' mean at SS
-  from placement estimates. Two macros at four lanes arrive 43 ps later
-  than aimed and three at five up to 29 ps later (run 24), and the aim
-  saved no hold buffers at SRAM inputs (run 20). Where no tree net runs
-  near a macro's clock pin, its buffer takes its clock over a long wire on
-  a tree net, up to 91 ps in one stage at FF (run 23); a buffer beside the
-  far driver clocked three macros up to 63 ps late and was not kept.
+- The SRAMs have no clock buffers of their own from release 1.4, and their
+  clock pins arrive up to 37 ps (four lanes) and 28 ps (five) after the
+  registers' mean at FF. The clock-tree stage's hold repair pads their
+  write data far past need (5 hold buffers and over 100 ps of hold slack
+  on some pins), so 99 and 512 hold buffers stand at SRAM inputs, against
+  57 and 36 in release 1.2 (runs 31 and 32). Reaching the 45 ps aim was
+  tried with a buffer on every early tree net and with a branch of its own
+  from the port, and neither came within 10 ps; the padding itself is not
+  mended.
+- The four-lane setup slack is +12.2 ps, on the path from `rst_n` to the
+  projector's clock gate behind a hold cell that the ECO round put on the
+  port buffer's output (run 32).
+- The five-lane spare grid is 7 x 10 (74 groups, 962 cells), not the
+  plan's 6 x 10, because six columns on that core stand 29.0 um apart.
+- No metal-only ECO has used a spare yet. The spares' tie nets are
+  `dont_touch`, which such an ECO must clear first; the way a spare is
+  taken is described in the specification, not exercised.
 - Sign-off's extraction reads long wires 5 to 10% faster than the flow's,
   so the flow mends hold to 10 ps to keep a few ps at sign-off (runs 21
   and 23). Hold slack at FF is smaller than in release 1.1.
@@ -255,9 +355,12 @@ error shows only as a missing proof.
   the final files do. An extraction made in the same session from the
   database read some clock arrivals 6 ps apart from it (run 26), and which
   of the two is nearer sign-off's was not traced.
-- The functional hold buffers left (836 at four lanes, 694 at five) sit
-  mostly behind skew between clock-gate branches that the tree builder
-  balances coarsely; a per-gate balance of the tree is not tried.
+- The functional hold buffers left (975 at four lanes, 915 at five, the
+  SRAM inputs' included) sit mostly behind skew between clock-gate
+  branches that the tree builder balances coarsely and in front of the
+  SRAMs; a per-gate balance of the tree is not tried.
+- Releases 1.0 to 1.3 were not rebuilt from their commits in this
+  release's runs; each commit holds its own sources, scripts and lock.
 
 ## Building and testing
 
@@ -272,8 +375,9 @@ sign-off's lock, design and bench checks. At four lanes it
 adds the normalizer bench against fresh model vectors (`make unit`), a stream
 of 256 slices (`make long`), the four-state check of the control outputs
 after reset, synthesis and the flow through placement with its floorplan
-check, the equivalence proof of the placed netlist and the early sign-off of
-the placed DEF. At five lanes it adds the runs beyond sign-off's, the
+check (the spare groups included), `make check-spares-damaged`, the
+equivalence proof of the placed netlist and the early sign-off of the
+placed DEF. At five lanes it adds the runs beyond sign-off's, the
 throughput figures against the model, the normalizer bench, the 256-slice
 stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
@@ -300,15 +404,17 @@ run signoff/LEVEL.toml` and then the project's own checks: the scan shift
 through all eight chains, the four-state check after reset, the clock report
 (port-register skew and insertion delay), the cell report, the hold report
 (`make hold-report`: hold buffers by origin, failing when those on scan hops
-pass the level's aim), the floorplan check and the equivalence proof of the
-placed netlist. `make
+pass the level's aim), the clock budget (failing below the published
+figures), the floorplan check of the placed and the final DEF with the
+spares, and the equivalence proof of the placed netlist. `SIGNOFF_FLAGS`
+passes `--record` or `--release` to the sign-off command. `make
 check-views-damaged` shows each read-back of the views failing on a damaged
 copy, `make check-equivalence-damaged` shows the proof failing on a placed
 netlist with two registers swapped, and `make clock-budget` gives the skew
 the top may leave between the two clock ports. `make
 LEVEL=dslash_tile_eco1` builds the ECO level: it brings the four-lane level
 up to date, applies the patches in `eco/` to copies, synthesizes the
-patched RTL, runs the two ECO stages on release 1.2's final database and
+patched RTL, runs the two ECO stages on the four-lane final database and
 writes the final files and views into `build/dslash_tile_eco1/`. `make
 LEVEL=dslash_tile_eco1 signoff` signs it off and runs its own checks, with
 the four-state check and the equivalence proof on the patched copies, and
