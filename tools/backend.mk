@@ -221,6 +221,17 @@ clock-budget: $(BUILD)/final/dslash_tile.def scripts/clock_budget.tcl
 	  status=$$?; if [ -s $(BUILD)/final/clock_budget.txt ]; then cat $(BUILD)/final/clock_budget.txt; \
 	  else tail -5 $(BUILD)/final/clock_budget.log; status=1; fi; exit $$status
 
+# The same check against bounds of 200 ps each way, which no layout gives,
+# must fail on both.
+.PHONY: check-clock-budget-damaged
+check-clock-budget-damaged: $(BUILD)/final/dslash_tile.def scripts/clock_budget.tcl
+	@CLOCK_BUDGET="200 200" DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef \
+	  REPORT_FILE=$(BUILD)/final/clock_budget_damaged.txt \
+	  $(PNR) -log $(BUILD)/final/clock_budget_damaged.log scripts/clock_budget.tcl > /dev/null; status=$$?; \
+	  grep -E "^FAIL" $(BUILD)/final/clock_budget_damaged.txt; \
+	  if [ $$status -ne 0 ] && [ $$(grep -c "^FAIL" $(BUILD)/final/clock_budget_damaged.txt) -eq 2 ]; then \
+	    echo "clock budget: fails both bounds at 200 ps"; else echo "clock budget: not seen to fail at 200 ps"; exit 1; fi
+
 cell-report: $(BUILD)/final/dslash_tile.def scripts/cell_report.tcl
 	DEF_FILE=$(BUILD)/final/dslash_tile.def REPORT_FILE=$(BUILD)/final/cell_report.txt \
 	  $(PNR) -log $(BUILD)/final/cell_report.log scripts/cell_report.tcl > /dev/null
