@@ -81,9 +81,10 @@ check-final-floorplan: $(BUILD)/final/dslash_tile.def
 
 # DAMAGED SPARES
 # The place stage's constraint check must stop on a spare flop with one
-# input off its tie cell and on an ordinary flop with its clock cut, and
-# the floorplan check must fail its distance rule on a placed DEF with one
-# spare group taken out.
+# input off its tie cell and on an ordinary flop with its clock cut. The
+# floorplan check must fail each of its spare rules on a copy of the
+# placed DEF with one fault: a group taken out, a spare moved, an input
+# untied, an output loaded, a flop's clock on cfg_clk.
 .PHONY: check-spares-damaged
 check-spares-damaged: $(BUILD)/place/dslash_tile.odb scripts/damage_place_check.tcl scripts/damage_spares.py
 	@mkdir -p $(BUILD)/place/damaged
@@ -93,13 +94,17 @@ check-spares-damaged: $(BUILD)/place/dslash_tile.odb scripts/damage_place_check.
 	  if [ $$status -ne 0 ] || ! grep -q "^check stopped" $(BUILD)/place/damaged/$$damage.log; then \
 	    echo "constraint check: not seen to stop on the damaged copy ($$damage), see $(BUILD)/place/damaged/$$damage.log"; exit 1; fi; \
 	done
-	python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/one_group_out.def
-	@DEF_FILE=$(BUILD)/place/damaged/one_group_out.def openroad -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/place/damaged/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^FAIL " $(BUILD)/place/damaged/check_floorplan.log; \
-	  if [ $$status -ne 0 ] && grep -qE "^FAIL largest distance" $(BUILD)/place/damaged/check_floorplan.log; then \
-	    echo "floorplan check: fails its distance rule with one spare group out"; \
-	  else echo "floorplan check: passed a layout with one spare group out"; exit 1; fi
+	@for case in "group:largest distance" "move:against the place stage's list" "untie:spare inputs not on" \
+	    "load:spare outputs with a load" "clock:spare pins on a chain or a clock net"; do \
+	  mode=$${case%%:*}; rule=$${case#*:}; \
+	  python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/$$mode.def $$mode || exit 1; \
+	  DEF_FILE=$(BUILD)/place/damaged/$$mode.def SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/place/damaged/$$mode.floorplan.log 2>&1; status=$$?; \
+	  grep -E "^FAIL " $(BUILD)/place/damaged/$$mode.floorplan.log; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL .*$$rule" $(BUILD)/place/damaged/$$mode.floorplan.log; then \
+	    echo "floorplan check: fails on the damaged copy ($$mode)"; \
+	  else echo "floorplan check: not seen to fail on the damaged copy ($$mode)"; exit 1; fi; \
+	done
 
 # Worst placed path of each group (lane 4's loop, the normalizer's sums,
 # the broadcasts) in build/LEVEL/place/group_paths.rpt.

@@ -316,7 +316,7 @@ if {[info exists lane4_box]} {
 # The groups that the level's grid and south band give, each of the
 # thirteen cells of the specification's group; every input of a group on
 # its tie-low cell, every other output open, no spare on a chain or a
-# clock net; and no logic cell farther than 20 um from a group, in a
+# clock net (a clock-tree net, or before the tree the clock port's own); and no logic cell farther than 20 um from a group, in a
 # straight line between centres. With SPARE_LIST, the cells placed by the
 # place stage (its spares.txt) must all stand with the same master, place
 # and orientation.
@@ -361,7 +361,9 @@ dict for {group members} $groups {
                 continue
             }
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            if {$net ne "NULL" && ([$net getSigType] eq "CLOCK"
+                    || [lsearch -exact [lmap term [$net getBTerms] {$term getName}] clk] >= 0
+                    || [lsearch -exact [lmap term [$net getBTerms] {$term getName}] cfg_clk] >= 0)} {
                 incr on_chain_or_clock
             }
             if {[$iterm isInputSignal]} {

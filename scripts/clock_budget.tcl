@@ -1,7 +1,8 @@
 # Worst slack of the paths between clk and cfg_clk at each corner, which
 # bounds the skew that the top may leave between the two clock ports. At
 # FF the hold slack from clk to cfg_clk must reach the level's published
-# later bound, and that from cfg_clk to clk its earlier bound.
+# later bound, and that from cfg_clk to clk its earlier bound. CLOCK_BUDGET
+# gives other bounds, to see the check fail.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -27,6 +28,9 @@ proc worst {corner side from to} {
 }
 
 source flow/level.tcl
+if {[info exists ::env(CLOCK_BUDGET)]} {
+    set clock_budget $::env(CLOCK_BUDGET)
+}
 lassign $clock_budget budget_later budget_earlier
 set report [open $::env(REPORT_FILE) w]
 set failed 0

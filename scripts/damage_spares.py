@@ -1,9 +1,14 @@
-"""Copy of a DEF with one spare group taken out: its cells and its tie
-net. The floorplan check must fail on it (largest distance to a group).
-The group taken out is the one nearest to the most other cells, by their
-placed origins.
+"""Copy of a DEF with one fault in its spare cells, which the floorplan
+check must fail on:
 
-    python3 scripts/damage_spares.py IN.def OUT.def
+    group   the group nearest to the most other cells taken out, its
+            cells and its tie net (largest distance to a group)
+    move    spare_0_inv0 one site east (against the place stage's list)
+    untie   spare_0_nand0/A taken off its tie net
+    load    spare_0_inv0/Y put on its group's tie net
+    clock   spare_0_flop0/CLK moved from its tie net to cfg_clk
+
+    python3 scripts/damage_spares.py IN.def OUT.def [MODE]
 """
 import re
 import sys
@@ -65,9 +70,53 @@ def busiest_group(lines):
     return max(served, key=lambda group: (served[group], -int(group)))
 
 
+def rewire(lines, net, remove, add):
+    """Take one connection off a net's first line and put one on, in the
+    NETS section."""
+    start = next(index for index, line in enumerate(lines) if re.match(r"NETS \d+ ;", line))
+    for index in range(start, len(lines)):
+        if lines[index].strip().startswith(f"- {net} "):
+            break
+    else:
+        sys.exit(f"no net {net}")
+    if remove:
+        if remove not in lines[index]:
+            sys.exit(f"{net} has no {remove} on its first line")
+        lines[index] = lines[index].replace(" " + remove, "", 1)
+    if add:
+        lines[index] = lines[index].replace(f"- {net} ", f"- {net} {add} ", 1)
+
+
+def damage(lines, mode):
+    if mode == "move":
+        for index, line in enumerate(lines):
+            found = re.match(r"(\s*- spare_0_inv0 \S+ \+ \S+ \( )(-?\d+)( -?\d+ \).*)", line)
+            if found:
+                lines[index] = f"{found.group(1)}{int(found.group(2)) + 54}{found.group(3)}\n"
+                return "spare_0_inv0 moved one site east"
+        sys.exit("no spare_0_inv0")
+    if mode == "untie":
+        rewire(lines, "spare_0_low", "( spare_0_nand0 A )", None)
+        return "spare_0_nand0/A taken off its tie net"
+    if mode == "load":
+        rewire(lines, "spare_0_low", None, "( spare_0_inv0 Y )")
+        return "spare_0_inv0/Y put on its tie net"
+    if mode == "clock":
+        rewire(lines, "spare_0_low", "( spare_0_flop0 CLK )", None)
+        rewire(lines, "cfg_clk", None, "( spare_0_flop0 CLK )")
+        return "spare_0_flop0/CLK moved to cfg_clk"
+    sys.exit(f"unknown mode {mode}")
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
+    mode = sys.argv[3] if len(sys.argv) > 3 else "group"
     lines = open(source).readlines()
+    if mode != "group":
+        text = damage(lines, mode)
+        open(target, "w").writelines(lines)
+        print(text)
+        return
     group = busiest_group(lines)
     prefix = f"- spare_{group}_"
     lines, cells = strip_section(lines, "COMPONENTS", lambda entry: entry.startswith(prefix))
