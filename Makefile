@@ -84,24 +84,31 @@ check-final-floorplan: $(BUILD)/final/dslash_tile.def
 # input off its tie cell and on an ordinary flop with its clock cut. The
 # floorplan check must fail each of its spare rules on a copy of the
 # placed DEF with one fault: a group taken out, a spare moved, an input
-# untied, an output loaded, a flop's clock on cfg_clk.
+# untied, an output loaded, a flop's clock on cfg_clk. The copies are
+# checked side by side to keep CI short.
 .PHONY: check-spares-damaged
 check-spares-damaged: $(BUILD)/place/dslash_tile.odb scripts/damage_place_check.tcl scripts/damage_spares.py
 	@mkdir -p $(BUILD)/place/damaged
+	@for damage in spare_untied clock_cut; do \
+	  ( DAMAGE=$$damage $(PNR) -log $(BUILD)/place/damaged/$$damage.log scripts/damage_place_check.tcl > /dev/null; \
+	    echo $$? > $(BUILD)/place/damaged/$$damage.status ) & \
+	done; \
+	for mode in group move untie load clock; do \
+	  python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/$$mode.def $$mode || exit 1; \
+	  ( DEF_FILE=$(BUILD)/place/damaged/$$mode.def SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	      > $(BUILD)/place/damaged/$$mode.floorplan.log 2>&1; echo $$? > $(BUILD)/place/damaged/$$mode.status ) & \
+	done; \
+	wait; \
 	for damage in spare_untied clock_cut; do \
-	  DAMAGE=$$damage $(PNR) -log $(BUILD)/place/damaged/$$damage.log scripts/damage_place_check.tcl > /dev/null; status=$$?; \
 	  grep -E "^(damage|check stopped|FAIL|  unclocked)" $(BUILD)/place/damaged/$$damage.log; \
-	  if [ $$status -ne 0 ] || ! grep -q "^check stopped" $(BUILD)/place/damaged/$$damage.log; then \
+	  if [ "$$(cat $(BUILD)/place/damaged/$$damage.status)" != 0 ] || ! grep -q "^check stopped" $(BUILD)/place/damaged/$$damage.log; then \
 	    echo "constraint check: not seen to stop on the damaged copy ($$damage), see $(BUILD)/place/damaged/$$damage.log"; exit 1; fi; \
-	done
-	@for case in "group:largest distance" "move:against the place stage's list" "untie:spare inputs not on" \
+	done; \
+	for case in "group:largest distance" "move:against the place stage's list" "untie:spare inputs not on" \
 	    "load:spare outputs with a load" "clock:spare pins on a chain or a clock net"; do \
 	  mode=$${case%%:*}; rule=$${case#*:}; \
-	  python3 scripts/damage_spares.py $(PLACED_DEF) $(BUILD)/place/damaged/$$mode.def $$mode || exit 1; \
-	  DEF_FILE=$(BUILD)/place/damaged/$$mode.def SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
-	    > $(BUILD)/place/damaged/$$mode.floorplan.log 2>&1; status=$$?; \
 	  grep -E "^FAIL " $(BUILD)/place/damaged/$$mode.floorplan.log; \
-	  if [ $$status -ne 0 ] && grep -qE "^FAIL .*$$rule" $(BUILD)/place/damaged/$$mode.floorplan.log; then \
+	  if [ "$$(cat $(BUILD)/place/damaged/$$mode.status)" != 0 ] && grep -qE "^FAIL .*$$rule" $(BUILD)/place/damaged/$$mode.floorplan.log; then \
 	    echo "floorplan check: fails on the damaged copy ($$mode)"; \
 	  else echo "floorplan check: not seen to fail on the damaged copy ($$mode)"; exit 1; fi; \
 	done
