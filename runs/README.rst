@@ -40,6 +40,8 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 31    ce670cf+            layouts, trials +6.3 **   0        +9.9 **   0         --     --
 32    ce670cf             sign-off ×2     +12.2     0        +7.0      0         0      8,790 cells
 33    c7d2afe             sign-off, ECO   +11.3     0        +7.1      --        0      8,794 cells
+34    aab79bb             DRC draws       --        --       --        --        0      --
+35    aab79bb             release 1.4     +12.2     0        +7.0      0         0      8,790 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five

@@ -72,7 +72,8 @@ review findings S1 to S4 in [doc/design_review.rst](doc/design_review.rst)):
 
 | release 1.4 target | four lanes | five lanes | state |
 |---|---|---|---|
-| sign-off, both modes, SS and FF, records renewed | SIGNOFF PASS, 28 checks (run 32) | SIGNOFF PASS, 28 checks (run 32) | met |
+| sign-off, both modes, SS and FF, records renewed | SIGNOFF PASS, 28 checks (run 32); clean checkout with the release bars, 29 checks (run 35) | SIGNOFF PASS, 28 checks (run 32); clean checkout with the release bars, 29 checks (run 35) | met |
+| DRC, kit's deck | none in 202 of 425 windows, 48 of the 68 with spares (run 34) | none in 249 of 486 windows, 66 of the 96 with spares (run 34) | met where judged |
 | spare groups, grid pitch at most 28.3 um, plus the south band | 58: 6 x 9 at 27.43 x 27.48 um, and 4 | 74: 7 x 10 at 24.87 x 26.14 um, and 4 | met |
 | largest distance, logic cell to a group centre | 19.3 um, limit 20 | 18.0 um, limit 20 | met |
 | spare inputs tied, outputs open, none on a chain or clock net, none removed, moved or resized by a later stage | floorplan check, placed and final | floorplan check, placed and final | met |
@@ -115,7 +116,8 @@ final layout with that base's final DEF (run 33).
 
 | ECO 1 target | bound | measured (run 33) | state |
 |---|---|---|---|
-| sign-off of `dslash_tile_eco1`, `[frozen]` against the new base | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7, figures recorded | met |
+| sign-off of `dslash_tile_eco1`, `[frozen]` against the new base | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `[frozen]` 7 of 7, figures recorded; clean checkout with the release bars, 30 checks (run 35) | met |
+| DRC, kit's deck | no violation | none in 179 of 425 windows, 11 of the 14 with the ECO's cells (run 34) | met where judged |
 | cells added | 30 to 200 | 30 (22 gates, 4 scan flops, 4 hold cells) | met |
 | start cells moved, removed or resized | none | none; 95 nets rerouted | met |
 | spare cells used or moved | none | none, all 754 where the place stage put them | met |
@@ -127,6 +129,15 @@ final layout with that base's final DEF (run 33).
 
 The base's figures moved by at most 0.9 ps of setup and 0.1 ps of hold.
 The ECO touches the same 52 existing nets as in release 1.3.
+
+Release 1.4 is commit aab79bb. A clean checkout of it rebuilt all three
+final DEFs byte for byte equal to runs 32 and 33 and ran `make
+signoff-levels SIGNOFF_FLAGS=--release`: SIGNOFF PASS at every level with
+the release bars, the lock and an equal record (29, 29 and 30 checks), and
+the own checks passed (run 35). Releases 1.0 to 1.3 synthesize from their
+commits to netlists equal to this tree's at both levels; their layouts
+were not rebuilt. DRC draws on the release layouts are in run 34, and CI
+in run 35.
 
 ## Release 1.3
 
@@ -307,11 +318,15 @@ error shows only as a missing proof.
   is a simulation over the bench's inputs, not a proof for every input.
   For a damaged five-lane netlist the checker gives no counterexample, only
   no proof (run 15).
-- Sign-off's DRC judges a fifth of the die's windows in each run, and
-  every run of release 1.4 found no violation. Run 34 draws more windows on
-  the release layouts of all three levels, with those holding spare groups
-  and ECO cells counted apart; its record gives where the draws stopped.
-  The windows that no draw judged are not checked by the kit's deck.
+- Sign-off's DRC judges a fifth of the die's windows in each run, and no
+  run of release 1.4 found a violation. The draws of run 34 judged 202 of
+  the 425 four-lane windows, 249 of the 486 five-lane ones and 179 of the
+  ECO level's 425, with 48 of 68, 66 of 96 and 43 of 68 windows that hold
+  spare groups and 11 of the 14 with the ECO's cells. The last draws still
+  added 11 to 19 windows each when they were stopped for the release runs
+  and CI, so the stop rule of fewer than five was not reached. The other
+  windows, most of them over the macros or in rows of fill only, are not
+  judged by the kit's deck.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -359,8 +374,8 @@ error shows only as a missing proof.
   SRAM inputs' included) sit mostly behind skew between clock-gate
   branches that the tree builder balances coarsely and in front of the
   SRAMs; a per-gate balance of the tree is not tried.
-- Releases 1.0 to 1.3 were not rebuilt from their commits in this
-  release's runs; each commit holds its own sources, scripts and lock.
+- Releases 1.0 to 1.3 were synthesized again from their commits (run
+  35), but their layouts were not rebuilt in this release's runs.
 
 ## Building and testing
 
@@ -383,8 +398,8 @@ stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
 five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
-`make early-levels` runs it at both levels. CI took 1,126 s on a fresh
-clone of fc68647 with an empty `HOME` (run 30). `make check-port-assertions` shows the macro-port assertion
+`make early-levels` runs it at both levels. CI took 1,144 s on a fresh
+clone of b258085 with an empty `HOME` (run 35). `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes, and `make
 check-bank-target-damaged` shows lane 4's bank assertion failing on a
 five-lane copy whose bank targets point past entry 23; CI runs both.
