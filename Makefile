@@ -20,6 +20,7 @@ export LEVEL
 # stages on release 1.2's database, and its netlist is proved from the final
 # database.
 ECO_LEVEL := dslash_tile_eco1
+ECO2_LEVEL := dslash_tile_eco2
 ifeq ($(LEVEL),$(ECO_LEVEL))
 RTL_DIR := $(BUILD)/src/rtl
 LAYOUT_STAGE := eco1
@@ -28,6 +29,20 @@ CHAIN_LENGTHS := $(BUILD)/eco1_edit/chain_lengths.hex
 EQ_DB := $(BUILD)/eco1/dslash_tile.odb
 FLOORPLAN_DEF := $(BUILD)/final/dslash_tile.def
 SPARE_LIST := build/dslash_tile/place/spares.txt
+endif
+
+# The second ECO level's RTL has both ECOs' patches, and its layout is the
+# first ECO level's final database with ECO 2 made in the metal masks alone.
+ifeq ($(LEVEL),$(ECO2_LEVEL))
+RTL_DIR := $(BUILD)/src/rtl
+LAYOUT_STAGE := eco2
+CHAINS := $(BUILD)/eco2/chains.txt
+CHAIN_LENGTHS := $(BUILD)/eco2/chain_lengths.hex
+EQ_DB := $(BUILD)/eco2/edit.odb
+REGISTER_NAMES := $(BUILD)/eco2/register_names.txt
+FLOORPLAN_DEF := $(BUILD)/final/dslash_tile.def
+SPARE_LIST := build/dslash_tile/place/spares.txt
+TAKEN_SPARES := $(BUILD)/eco2/taken_spares.txt
 endif
 
 # The simulator's runs take the level's lane count unless LANES is given.
@@ -65,11 +80,18 @@ outline: $(BUILD)/synth/dslash_tile.v scripts/outline.tcl
 early: $(BUILD)/place/dslash_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-check-floorplan: $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(FLOORPLAN_DEF),$(BUILD)/place/dslash_tile.odb)
+check-floorplan: $(if $(filter $(ECO_LEVEL) $(ECO2_LEVEL),$(LEVEL)),$(FLOORPLAN_DEF),$(BUILD)/place/dslash_tile.odb)
 	@mkdir -p $(BUILD)/place
-	DEF_FILE=$(FLOORPLAN_DEF) SPARE_LIST=$(SPARE_LIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	DEF_FILE=$(FLOORPLAN_DEF) SPARE_LIST=$(SPARE_LIST) $(if $(TAKEN_SPARES),TAKEN_SPARES=$(TAKEN_SPARES)) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/place/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan.log; exit 1; }
 	grep -E "^(ok|FAIL) |failed$$" $(BUILD)/place/check_floorplan.log
+ifeq ($(LEVEL),$(ECO2_LEVEL))
+	DB_FILE=$(EQ_DB) DEF_FILE=$(FLOORPLAN_DEF) SPARE_LIST=$(SPARE_LIST) TAKEN_SPARES=$(TAKEN_SPARES) \
+	  $(PNR) -log $(BUILD)/place/check_floorplan_db.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep -E "^(ok|FAIL) " $(BUILD)/place/check_floorplan_db.log; exit 1; }
+	grep -E "^(ok|FAIL) .*dont_touch|failed$$" $(BUILD)/place/check_floorplan_db.log
+endif
 
 # The same check on the finished layout, whose spare cells must stand as
 # the place stage put them.
@@ -175,11 +197,12 @@ signoff: final views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,xcheck check-final-floorplan) check-floorplan equivalence
+own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,$(if $(filter $(ECO2_LEVEL),$(LEVEL)),eco2-xcheck,xcheck check-final-floorplan)) \
+	check-floorplan equivalence
 
 signoff-levels:
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVEL); do \
+	for level in $(LEVELS) $(ECO_LEVEL) $(ECO2_LEVEL); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff || status=1; \
 	done; \
 	exit $$status
@@ -268,19 +291,40 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tb/scan/*.sv model/*.py model/*.rst tests/cases/*))
 
-$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED)
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	tar -cf - $(ECO1_COPIED) | tar -xf - -C $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch > $(ECO1_SRC)/$$(basename $$patch).log 2>&1; \
-	  status=$$?; cat $(ECO1_SRC)/$$(basename $$patch).log; \
-	  if [ $$status -ne 0 ] || grep -qiE "offset|fuzz|hunk|reject" $(ECO1_SRC)/$$(basename $$patch).log; then \
-	    echo "$$patch does not apply cleanly"; rm -rf $(ECO1_SRC); exit 1; fi; \
+# apply_patches copies the tree's sources to $(1) and applies the patches
+# $(2) in their order, each logged beside the copies under its path's name.
+define apply_patches
+	rm -rf $(1) && mkdir -p $(1)
+	tar -cf - $(ECO1_COPIED) | tar -xf - -C $(1)
+	for patch in $(2); do \
+	  log=$(1)/$$(echo $$patch | tr / _).log; \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1) < $$patch > $$log 2>&1; \
+	  status=$$?; cat $$log; \
+	  if [ $$status -ne 0 ] || grep -qiE "offset|fuzz|hunk|reject" $$log; then \
+	    echo "$$patch does not apply cleanly"; rm -rf $(1); exit 1; fi; \
 	done
-	touch $@
+	touch $(1)/applied
+endef
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_COPIED)
+	$(call apply_patches,$(ECO1_SRC),$(ECO1_PATCHES))
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/applied
+
+# ECO 2
+# The level dslash_tile_eco2 is the four-lane block with ECO 1 and ECO 2
+# ("ECO 2: periodic time boundary" in the specification). Its copies take
+# ECO 1's patches and then ECO 2's, from eco/eco2.
+ECO2 := build/dslash_tile_eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+
+$(ECO2_SRC)/applied: $(ECO2_PATCHES) $(ECO1_COPIED)
+	$(call apply_patches,$(ECO2_SRC),$(ECO2_PATCHES))
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/applied
 
 # ECO STAGES
 # eco1 adds the new cells to release 1.2's final database and routes them,
@@ -326,6 +370,80 @@ $(BUILD)/eco1/dslash_tile.odb: $(BUILD)/eco1/inputs.sha256
 # check and gives the proof its hints, but no ECO stage reads it.
 signoff: $(BUILD)/synth/dslash_tile.v $(ECO1_SRC)/applied
 $(BUILD)/equivalence/inputs.sha256: $(BUILD)/synth/dslash_tile.v
+endif
+
+# ECO 2 STAGES
+# eco2 wires the spare cells into the first ECO level's final database and
+# writes it with the touched nets unrouted; eco2_route routes those nets
+# alone in a session from that DEF, with every other net's wiring held;
+# the routed nets are then spliced into the edited DEF. The routed layout's
+# clock-port budget is checked before the final files are made.
+ifeq ($(LEVEL),$(ECO2_LEVEL))
+ECO2_BASE := build/$(ECO_LEVEL)
+# Masks that ECO 2 must leave as they are: the supply-only top metals
+ECO2_FROZEN_LAYERS := M8 V8 M9
+
+.PHONY: eco2-base
+eco2-base:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) final
+
+$(ECO2_BASE)/eco1/dslash_tile.odb $(ECO2_BASE)/eco1_edit/chains.txt $(ECO2_BASE)/final/dslash_tile.def \
+		$(ECO2_BASE)/final/dslash_tile.spef: eco2-base
+	@test -f $@
+
+$(RTL_FILES): $(ECO2_SRC)/applied
+	@test -f $@
+
+$(BUILD)/eco2/inputs.sha256: flow/eco2.tcl $(BACKEND_COMMON) $(ECO2_BASE)/eco1/dslash_tile.odb \
+		$(ECO2_BASE)/eco1_edit/chains.txt $(ECO2_BASE)/final/dslash_tile.spef FORCE
+	$(write_stamp)
+$(BUILD)/eco2/edit.odb: $(BUILD)/eco2/inputs.sha256
+	$(call run_stage,eco2)
+	@grep -E "^eco2: " $(@D)/eco2.log
+
+$(BUILD)/eco2/edit.def $(BUILD)/eco2/route_nets.txt $(BUILD)/eco2/taken_spares.txt $(BUILD)/eco2/register_names.txt \
+		$(BUILD)/eco2/chains.txt $(BUILD)/eco2/chain_lengths.hex: $(BUILD)/eco2/edit.odb
+	@test -f $@
+
+$(BUILD)/eco2/route/dslash_tile.def: $(BUILD)/eco2/edit.def $(BUILD)/eco2/route_nets.txt flow/eco2_route.tcl
+	@mkdir -p $(@D)
+	EDITED_DEF=$< ROUTE_NETS=$(BUILD)/eco2/route_nets.txt OUT_DIR=$(@D) \
+	  $(PNR) -log $(@D)/eco2_route.log flow/eco2_route.tcl > /dev/null || { tail -20 $(@D)/eco2_route.log; exit 1; }
+
+# The spliced DEF must hold every other net's wiring byte for byte, and
+# the masks that changed are listed; the router's own rule check then runs
+# over the whole die.
+$(BUILD)/eco2/dslash_tile.def: $(BUILD)/eco2/route/dslash_tile.def $(BUILD)/eco2/edit.def scripts/splice_def.py \
+		scripts/check_eco_def.py scripts/check_eco_drc.tcl $(ECO2_BASE)/final/dslash_tile.def
+	rm -f $@
+	python3 scripts/splice_def.py $(BUILD)/eco2/edit.def $< $(BUILD)/eco2/route_nets.txt $@.new > $(@D)/splice.txt
+	python3 scripts/check_eco_def.py --start $(ECO2_BASE)/final/dslash_tile.def --edited $(BUILD)/eco2/edit.def \
+	  --final $@.new --nets $(BUILD)/eco2/route_nets.txt --unchanged $(ECO2_FROZEN_LAYERS) | tee $(@D)/masks.txt
+	FINAL_DEF=$@.new DRC_REPORT=$(@D)/drc_final.rpt $(PNR) -log $(@D)/check_eco_drc.log scripts/check_eco_drc.tcl > /dev/null \
+	  || { tail -3 $(@D)/check_eco_drc.log; exit 1; }
+	grep -E "^check_eco_drc: " $(@D)/check_eco_drc.log
+	mv $@.new $@
+
+$(BUILD)/eco2/dslash_tile.odb: $(BUILD)/eco2/dslash_tile.def scripts/def_to_db.tcl
+	DEF_FILE=$< DB_FILE=$@ $(PNR) -log $(@D)/def_to_db.log scripts/def_to_db.tcl > /dev/null || { tail -5 $(@D)/def_to_db.log; exit 1; }
+
+# Clock-port budget of the routed ECO, before the final files
+$(BUILD)/eco2/extracted/dslash_tile.spef: $(BUILD)/eco2/dslash_tile.odb flow/finish.tcl scripts/corners.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(BUILD)/eco2 OUT_DIR=$(@D) $(PNR) -log $(@D)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(BUILD)/eco2/clock_budget.txt: $(BUILD)/eco2/extracted/dslash_tile.spef scripts/clock_budget.tcl
+	rm -f $@
+	DEF_FILE=$(BUILD)/eco2/dslash_tile.def SPEF_FILE=$< REPORT_FILE=$@.new \
+	  $(PNR) -log $(@D)/clock_budget.log scripts/clock_budget.tcl > /dev/null; \
+	  status=$$?; if [ -s $@.new ]; then cat $@.new; else tail -5 $(@D)/clock_budget.log; status=1; fi; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+$(BUILD)/final/dslash_tile.def: $(BUILD)/eco2/clock_budget.txt
+
+signoff: $(BUILD)/synth/dslash_tile.v $(ECO2_SRC)/applied
+$(BUILD)/equivalence/inputs.sha256: $(BUILD)/synth/dslash_tile.v $(BUILD)/eco2/register_names.txt
 endif
 
 # ECO CHECKS IN CI

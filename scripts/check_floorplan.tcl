@@ -1,10 +1,16 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(DEF_FILE)
+# DB_FILE gives a database instead of the DEF, for the rules that only a
+# database holds (dont_touch).
+if {[info exists ::env(DB_FILE)]} {
+    read_db $::env(DB_FILE)
+} else {
+    set platform $::env(PLATFORM_DIR)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform/lef/fakeram7_256x256.lef
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_def $::env(DEF_FILE)
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -347,6 +353,28 @@ dict for {group members} $groups {
 judge [expr {[dict size $groups] == $expected_groups && $incomplete == 0 && $misnamed == 0}] \
     "spare groups [dict size $groups], expected $expected_groups ([join $spare_grid { x }] + $spare_south); [llength $spares] spare cells, $incomplete groups incomplete, $misnamed spare cells of no group"
 
+# TAKEN_SPARES lists the spare cells that an ECO wired in (first field of
+# each line). They keep their place and master, and the rules of unused
+# spares hold for every other cell.
+set taken {}
+if {[info exists ::env(TAKEN_SPARES)]} {
+    set taken_file [open $::env(TAKEN_SPARES)]
+    foreach line [split [read $taken_file] \n] {
+        if {$line ne ""} {
+            lappend taken [lindex [split $line \t] 0]
+        }
+    }
+    close $taken_file
+    set unknown {}
+    foreach name $taken {
+        if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} $name -> group kind] || ![dict exists $groups $group $kind]} {
+            lappend unknown $name
+        }
+    }
+    judge [expr {[llength $taken] > 0 && [llength $unknown] == 0}] \
+        "[llength $taken] spare cells taken by the ECO, [llength $unknown] of them not spare cells of a group [lrange $unknown 0 3]"
+}
+
 set untied 0
 set loaded_outputs 0
 set on_chain_or_clock 0
@@ -356,6 +384,9 @@ dict for {group members} $groups {
     }
     set tie_net [[[dict get $members tie] findITerm L] getNet]
     foreach {kind inst} $members {
+        if {[lsearch -exact $taken [$inst getName]] >= 0} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} {
                 continue
@@ -390,6 +421,31 @@ dict for {group members} $groups {
 judge [expr {$untied == 0}] "$untied spare inputs not on their group's tie cell, or tie loads outside the group"
 judge [expr {$loaded_outputs == 0}] "$loaded_outputs spare outputs with a load"
 judge [expr {$on_chain_or_clock == 0}] "$on_chain_or_clock spare pins on a chain or a clock net"
+
+# Every spare gate and tie cell that no ECO took, and the tie net of every
+# group that gave none, keep dont_touch. Only a database carries it.
+if {[info exists ::env(DB_FILE)]} {
+    set loose_cells {}
+    set loose_nets {}
+    dict for {group members} $groups {
+        set group_taken 0
+        foreach {kind inst} $members {
+            if {[lsearch -exact $taken [$inst getName]] >= 0} {
+                set group_taken 1
+            } elseif {![string match flop* $kind] && ![$inst isDoNotTouch]} {
+                lappend loose_cells [$inst getName]
+            }
+        }
+        if {!$group_taken && [dict exists $members tie]} {
+            set tie_net [[[dict get $members tie] findITerm L] getNet]
+            if {$tie_net ne "NULL" && ![$tie_net isDoNotTouch]} {
+                lappend loose_nets [$tie_net getName]
+            }
+        }
+    }
+    judge [expr {[llength $loose_cells] == 0 && [llength $loose_nets] == 0}] \
+        "[llength $loose_cells] untaken spare gates or tie cells and [llength $loose_nets] tie nets of untouched groups without dont_touch [lrange [concat $loose_cells $loose_nets] 0 3]"
+}
 
 # Distances on a bucket grid of group centres
 set centres {}
