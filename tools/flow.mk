@@ -92,7 +92,7 @@ EQ_GOLDEN_X = $(if $(filter 5,$(LEVEL_LANES)),dont_care,free)
 # ECO level's final one.
 EQ_DB ?= $(BUILD)/place/dslash_tile.odb
 
-$(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml tools/flow.mk $(EQ_DB) FORCE
+$(BUILD)/equivalence/inputs.sha256: $(RTL_FILES) tools/eq_netlist.tcl tools/eqcheck.yaml tools/flow.mk $(EQ_DB) $(REGISTER_NAMES) FORCE
 	$(write_stamp)
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
@@ -100,7 +100,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top dslash_tile -D DSLASH_LANES=$(LEVEL_LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	PLACED_DB=$(EQ_DB) NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	PLACED_DB=$(EQ_DB) NETLIST_FILE=$(EQ_DIR)/in/net.v $(if $(REGISTER_NAMES),REGISTER_NAMES=$(REGISTER_NAMES)) \
 	  $(PNR) -log $(EQ_DIR)/netlist.log tools/eq_netlist.tcl > /dev/null
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')|" -e "s|GOLDEN_X|$(EQ_GOLDEN_X)|" \
