@@ -442,6 +442,51 @@ $(BUILD)/eco2/clock_budget.txt: $(BUILD)/eco2/extracted/dslash_tile.spef scripts
 
 $(BUILD)/final/dslash_tile.def: $(BUILD)/eco2/clock_budget.txt
 
+# ECO 2 REPORT
+# The new registers' and the read bit's paths on the start's and the ECO's
+# extraction, and the clock arrival at every end of the two leaves that
+# gained a sink, before and after.
+.PHONY: eco2-report
+eco2-report: $(BUILD)/final/dslash_tile.def scripts/end_slacks.tcl scripts/leaf_arrivals.tcl
+	@mkdir -p $(BUILD)/report
+	printf '%s\n' $$(cut -f1 $(TAKEN_SPARES) | grep flop | sed 's|$$|/D|') 'u_cfg.rdata_q\[8\]$$_DFF_P_/D' > $(BUILD)/report/ends.txt
+	grep -oE "extended: .*" $(BUILD)/eco2/eco2.log | sed 's/^extended: //; s/, /\n/g' > $(BUILD)/report/leaves.txt
+	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef END_PINS=$(BUILD)/report/ends.txt \
+	  REPORT_FILE=$(BUILD)/report/ends.rpt $(PNR) -log $(BUILD)/report/ends.log scripts/end_slacks.tcl > /dev/null
+	for side in start final; do \
+	  if [ $$side = start ]; then def=$(ECO2_BASE)/final/dslash_tile.def; spef=$(ECO2_BASE)/final/dslash_tile.spef; \
+	  else def=$(BUILD)/final/dslash_tile.def; spef=$(BUILD)/final/dslash_tile.spef; fi; \
+	  DEF_FILE=$$def SPEF_FILE=$$spef LEAF_NETS=$(BUILD)/report/leaves.txt REPORT_FILE=$(BUILD)/report/leaves_$$side.txt \
+	    $(PNR) -log $(BUILD)/report/leaves_$$side.log scripts/leaf_arrivals.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/report/ends.rpt
+	join -j 2 -a 2 <(sort -k2 $(BUILD)/report/leaves_start.txt) <(sort -k2 $(BUILD)/report/leaves_final.txt) \
+	  | awk '{ if (NF == 5) printf "%-20s %-48s %8.2f %8.2f %+6.2f\n", $$2, $$1, $$3, $$5, $$5 - $$3; \
+	    else printf "%-20s %-48s %8s %8.2f  new\n", $$2, $$1, "--", $$3 }' | sort | tee $(BUILD)/report/leaves.rpt
+
+# DAMAGED ECO SPARES
+# The floorplan check on the ECO's layout must fail on a copy of its
+# database in which an untaken spare gate lost dont_touch, and on a copy
+# of its final DEF in which a taken spare moved one site.
+.PHONY: check-eco2-spares-damaged
+check-eco2-spares-damaged: $(FLOORPLAN_DEF) $(EQ_DB) $(TAKEN_SPARES) scripts/damage_dont_touch.tcl scripts/damage_spares.py
+	@mkdir -p $(BUILD)/place/damaged
+	DB_FILE=$(EQ_DB) TAKEN_SPARES=$(TAKEN_SPARES) DAMAGED_DB=$(BUILD)/place/damaged/dont_touch.odb \
+	  $(PNR) -log $(BUILD)/place/damaged/dont_touch_made.log scripts/damage_dont_touch.tcl > /dev/null
+	grep "^damage:" $(BUILD)/place/damaged/dont_touch_made.log
+	python3 scripts/damage_spares.py $(FLOORPLAN_DEF) $(BUILD)/place/damaged/taken_moved.def move \
+	  $$(head -1 $(TAKEN_SPARES) | cut -f1)
+	@DB_FILE=$(BUILD)/place/damaged/dont_touch.odb DEF_FILE=$(FLOORPLAN_DEF) SPARE_LIST=$(SPARE_LIST) TAKEN_SPARES=$(TAKEN_SPARES) \
+	  $(PNR) -log $(BUILD)/place/damaged/dont_touch.log scripts/check_floorplan.tcl > /dev/null; status=$$?; \
+	  grep -E "^FAIL " $(BUILD)/place/damaged/dont_touch.log; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL .*without dont_touch" $(BUILD)/place/damaged/dont_touch.log; then \
+	    echo "floorplan check: fails on the damaged copy (dont_touch)"; else echo "floorplan check: not seen to fail (dont_touch)"; exit 1; fi
+	@DEF_FILE=$(BUILD)/place/damaged/taken_moved.def SPARE_LIST=$(SPARE_LIST) TAKEN_SPARES=$(TAKEN_SPARES) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/place/damaged/taken_moved.log 2>&1; status=$$?; \
+	  grep -E "^FAIL " $(BUILD)/place/damaged/taken_moved.log; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL .*against the place stage's list" $(BUILD)/place/damaged/taken_moved.log; then \
+	    echo "floorplan check: fails on the damaged copy (taken spare moved)"; else echo "floorplan check: not seen to fail (taken spare moved)"; exit 1; fi
+
 signoff: $(BUILD)/synth/dslash_tile.v $(ECO2_SRC)/applied
 $(BUILD)/equivalence/inputs.sha256: $(BUILD)/synth/dslash_tile.v $(BUILD)/eco2/register_names.txt
 endif

@@ -384,7 +384,7 @@ foreach name {first_slice last_slice} {
 puts "eco2: found write [$write_fire getName], decodes [join [lmap net $decodes {$net getName}] {, }],\
     cfg_clk reset [$cfg_reset_low getName], read bit 8 [$read_old getName], first beat [$first_beat getName],\
     rst_n inverted [$reset_low getName] ([format %.1f $reset_reach] um), flags\
-    [join [lmap {name register inverter} $flags {[[pin_net $inverter Y] getName]}] {, }]"
+    [join [lmap {name register inverter} $flags {[pin_net $inverter Y] getName}] {, }]"
 
 # PLACES
 # Each part of the cone takes the groups nearest what it connects to.
@@ -743,9 +743,22 @@ set names_out [open $build/eco2/register_names.txt w]
 puts $names_out "[$periodic getName] u_cfg.periodic_q\$_SDFFE_PP0P_"
 puts $names_out "[$copy getName] u_sched.periodic_q\$_SDFFE_PP0P_"
 close $names_out
+# Each taken cell with its group and the farthest pin that it drives
 set roles_out [open $build/eco2/taken_spares.txt w]
 foreach role $roles {
-    puts $roles_out [join $role "\t"]
+    set inst [find_inst [lindex $role 0]]
+    set reach 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set reach [expr {max($reach, [distance [centre $inst] [centre [$load getInst]]])}]
+            }
+        }
+    }
+    puts $roles_out [join [list {*}$role [format "%.1f" $reach]] "\t"]
 }
 close $roles_out
 set nets_out [open $build/eco2/route_nets.txt w]

@@ -3,12 +3,13 @@ check must fail on:
 
     group   the group nearest to the most other cells taken out, its
             cells and its tie net (largest distance to a group)
-    move    spare_0_inv0 one site east (against the place stage's list)
+    move    spare_0_inv0, or the cell named after the mode, one site east
+            (against the place stage's list)
     untie   spare_0_nand0/A taken off its tie net
     load    spare_0_inv0/Y put on its group's tie net
     clock   spare_0_flop0/CLK moved from its tie net to cfg_clk
 
-    python3 scripts/damage_spares.py IN.def OUT.def [MODE]
+    python3 scripts/damage_spares.py IN.def OUT.def [MODE [CELL]]
 """
 import re
 import sys
@@ -87,14 +88,14 @@ def rewire(lines, net, remove, add):
         lines[index] = lines[index].replace(f"- {net} ", f"- {net} {add} ", 1)
 
 
-def damage(lines, mode):
+def damage(lines, mode, cell="spare_0_inv0"):
     if mode == "move":
         for index, line in enumerate(lines):
-            found = re.match(r"(\s*- spare_0_inv0 \S+ \+ \S+ \( )(-?\d+)( -?\d+ \).*)", line)
+            found = re.match(rf"(\s*- {cell} \S+ \+ \S+ \( )(-?\d+)( -?\d+ \).*)", line)
             if found:
                 lines[index] = f"{found.group(1)}{int(found.group(2)) + 54}{found.group(3)}\n"
-                return "spare_0_inv0 moved one site east"
-        sys.exit("no spare_0_inv0")
+                return f"{cell} moved one site east"
+        sys.exit(f"no {cell}")
     if mode == "untie":
         rewire(lines, "spare_0_low", "( spare_0_nand0 A )", None)
         return "spare_0_nand0/A taken off its tie net"
@@ -113,7 +114,7 @@ def main():
     mode = sys.argv[3] if len(sys.argv) > 3 else "group"
     lines = open(source).readlines()
     if mode != "group":
-        text = damage(lines, mode)
+        text = damage(lines, mode, *sys.argv[4:5])
         open(target, "w").writelines(lines)
         print(text)
         return

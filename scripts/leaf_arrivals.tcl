@@ -28,11 +28,21 @@ foreach name $leaves {
             continue
         }
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        with_output_to_variable text [list report_checks -path_delay min -scenes ff -from [get_pins $pin] -digits 2]
+        # A flop's arrival opens the paths that it launches; a clock
+        # gate's closes the check on its enable.
+        set gate "[[$iterm getInst] getName]/ENA"
+        if {[llength [get_pins -quiet $gate]] == 1} {
+            with_output_to_variable text [list report_checks -path_delay min -scenes ff -to [get_pins $gate] -digits 2]
+        } else {
+            with_output_to_variable text [list report_checks -path_delay min -scenes ff -from [get_pins $pin] -digits 2]
+        }
         set arrival ""
         foreach line [split $text \n] {
-            if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock network delay} $line -> arrival]} {
-                break
+            if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock network delay} $line -> time]} {
+                set arrival $time
+                if {[llength [get_pins -quiet $gate]] != 1} {
+                    break
+                }
             }
         }
         if {$arrival eq ""} {
