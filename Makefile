@@ -232,6 +232,15 @@ marked-images: scripts/marked_image.py
 	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) $(ECO1)/final/dslash_tile.def
 	$(KLAYOUT) -r scripts/marked_image.py -rd def_file=$(ECO1)/final/dslash_tile.def -rd lef_files="$(MARKED_LEFS)" \
 	  -rd image_file=doc/images/dslash_tile_eco1_cells.png -rd width=700 -rd mark="$(ECO1_CELLS)"
+	$(MAKE) --no-print-directory marked-image-eco2
+
+# The second ECO's taken spares in red and its routed nets in blue
+.PHONY: marked-image-eco2
+marked-image-eco2: scripts/marked_image.py
+	$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) $(ECO2)/final/dslash_tile.def
+	$(KLAYOUT) -r scripts/marked_image.py -rd def_file=$(ECO2)/final/dslash_tile.def -rd lef_files="$(MARKED_LEFS)" \
+	  -rd image_file=doc/images/dslash_tile_eco2_cells.png -rd width=700 \
+	  -rd mark="$$(cut -f1 $(ECO2)/eco2/taken_spares.txt | tr '\n' ' ')" -rd nets=$(ECO2)/eco2/route_nets.txt
 
 .PHONY: layout-image doc-image
 doc-image: $(BUILD)/place/dslash_tile.odb $(BUILD)/final/dslash_tile.def scripts/layout_image.tcl
@@ -450,6 +459,7 @@ $(BUILD)/final/dslash_tile.def: $(BUILD)/eco2/clock_budget.txt
 eco2-report: $(BUILD)/final/dslash_tile.def scripts/end_slacks.tcl scripts/leaf_arrivals.tcl
 	@mkdir -p $(BUILD)/report
 	printf '%s\n' $$(cut -f1 $(TAKEN_SPARES) | grep flop | sed 's|$$|/D|') 'u_cfg.rdata_q\[8\]$$_DFF_P_/D' > $(BUILD)/report/ends.txt
+	grep -E "(first|last)_slice gated" $(TAKEN_SPARES) | cut -f1 | sed 's|^|through |; s|$$|/Y|' >> $(BUILD)/report/ends.txt
 	grep -oE "extended: .*" $(BUILD)/eco2/eco2.log | sed 's/^extended: //; s/, /\n/g' > $(BUILD)/report/leaves.txt
 	DEF_FILE=$(BUILD)/final/dslash_tile.def SPEF_FILE=$(BUILD)/final/dslash_tile.spef END_PINS=$(BUILD)/report/ends.txt \
 	  REPORT_FILE=$(BUILD)/report/ends.rpt $(PNR) -log $(BUILD)/report/ends.log scripts/end_slacks.tcl > /dev/null
@@ -513,3 +523,7 @@ compare-views:
 	python3 scripts/compare_views.py --lef build/dslash_tile/views/dslash_tile.lef $(ECO1)/views/dslash_tile.lef \
 	  $(foreach view,ss ff shift_ss shift_ff,--lib build/dslash_tile/views/dslash_tile_$(view).lib $(ECO1)/views/dslash_tile_$(view).lib) \
 	  | tee $(ECO1)/views/compare.txt
+	$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) views
+	python3 scripts/compare_views.py --lef $(ECO1)/views/dslash_tile.lef $(ECO2)/views/dslash_tile.lef \
+	  $(foreach view,ss ff shift_ss shift_ff,--lib $(ECO1)/views/dslash_tile_$(view).lib $(ECO2)/views/dslash_tile_$(view).lib) \
+	  | tee $(ECO2)/views/compare.txt

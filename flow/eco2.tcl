@@ -393,6 +393,19 @@ set read_place [centre $rdata_bit]
 set copy_place [mean_place [list [net_driver $first_beat] $active_gate]]
 set flag_place [mean_place [lmap {name register inverter} $flags {set register}]]
 
+# PORT BUFFERS
+# The two ports that ECO 2 reads had no load. Each takes a spare buffer
+# nearest its pin, as every other input has a buffer beside its pin.
+proc port_buffer {port} {
+    set box [[$::block findBTerm $port] getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    set net [new_net "eco2_[string map {cfg_ {} \[ _ \] {}} $port]"]
+    spare_gate buf $place "buffer of $port" [list A [[$::block findBTerm $port] getNet] Y $net]
+    return $net
+}
+set strobe_one [port_buffer cfg_wstrb\[1\]]
+set data_eight [port_buffer cfg_wdata\[8\]]
+
 # SLICES.PERIODIC, CFG_CLK
 # write = decodes & byte 1's write, and the register takes
 # (write ? wdata[8] : periodic) & cfg_rst_n.
@@ -402,13 +415,13 @@ join_pin $periodic QN $periodic_qn
 set decode_low [new_net eco2_write_decode_n]
 spare_gate nand $cfg_place "write decode" [list A [lindex $decodes 0] B [lindex $decodes 1] Y $decode_low]
 set strobe_low [new_net eco2_write_strobe_n]
-spare_gate nand $cfg_place "byte 1 write" [list A $write_fire B [[$block findBTerm cfg_wstrb\[1\]] getNet] Y $strobe_low]
+spare_gate nand $cfg_place "byte 1 write" [list A $write_fire B $strobe_one Y $strobe_low]
 set periodic_write [new_net eco2_periodic_write]
 spare_gate nor $cfg_place "write enable" [list A $decode_low B $strobe_low Y $periodic_write]
 set periodic_keep [new_net eco2_periodic_keep]
 spare_gate nor $cfg_place "hold term" [list A $periodic_write B $periodic_qn Y $periodic_keep]
 set periodic_next_low [new_net eco2_periodic_next_n]
-spare_gate aoi $cfg_place "write mux" [list A1 $periodic_write A2 [[$block findBTerm cfg_wdata\[8\]] getNet] \
+spare_gate aoi $cfg_place "write mux" [list A1 $periodic_write A2 $data_eight \
     B $periodic_keep Y $periodic_next_low]
 set periodic_d [new_net eco2_periodic_d]
 spare_gate nor $cfg_place "reset term" [list A $periodic_next_low B $cfg_reset_low Y $periodic_d]
@@ -477,9 +490,8 @@ foreach {name register inverter} $flags {
 # A new flop takes the clock net, scan enable and scan input of a
 # neighbour on a chain stretch of its own clock, and its QN becomes the
 # neighbour's scan input. A neighbour's leaf is taken only if, with the new
-# pin's load added to the start extraction (pin and a branch of wire at
-# 0.2 fF/um), every crossing and port path into the leaf's registers keeps
-# its bound at FF.
+# pin's load added (pin and a branch of wire at 0.2 fF/um), every crossing
+# and port path into the leaf's registers keeps its bound at FF.
 set chains_in [open build/$base_level/eco1_edit/chains.txt]
 set chain_lines [split [string trimright [read $chains_in] \n] \n]
 close $chains_in
@@ -551,9 +563,33 @@ proc hold_into {ends from} {
             return $slack
         }
     }
-    return ""
+    if {[string match "*No paths found*" $text]} {
+        return none
+    }
+    error "eco2: no slack in the hold report into [llength $pins] pins from $from"
 }
 
+proc wire_cap {net} {
+    with_output_to_variable text [list report_net -corner ff -digits 3 $net]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> cap]} {
+        error "eco2: no wire capacitance for $net"
+    }
+    return $cap
+}
+
+proc shifted {real before after} {
+    if {$real eq "none"} {
+        return none
+    }
+    format %.2f [expr {$real + $after - $before}]
+}
+
+# A load set on a net replaces its extracted wiring with a lumped
+# capacitance, and nothing brings the extraction back. So the new load is
+# judged as the change between the lumped wire and the lumped wire plus the
+# load, added to the extracted slack. A refused leaf is left at its lumped
+# wire, the taken one at its wire plus the new load, which stands in for
+# the new branch in the estimates that follow.
 # bound: the hold slack at FF that crossings from the other clock must keep
 proc choose_leaf {flop candidates other bound} {
     set flop_place [centre $flop]
@@ -568,19 +604,24 @@ proc choose_leaf {flop candidates other bound} {
         lappend tried $leaf
         set ends [leaf_ends $leaf]
         set load [expr {0.6 + 0.2 * $reach}]
-        set before_cross [hold_into $ends $other]
-        set before_ports [hold_into $ends ports]
-        set_load $load [get_nets [$leaf getName]]
-        set after_cross [hold_into $ends $other]
-        set after_ports [hold_into $ends ports]
-        set_load 0 [get_nets [$leaf getName]]
-        set ok [expr {($after_cross eq "" || $after_cross >= $bound + 1.0) && ($after_ports eq "" || $after_ports >= 5.0)}]
-        puts [format "eco2: leaf %s for %s, %d ends, %.1f um, %.1f fF: crossing hold %s -> %s ps (bound %s), port hold %s -> %s ps, %s" \
-            [$leaf getName] [$flop getName] [llength $ends] $reach $load $before_cross $after_cross $bound \
-            $before_ports $after_ports [expr {$ok ? "taken" : "refused"}]]
+        set sta_net [get_nets [$leaf getName]]
+        set wire [wire_cap $sta_net]
+        set real_cross [hold_into $ends $other]
+        set real_ports [hold_into $ends ports]
+        set_load $wire $sta_net
+        set lumped_cross [hold_into $ends $other]
+        set lumped_ports [hold_into $ends ports]
+        set_load [expr {$wire + $load}] $sta_net
+        set after_cross [shifted $real_cross $lumped_cross [hold_into $ends $other]]
+        set after_ports [shifted $real_ports $lumped_ports [hold_into $ends ports]]
+        set ok [expr {($after_cross eq "none" || $after_cross >= $bound + 1.0) && ($after_ports eq "none" || $after_ports >= 5.0)}]
+        puts [format "eco2: leaf %s for %s, %d ends, %.1f um, %.1f fF on %.1f fF of wire: crossing hold %s -> %s ps (bound %s), port hold %s -> %s ps, %s" \
+            [$leaf getName] [$flop getName] [llength $ends] $reach $load $wire $real_cross $after_cross $bound \
+            $real_ports $after_ports [expr {$ok ? "taken" : "refused"}]]
         if {$ok} {
             return $neighbour
         }
+        set_load $wire $sta_net
         if {[llength $tried] >= 6} {
             break
         }
@@ -647,7 +688,10 @@ proc worst_hold {pin from} {
             return $slack
         }
     }
-    return 1e9
+    if {[string match "*No paths found*" $text]} {
+        return 1e9
+    }
+    error "eco2: no slack in the hold report into $pin from $from"
 }
 
 proc hold_short {flop targets} {
@@ -701,7 +745,11 @@ foreach {flop d_net targets} [list \
         join_pin $flop D $net
         incr stages
     }
-    set slacks [lmap {from target} $targets {format "%s %.1f" $from [worst_hold "[$flop getName]/D" $from]}]
+    set slacks {}
+    foreach {from target} $targets {
+        set slack [worst_hold "[$flop getName]/D" $from]
+        lappend slacks [expr {$slack == 1e9 ? "$from none" : [format "%s %.1f" $from $slack]}]
+    }
     lappend hold_table [format "eco2: hold into %s: %.1f ps short before delay, %d stages, slack %s" \
         [$flop getName] $need $stages [join $slacks ", "]]
 }

@@ -17,10 +17,19 @@ proc judge {ok text} {
 # PORTS WITHOUT ARCS
 # Functional mode holds scan_en low by case analysis, while the shift view
 # keeps its arcs. The upper write data and strobes have no register behind
-# them, because the register file's writable fields sit in byte 0.
-set no_arc_reasons {
-    {^cfg_wdata\[([89]|[12][0-9]|3[01])\]$}  {no register behind it}
-    {^cfg_wstrb\[[1-3]\]$}                   {no register behind it}
+# them, because the register file's writable fields sit in byte 0, and on
+# a level with SLICES.PERIODIC at bit 8 as well.
+source flow/level.tcl
+if {[info exists periodic_bit]} {
+    set no_arc_reasons {
+        {^cfg_wdata\[(9|1[0-9]|2[0-9]|3[01])\]$}  {no register behind it}
+        {^cfg_wstrb\[[23]\]$}                    {no register behind it}
+    }
+} else {
+    set no_arc_reasons {
+        {^cfg_wdata\[([89]|[12][0-9]|3[01])\]$}  {no register behind it}
+        {^cfg_wstrb\[[1-3]\]$}                   {no register behind it}
+    }
 }
 if {$mode eq "func"} {
     set no_arc_reasons [concat {{^scan_en$} {held low by case analysis in func mode}} $no_arc_reasons]

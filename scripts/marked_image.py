@@ -1,11 +1,13 @@
 """Picture of a layout's cells with some of them marked, from its DEF.
 
     klayout -zz -r scripts/marked_image.py -rd def_file=DEF -rd lef_files="LEF ..."
-        -rd image_file=PNG -rd width=PIXELS -rd mark="PATTERN ..." [-rd title=TEXT]
+        -rd image_file=PNG -rd width=PIXELS -rd mark="PATTERN ..." [-rd nets=FILE]
 
 Macros are drawn in green, other cells in grey, fill left out, and the
 cells whose names match a mark pattern (shell style) in red, each grown by
-1 um so that a single cell shows at the README's width.
+1 um so that a single cell shows at the README's width. With nets, the
+wiring of the nets named in that file (one a line) is drawn in blue, each
+segment 1 um wide.
 """
 import fnmatch
 import re
@@ -43,6 +45,29 @@ def components(path):
     return die, found
 
 
+def wiring(path, names):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    segments = []
+    found = set()
+    for entry in section.split("\n    - ")[1:]:
+        name = entry.split()[0].replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", piece):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            segments.extend(zip(points, points[1:]))
+    missing = names - found
+    if missing:
+        raise SystemExit(f"nets not in the DEF: {sorted(missing)[:5]}")
+    return segments
+
+
 def main():
     sizes = lef_sizes(lef_files)
     die, cells = components(def_file)
@@ -70,13 +95,23 @@ def main():
             kind = "macro" if master.startswith("fakeram") else "cell"
             top.shapes(layers[kind]).insert(box(x, y, x + width, y + height))
 
+    wires = 0
+    if net_file:
+        names = {line.strip().replace("\\", "") for line in open(net_file) if line.strip()}
+        layers["wire"] = layout.layer(5, 0)
+        half = 0.5
+        for (x0, y0), (x1, y1) in wiring(def_file, names):
+            top.shapes(layers["wire"]).insert(box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+            wires += 1
+
     view = pya.LayoutView()
     view.show_layout(layout, False)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.clear_layers()
-    for kind, colour, pattern in [("die", 0x000000, 1), ("macro", 0x7fbf7f, 0), ("cell", 0xa0a0a0, 0), ("mark", 0xd00000, 0)]:
+    for kind, colour, pattern in [("die", 0x000000, 1), ("macro", 0x7fbf7f, 0), ("cell", 0xa0a0a0, 0), ("mark", 0xd00000, 0),
+                                  ("wire", 0x0030e0, 0)][:len(layers)]:
         props = pya.LayerPropertiesNode()
         props.source = f"{list(layers).index(kind) + 1}/0@1"
         props.fill_color = colour
@@ -88,8 +123,9 @@ def main():
     pixels = int(width_px)
     height_px = round(pixels * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(image_file, pixels, height_px)
-    print(f"{image_file}: {len(cells)} components, {marked} marked ({' '.join(patterns)})")
+    print(f"{image_file}: {len(cells)} components, {marked} marked ({' '.join(patterns)}), {wires} wire segments")
 
 
 width_px = width
+net_file = globals().get("nets", "")
 main()

@@ -7,3 +7,6 @@ source flow/levels/dslash_tile.tcl
 set lanes 4
 set base_level dslash_tile_eco1
 set layout_stage eco2
+
+# SLICES.PERIODIC gives cfg_wdata[8] and cfg_wstrb[1] a register.
+set periodic_bit 8
