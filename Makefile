@@ -524,6 +524,6 @@ compare-views:
 	  $(foreach view,ss ff shift_ss shift_ff,--lib build/dslash_tile/views/dslash_tile_$(view).lib $(ECO1)/views/dslash_tile_$(view).lib) \
 	  | tee $(ECO1)/views/compare.txt
 	$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) views
-	python3 scripts/compare_views.py --lef $(ECO1)/views/dslash_tile.lef $(ECO2)/views/dslash_tile.lef \
+	python3 scripts/compare_views.py --lef $(ECO1)/views/dslash_tile.lef $(ECO2)/views/dslash_tile.lef --new-arcs 'cfg_wdata[8]' 'cfg_wstrb[1]' \
 	  $(foreach view,ss ff shift_ss shift_ff,--lib $(ECO1)/views/dslash_tile_$(view).lib $(ECO2)/views/dslash_tile_$(view).lib) \
 	  | tee $(ECO2)/views/compare.txt

@@ -472,3 +472,42 @@ run 33.
   their inversion. The ``cfg_clk`` flop of ECO 1 stands in chain 2's tail
   behind the lockup latch. ``build/dslash_tile_eco1/eco1_edit/chains.txt``
   lists each chain in order.
+
+ECO 2
+-----
+
+The block with ECO 2, ``dslash_tile_eco2``, is ``dslash_tile_eco1`` with
+SLICES bit 8, PERIODIC (see the interface note). It is made in the metal
+masks alone on the ECO 1 level's final database and replaces
+``dslash_tile_eco1`` in a four-lane slot without any change at the top.
+``make LEVEL=dslash_tile_eco2 views`` writes its views into
+``build/dslash_tile_eco2/views/``, and ``make compare-views`` compares them
+with the ECO 1 level's (``build/dslash_tile_eco2/views/compare.txt``). The
+figures below are from run 36.
+
+- Nothing changes at the pins. The LEF keeps all 326 pins in name,
+  direction, layer and shape, and the outline. Only the obstructions under
+  the rerouted nets differ (19,803 rectangles before, 19,884 after).
+- Every cell, fill included, keeps its master and place. The GDS differs
+  from the ECO 1 level's in M1 to M5 and V1 to V4 alone. V0, M6 to M9 and
+  V5 to V9 are unchanged.
+- Software sets bit 8 of SLICES (0x04) with byte 1's strobe to run the next
+  stream with a periodic time boundary, and reads it back. Blocks without
+  ECO 2 read 0 there and ignore the write.
+- ``cfg_wdata[8]`` and ``cfg_wstrb[1]`` now have a register behind them,
+  so the Liberty views gain their setup and hold arcs at ``cfg_clk``
+  (eight tables a view). Of the other 1,192 tables of the functional SS
+  model, 120 moved by more than 0.5 ps, and 102 of the FF model's. The
+  largest are the setup arcs of ``cfg_araddr`` and ``cfg_awaddr`` (up to
+  +90.8 ps at SS and +45.4 ps at FF), whose bits gained the new decodes'
+  loads. Every arc stays within the port budget of the interface note.
+- The clock-port budget is the four-lane block's: ``cfg_clk`` may reach
+  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (68.2
+  and 35.6 ps measured by ``make clock-budget``).
+- 22 spare cells in seven groups are taken (listed in
+  ``build/dslash_tile_eco2/eco2/taken_spares.txt``). The other 732 keep
+  their tie cells and ``dont_touch`` and stay free for later fixes.
+- Two chains change length: chains 0 and 2 gain one flop each (1,333 and
+  1,332), and both change their inversion. PERIODIC stands in chain 2's
+  ``cfg_clk`` tail behind the lockup latch.
+  ``build/dslash_tile_eco2/eco2/chains.txt`` lists each chain in order.

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--lef", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--lib", nargs=2, action="append", default=[], metavar=("BEFORE", "AFTER"))
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
+    parser.add_argument("--new-arcs", nargs="*", default=[], metavar="PIN",
+                        help="pins that may gain arcs, as a port that gets a register does")
     args = parser.parse_args()
     failed = 0
 
@@ -73,10 +75,17 @@ def main():
             print(f"FAIL {name}: no arcs read from {before_file}")
             failed += 1
             continue
-        only = sorted(set(before) ^ set(after))
+        gained = sorted(key for key in set(after) - set(before) if key[0] in args.new_arcs)
+        only = sorted((set(before) ^ set(after)) - set(gained))
         if only:
             print(f"FAIL {name}: {len(only)} tables in one view only, first {only[0]}")
             failed += 1
+        if args.new_arcs:
+            pins = sorted({key[0] for key in gained})
+            state = "ok  " if pins == sorted(args.new_arcs) else "FAIL"
+            failed += state == "FAIL"
+            print(f"{state} {name}: {len(gained)} new tables on {', '.join(pins) or 'no pin'}, "
+                  f"expected on {', '.join(args.new_arcs)}")
         moved = []
         for key in sorted(set(before) & set(after)):
             first = after[key][0] - before[key][0]
