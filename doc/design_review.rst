@@ -466,3 +466,80 @@ gives each with the test or run that covers it.
        cells, the input ports' buffers and the nets it compares included.
      - ECO 1 made again on the new four-lane base, with ``[frozen]`` and
        sign-off passing, in its own run record.
+
+Five findings came from a review of the ECO 2 plan ("ECO 2: periodic time
+boundary" in the specification) before the first script. The table gives
+each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ``clk`` copy joins the sequencer's stream-start gated leaf
+       beside the SLICES copy. Its pin and a 10 to 20 um branch add 2 to
+       4 fF, which delays every register on that leaf. The SLICES
+       crossing from ``cfg_clk`` ends there and keeps the published 35 ps
+       early bound by 0.4 ps, so the clock-port budget fails with no cell
+       addable to mend it. The ECO router also moves neighbouring nets and
+       clock trunks unless they are held.
+     - high
+     - The copy is a plain ``clk`` flop with a load mux on a leaf of its
+       own choosing. Before a leaf is taken, the stage adds the new load
+       to the start extraction and times every crossing and port path
+       into the leaf's registers again. The touched nets are routed in a
+       session from the DEF with every other net held.
+     - ``make clock-budget`` in the ECO's stages before fill, against 58
+       and 35 ps at FF, and the run record's table of both leaves' ends
+       before and after (``make eco2-report``).
+   * - P2
+     - The hold budget missed the ``cfg_clk``-to-``clk`` crossing into the
+       copy, which needs about 47 ps after clock-to-output, and the
+       ``s_axis_tvalid`` path into a copy with a mux. The read decode from
+       eight address bits takes about eight spare cells, so 10 to 20
+       gates is too few.
+     - medium
+     - Each new path's hold is timed on the start extraction with the cone
+       joined before any delay stage is chosen, and spare buffers or
+       inverter pairs are added until it holds. The cone takes 22 cells in
+       seven groups.
+     - Hold at SS and FF in both modes at sign-off, and the run record's
+       table of each path's target, estimate, stages and slack.
+   * - P3
+     - The base sets ``dont_touch`` on every spare gate and tie cell, and
+       the database refuses to connect or disconnect a pin of a
+       ``dont_touch`` cell, so the ECO script stops at its first gate.
+     - medium
+     - The stage clears ``dont_touch`` on each taken cell and its tie net
+       only. Untaken spares keep it, and the floorplan check confirms that
+       from the database against the stage's list of taken spares.
+     - The ECO stage runs through on the database. The floorplan check on
+       the ECO layout passes, and ``make check-eco2-spares-damaged`` shows
+       it failing on a copy with an untaken spare's ``dont_touch`` cleared
+       and on one with a taken spare moved.
+   * - P4
+     - An AND at the link unit's boundary term needs the copy on a new net
+       of 60 to 220 um to the ``matrix_neg`` registers, and an x1 spare
+       output reaches the kit's transition limit at SS near 150 um.
+     - medium
+     - ``first_slice`` and ``last_slice`` are gated with the inverted copy
+       at their drivers in the sequencer, so the existing repaired nets
+       carry the gated flags. The RTL patch is written the same way.
+     - Slew, capacitance and fanout at sign-off, and the bench's periodic
+       run on the ECO's final netlist in sign-off's gate-level check.
+   * - P5
+     - No change above M5 can't hold for the clock branches, since the
+       flow routes clock nets on M5 and M6 and lowering the top layer on a
+       routed database stops at the old guides.
+     - low
+     - Signal connections are routed on M1 to M5 and the clock branches
+       on M2 to M5 in the held session. The run lists the masks that
+       changed, and ``[frozen]`` ``layers`` names only those left
+       unchanged.
+     - The run record's list of changed masks, and ``[frozen]`` at
+       sign-off.

@@ -33,7 +33,7 @@ port               width  dir  clock    edge   meaning
 ``cfg_awvalid``    1      in   cfg_clk  south  write address valid
 ``cfg_awready``    1      out  cfg_clk  south  write address taken
 ``cfg_wdata``      32     in   cfg_clk  south  write data
-``cfg_wstrb``      4      in   cfg_clk  south  write byte strobes, only bit 0 is used
+``cfg_wstrb``      4      in   cfg_clk  south  write byte strobes, bit 0 used, and bit 1 with ECO 2
 ``cfg_wvalid``     1      in   cfg_clk  south  write data valid
 ``cfg_wready``     1      out  cfg_clk  south  write data taken
 ``cfg_bresp``      2      out  cfg_clk  south  write response, always OKAY (0)
@@ -81,7 +81,7 @@ are defined during and after a reset.
      - runs on
    * - SLICES
      - kept, and can be written
-     - returns to 1, a running stream keeps the value that it sampled
+     - returns to 1 (PERIODIC to 0), a running stream keeps the values that it sampled
    * - STATUS, SITES, HOLD, STARVE
      - zero, read as zero, CLEAR and STATUS writes have no effect
      - kept, and go on counting
@@ -122,10 +122,12 @@ A stream carries the preamble and then one packet per even site, as the
 specification gives in "Input stream", with the beat layouts of "Number
 formats" and the spinor order of "Lattice indexing". Its length follows from
 SLICES, which the tile samples in the cycle in which the stream's first beat is
-taken. ``s_axis_tlast`` must be high on the stream's last beat and low on every
-other beat. The tile does not use it to find the end of the stream, and any
-beat that breaks this rule sets STATUS.FRAMING. A new stream can follow at
-once. Its beats are taken when the previous stream's drain period has ended.
+taken. With ECO 2 the stream also takes SLICES.PERIODIC in that cycle, and
+keeps it until its last result. ``s_axis_tlast`` must be high on the stream's
+last beat and low on every other beat. The tile does not use it to find the
+end of the stream, and any beat that breaks this rule sets STATUS.FRAMING. A
+new stream can follow at once. Its beats are taken when the previous stream's
+drain period has ended.
 
 A beat is transferred in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. The tile raises ``s_axis_tready`` only in the
@@ -175,18 +177,28 @@ Registers
 The registers are 32 bits wide at byte addresses. Bits that the table does not
 name read 0 and ignore writes.
 
-======  ======  ======  ==========  =========  ===========================================================
+======  ======  ======  ==========  =========  ======================================================================
 offset  name    access  reset       reset by   contents
-======  ======  ======  ==========  =========  ===========================================================
+======  ======  ======  ==========  =========  ======================================================================
 0x00    ID      RO      0x44534C31  --         tile identifier
-0x04    SLICES  RW      0x00000001  cfg_rst_n  [7:0] time slices per stream, 0 means 256
+0x04    SLICES  RW      0x00000001  cfg_rst_n  [7:0] time slices per stream, 0 means 256, bit 8 PERIODIC (ECO 2)
 0x08    STATUS  W1C     0x00000000  rst_n      bit 0 ACTIVE, bit 1 FRAMING, bit 2 SATURATED (write 1 to clear)
 0x0C    SITES   RO      0x00000000  rst_n      results sent
 0x10    HOLD    RO      0x00000000  rst_n      ``clk`` cycles with ``hold_q`` high
 0x14    STARVE  RO      0x00000000  rst_n      ``clk`` cycles with ``owed`` high
 0x18    CLEAR   WO      --          --         writing 1 to bit 0 clears SITES, HOLD and STARVE, reads 0
-======  ======  ======  ==========  =========  ===========================================================
+======  ======  ======  ==========  =========  ======================================================================
 
+- PERIODIC (ECO 2 only) sets the time boundary of the streams that take
+  it. A stream with PERIODIC 1 negates no time link, neither the forward
+  link on its last slice nor the backward link on its first. With 0, the
+  value after ``cfg_rst_n``, both are negated as before. Only the block with
+  ECO 2 (``dslash_tile_eco2``) has the bit. The other levels read 0 there
+  and ignore writes to it. "ECO 2: periodic time boundary" in the
+  specification gives the use.
+- PERIODIC lies in byte 1, so only a SLICES write with ``cfg_wstrb[1]`` high
+  changes it. A write with ``cfg_wstrb[0]`` alone changes only the slice
+  count, and one with ``cfg_wstrb[1]`` alone only PERIODIC.
 - ACTIVE is 1 while a stream is in progress, from the transfer of its first
   beat until its drain period ends, one ``clk`` cycle late. It falls at most
   one site period after the stream's last result beat.
@@ -230,8 +242,8 @@ from cycle n+2 until the master takes it. ``cfg_awready`` and ``cfg_wready``
 are always high together, so address and data are taken in the same cycle.
 
 - A write takes effect at the edge that completes its handshake. It changes a
-  register only if ``cfg_wstrb[0]`` is high, since every writable field lies
-  in byte 0.
+  field only if the strobe of the field's byte is high. Every writable field
+  lies in byte 0, except PERIODIC (ECO 2), which lies in byte 1.
 - A read returns the register's value at the edge that completes its address
   handshake. ``cfg_rdata`` holds that value while ``cfg_rvalid`` waits for
   ``cfg_rready``.
@@ -294,6 +306,37 @@ Requests that meet
      - The running stream keeps its value and the next stream takes the new
        one. A write that completes at the edge ending the cycle in which a
        stream's first beat is taken is seen only by the following stream.
+   * - A write of PERIODIC completes at the edge that transfers a stream's
+       first beat (ECO 2).
+     - The stream takes the old PERIODIC, and the streams after it take the
+       new one. A write that completes one ``clk`` edge earlier, or before
+       that, is seen by the stream.
+   * - PERIODIC is written while a stream runs (ECO 2).
+     - The running stream keeps the PERIODIC that it took at its first beat
+       to its last result, and the next stream takes the new one.
+   * - A SLICES write has only one of the strobes of bytes 0 and 1 (ECO 2).
+     - With ``cfg_wstrb[0]`` alone only the slice count changes, whatever bit
+       8 holds. With ``cfg_wstrb[1]`` alone only PERIODIC changes, whatever
+       bits 7:0 hold. With neither, nothing changes.
+   * - ``rst_n`` falls alone in the middle of a stream, and PERIODIC is
+       read or written during the reset (ECO 2).
+     - PERIODIC keeps its value, and reads and writes are served as usual.
+       The stream is abandoned, and the stream sent after the release takes
+       PERIODIC at its first beat as usual.
+   * - ``cfg_rst_n`` falls alone in the middle of a stream with PERIODIC set
+       (ECO 2).
+     - PERIODIC is 0 from the first edge that samples ``cfg_rst_n`` low, and
+       SLICES reads 0x00000001 after the reset until it is written. The
+       running stream keeps PERIODIC 1 to its last result, and the next stream
+       takes 0 unless PERIODIC is written again before its first beat.
+   * - A SLICES access in the first cycle after a reset ends (ECO 2).
+     - After ``rst_n``, reads and writes are served as usual, since ``rst_n``
+       does not reset the register port. The first beat of the new stream is
+       transferred at the second edge that samples ``rst_n`` high at the
+       earliest, so a write that completes at the first one is seen by that
+       stream. After ``cfg_rst_n``, the request is served with the normal
+       timing. A read on the write's edge returns 0x00000001, and a write of
+       byte 0 alone sets the slice count and leaves PERIODIC at 0.
    * - ``res_hold`` rises in a cycle with a result beat.
      - That beat is sent. The next beat waits until the cycle after
        ``res_hold`` falls.

@@ -882,3 +882,182 @@ Taking a spare
    A ``cfg_clk`` flop joins the ``cfg_clk`` stretch at the tail of chain
    2, behind its lockup latch, as ``u_cfg.clear_saturated_q`` does in
    ECO 1. The group's tie cell stays and keeps the unused inputs low.
+
+ECO 2: periodic time boundary
+-----------------------------
+
+The solver also runs streams with a periodic boundary in time, for example
+to combine periodic and antiperiodic propagators into one of twice the
+time extent. The tile always negates the time links on the boundary
+slices. ECO 2 adds SLICES bit 8, PERIODIC, which turns that off for a
+stream. It is a metal-only ECO on the final routed database of
+``dslash_tile_eco1``: every cell stays where it is, fill included, and
+spare cells of release 1.4 are wired in. The levels ``dslash_tile``,
+``dslash_tile_l5`` and ``dslash_tile_eco1`` stay as released. The
+register's behaviour and the requests that meet are in the interface note.
+
+Register and use
+   PERIODIC is a ``cfg_clk`` register, reset to 0 by ``cfg_rst_n``, that a
+   write to SLICES with byte 1's strobe sets to ``cfg_wdata[8]``. It reads
+   back at bit 8. The sequencer copies it into a ``clk`` register on the
+   edge that transfers a stream's first beat, the same edge at which it
+   takes SLICES, and ``rst_n`` resets the copy to 0. While the copy is 1
+   the sequencer's ``first_slice`` and ``last_slice`` flags are held low,
+   so the link unit's boundary term negates neither the backward time
+   link on the first slice nor the forward one on the last. The flags are
+   gated where they leave their registers, so the existing nets to the
+   link unit carry the gated flags and no new long net is needed.
+
+Cone
+   The RTL change is ``eco/eco2/rtl.patch``, applied after ECO 1's. The
+   stage maps it onto 22 spare cells in seven groups. The distance is from
+   the cell to the farthest pin that it drives.
+
+   =====================================  ==========  =======  =========
+   function                               cell        group    distance
+   =====================================  ==========  =======  =========
+   buffer of ``cfg_wstrb[1]``             BUF         0        69.6 um
+   buffer of ``cfg_wdata[8]``             BUF         55       53.7 um
+   PERIODIC (``cfg_clk``)                 SDFH        56       48.9 um
+   write decode                           NAND2       56       0.3 um
+   byte 1 write                           NAND2       56       2.6 um
+   write enable                           NOR2        56       2.3 um
+   hold term                              NOR2        56       1.9 um
+   write mux                              AOI21       56       13.3 um
+   reset term                             NOR2        3        15.0 um
+   read decode, address bits 0, 1, 3,     NOR2        54       0.3 um
+   5 to 7
+   read decode, address bits 2 and 4      NOR2        54       2.6 um
+   read select                            NAND2       54       2.2 um
+   old read value inverted                INV         54       2.5 um
+   read OR                                OAI21       54       4.5 um
+   stream copy (``clk``)                  SDFH        7        39.4 um
+   PERIODIC into the ``clk`` domain       INV         7        0.9 um
+   copy hold term                         NOR2        7        0.4 um
+   copy load mux                          AOI21       7        1.9 um
+   copy reset term                        NOR2        7        3.6 um
+   stream copy for the flags              INV         14       2.8 um
+   ``first_slice`` gated                  NOR2        14       12.1 um
+   ``last_slice`` gated                   NOR2        14       13.8 um
+   =====================================  ==========  =======  =========
+
+   The write decode reuses the two SLICES address decodes and the write
+   handshake of the SLICES group's clock-gate enable, and the reset term
+   the inverted ``cfg_rst_n`` on that enable's B inputs. The read decode
+   reuses the existing OR3 and inverters of the read multiplexer's address
+   bits. The copy's load is the sequencer's first-beat net, and its reset
+   the nearest inverted ``rst_n`` net whose wiring stays on M1 to M5.
+   The SDFH has only QN, so each register holds the inverse of its value
+   and the gates around it take that polarity. The port buffers are there
+   because sign-off wants a buffer on every digital input, and the two
+   ports had no load before.
+
+Hold
+   No cell can be added, so each new path meets hold with spare cells and
+   wire. The stage times each new register's D at FF on the start
+   database's extraction with the new cells joined, before any delay
+   stage is chosen, against 10 ps over the sign-off margin from the ports
+   and inside a clock, and the published bound plus 3 ps from the other
+   clock. A path that is short takes spare buffers, or inverter pairs
+   where no buffer is within 15 um, one stage at a time.
+
+   =========================================  ==========  ===========  ======
+   path                                       target      estimate     stages
+   =========================================  ==========  ===========  ======
+   ports into PERIODIC                        10 ps       26.2 ps      0
+   ``cfg_clk`` into PERIODIC (own hold mux)   10 ps       26.2 ps      0
+   ports into the copy (``s_axis_tvalid``,    10 ps       42.4 ps      0
+   ``rst_n``)
+   ``clk`` into the copy                      10 ps       42.4 ps      0
+   ``cfg_clk`` into the copy (crossing)       38.6 ps     134.2 ps     0
+   =========================================  ==========  ===========  ======
+
+   The cone's own gates give every path its delay, so no delay stage is
+   taken. The read bit's paths and the gated flags' paths gain one gate
+   each on nets that repair had already padded. The sign-off figures of
+   each path are in the run record.
+
+Clock leaves
+   A new sink loads its leaf by its pin and a branch of wire, which delays
+   every register on the leaf and can move the clock-port budget. Before a
+   leaf is taken, the stage adds the load (0.6 fF and 0.2 fF per um of
+   branch) to the start extraction and times every crossing and port
+   path into the leaf's registers again. A load set on a net replaces the
+   net's extracted wiring with a lumped capacitance, so the change is
+   taken between the lumped wire alone and the lumped wire with the load,
+   and added to the extracted slack.
+
+   ==========================  =====  ==========  ==========  ===============
+   leaf                        ends   new load    crossings   port hold at FF
+   ==========================  =====  ==========  ==========  ===============
+   ``clknet_leaf_3_cfg_clk``   6      2.6 fF      none        11.8 -> 10.7 ps
+   ``clknet_leaf_43_clk``      14     3.5 fF      none        24.5 -> 23.3 ps
+   ==========================  =====  ==========  ==========  ===============
+
+   The ``cfg_clk`` leaf is that of ``u_cfg.clear_saturated_q``, the
+   nearest register of chain 2's ``cfg_clk`` tail. The ``clk`` leaf is
+   that of ``u_sched.owed_copy[0]``, next to the first-beat logic. The
+   copy stays off the SLICES copy's gated leaf, whose ends hold the
+   SLICES crossing 0.5 ps above the published 35 ps early bound (35.46
+   ps at FF). That leaf has about 1 fF of wire, and the same estimate with
+   2, 3 and 4 fF added there gives 33.0, 31.8 and 30.8 ps.
+
+Scan
+   PERIODIC goes in chain 2's ``cfg_clk`` tail behind the lockup latch,
+   in front of ``u_cfg.clear_saturated_q``. The copy goes in chain 0, in
+   front of ``u_sched.owed_copy[0]``. Each takes its neighbour's scan
+   enable net and scan input and drives its neighbour's scan input.
+   Chains 0 and 2 grow to 1,333 and 1,332 flops, and each changes its
+   inversion, since every SDFH inverts.
+
+Layout method
+   ``flow/eco2.tcl`` opens the ECO 1 level's final database and finds every
+   object by query. For each gate it takes the free spare of the right
+   kind whose group is nearest the mean place of what it connects to.
+   It clears ``dont_touch`` on each taken cell and its group's tie net
+   only, cuts the taken inputs from the tie net and makes the new
+   connections. No cell is added, removed, moved or resized, and the
+   buffer-inserting hold repair does not run. The edited database is
+   written as a DEF with the touched nets unrouted.
+
+   ``flow/eco2_route.tcl`` routes only the touched nets in a session
+   opened from that DEF, with every other net made special and its wiring
+   held as special wiring, signal nets on M1 to M5 and the two clock
+   branches on M2 to M5. The routed nets are spliced into the edited DEF,
+   and a check compares every other net's wiring with the start byte for
+   byte and lists the masks that changed. The router's rule check then runs
+   over the whole die, the clock-port budget is checked on the extraction
+   of the routed layout, and fill and the GDS follow.
+
+Masks
+   Signal connections and clock branches on M1 to M5 change M1 to M5 and
+   V1 to V4. V0, M6 to M9 and V5 to V9 must stay as they are, and M8, M9
+   and their vias carry power only.
+
+Frozen
+   The ECO's sign-off compares the final layout with the ECO 1 level's
+   final DEF and keeps ports, pins and pin order, the outline, the base
+   layers (every cell and its place) and the clock tree. Its except list
+   names the two taken spare flops, which are new sinks of existing
+   leaves. The layers entry names the masks that the run leaves unchanged.
+
+Targets
+   ===========================================  ==========================================
+   target                                       bound
+   ===========================================  ==========================================
+   sign-off of ``dslash_tile_eco2``             SIGNOFF PASS, both modes at SS and FF, the
+                                                four-lane block's limits and goals
+   cells added, removed, moved and resized      0
+   spares taken                                 listed with group and distance
+   nets routed                                  listed with their reason
+   masks changed                                listed, none of M6 to M9 or V5 to V9
+   setup and hold                               at least 0 at SS and FF in both modes
+   clock-port budget at FF                      ``cfg_clk`` up to 58 ps later and 35 ps
+                                                earlier than ``clk``
+   equivalence                                  the final netlist proved equal to the RTL
+                                                with both patches
+   scan shift                                   all eight chains at their new lengths
+   four-state check                             passes on the patched RTL
+   DRC                                          every window that holds the ECO's wires
+                                                judged
+   ===========================================  ==========================================

@@ -62,6 +62,11 @@ build = "make LEVEL=dslash_tile_eco2 eco2-sources"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/eco2_without_strobe.patch"
+build = "make LEVEL=dslash_tile_eco2 eco2-sources"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/eco2_any_address.patch"
 build = "make LEVEL=dslash_tile_eco2 eco2-sources"
 fails = "bench"
@@ -176,6 +181,8 @@ patch = "tests/faults/eco1_no_rst_reset.patch"
 build = "make LEVEL=dslash_tile_eco2 eco2-sources"
 fails = "bench"
 
+# The STATUS read line is context in ECO 2's patch too, so this fault
+# edits it in both patches to keep them applying exactly.
 [[fault]]
 patch = "tests/faults/eco1_reads_framing.patch"
 build = "make LEVEL=dslash_tile_eco2 eco2-sources"
