@@ -289,3 +289,104 @@ eco1-xcheck: $(ECO1_BENCH_SRC)/applied
 	@grep -E "^ERROR" $(ECO1_SIM)/xcheck/xcheck.log | head -n 5 || true
 	@test "$$(tail -n 1 $(ECO1_SIM)/xcheck/xcheck.log)" = "BENCH PASS" && echo "PASS  xcheck, ECO 1" || \
 	  { echo "FAIL  xcheck, ECO 1, see $(ECO1_SIM)/xcheck/xcheck.log"; exit 1; }
+
+# ECO 2 BENCH
+# The ECO's model, bench and cases are the copies under the second ECO
+# level's build folder, with ECO 1's patches and then ECO 2's. The runs are
+# those of its design description and four more: the random workload that
+# the list left out for +test=periodic, two more random plans on the
+# periodic case and the two back-to-back streams.
+ECO2_BENCH_SRC := build/dslash_tile_eco2/src
+ECO2_SIM := build/eco2_sim
+ECO2_DESIGN := designs/dslash_tile_eco2.json
+ECO2_RUNS := $(shell python3 -c 'import json, sys; \
+  print(" ".join(entry.lstrip("+").replace(" +", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  $(ECO2_DESIGN))
+ECO2_MORE_RUNS := test=random,seed=5,case=workload test=random,seed=4,case=periodic test=random,seed=6,case=periodic \
+  test=twostreams
+ECO2_SIM_RTL := $(addprefix $(ECO2_BENCH_SRC)/,$(SIM_RTL))
+ECO2_SIM_TB := $(addprefix $(ECO2_BENCH_SRC)/,$(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH))
+ECO2_SIM_DEFINE := -DDSLASH_LANES=4
+
+# The patched model's own check, with its committed cases compared
+.PHONY: eco2-model-check
+eco2-model-check: $(ECO2_BENCH_SRC)/applied
+	@mkdir -p $(ECO2_SIM)
+	@start=$$(date +%s); \
+	( cd $(ECO2_BENCH_SRC) && python3 -m model.check ) > $(ECO2_SIM)/model_check.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(ECO2_SIM)/model_check.log)" = "MODEL CHECK PASS" ]; then \
+	  echo "PASS  model check, ECO 2, $$seconds s"; \
+	else \
+	  tail -n 20 $(ECO2_SIM)/model_check.log; echo "FAIL  model check, ECO 2, see $(ECO2_SIM)/model_check.log"; exit 1; \
+	fi
+
+$(ECO2_SIM)/verilator/$(SIM_TOP): $(ECO2_BENCH_SRC)/applied
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(ECO2_SIM_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(ECO2_SIM_RTL) $(ECO2_SIM_TB) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: eco2-bench eco2-sim
+eco2-bench: SIM_SELECTED := $(ECO2_RUNS) $(ECO2_MORE_RUNS)
+eco2-bench: $(ECO2_SIM)/verilator/$(SIM_TOP)
+	@echo "ECO 2, runs of $(ECO2_DESIGN) and four more"
+	$(call run_bench,$(ECO2_SIM)/verilator,$(ECO2_SIM)/verilator/$(SIM_TOP))
+
+eco2-sim: SIM_SELECTED := $(ECO2_RUNS) $(ECO2_MORE_RUNS)
+eco2-sim: $(ECO2_BENCH_SRC)/applied
+	$(call run_bench,$(ECO2_SIM)/poppy,$(POPPY) sim $(POPPY_FLAGS) $(ECO2_SIM_DEFINE) --cache $(ECO2_SIM)/poppy/cache \
+	  --top $(SIM_TOP) $(ECO2_SIM_RTL) $(ECO2_SIM_TB))
+
+# THE SAME BENCH ON ECO 1'S RTL
+# SLICES.PERIODIC is missing there, so the check passes only when some runs
+# fail and every error that they report is on PERIODIC or on the results of
+# a periodic stream. The runs print every error (+reports), not the first
+# 20 alone. ECO 1's sources are copied into this folder rather than taken
+# from the first ECO level's, which its own layout stages read.
+ECO2_UNPATCHED_SRC := $(ECO2_SIM)/unpatched/src
+ECO2_UNPATCHED_RTL := $(addprefix $(ECO2_UNPATCHED_SRC)/,$(SIM_RTL))
+
+$(ECO2_UNPATCHED_SRC)/applied: $(ECO2_BENCH_SRC)/applied
+	$(call apply_patches,$(ECO2_UNPATCHED_SRC),$(ECO1_PATCHES))
+
+$(ECO2_SIM)/unpatched/$(SIM_TOP): $(ECO2_BENCH_SRC)/applied $(ECO2_UNPATCHED_SRC)/applied
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(ECO2_SIM_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(ECO2_UNPATCHED_RTL) $(ECO2_SIM_TB) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: eco2-bench-unpatched
+eco2-bench-unpatched: $(ECO2_SIM)/unpatched/$(SIM_TOP)
+	@failed=0; other=0; \
+	for run in $(ECO2_RUNS) $(ECO2_MORE_RUNS); do \
+	  plusargs="$$(echo "+$$run" | sed 's/,/ +/g')"; \
+	  log=$(ECO2_SIM)/unpatched/run.$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(ECO2_SIM)/unpatched/$(SIM_TOP) $$plusargs +reports=1000000 $(SIM_PERIOD) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  time=$$(printf "%d.%03d s" $$((milliseconds / 1000)) $$((milliseconds % 1000))); \
+	  if [ "$$(grep -v -E '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	    echo "PASS  $$run, $$time"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    reported=$$(grep -c -E '^ERROR|%Error|%Fatal' $$log); \
+	    echo "FAIL  $$run, $$time: $$(sed -n 's/^errors: //p' $$log) errors, $$reported printed, first: $$(grep -m 1 -E '^ERROR|%Error' $$log)"; \
+	    if [ "$$reported" != "$$(sed -n 's/^errors: //p' $$log)" ]; then other=1; fi; \
+	    if grep -E '^ERROR|%Error|%Fatal' $$log | grep -q -v -E 'SLICES\.PERIODIC|periodic stream'; then \
+	      other=1; grep -E '^ERROR|%Error|%Fatal' $$log | grep -v -E 'SLICES\.PERIODIC|periodic stream' | head -n 3; fi; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ] && [ $$other -eq 0 ]; then \
+	  echo "PASS  eco2-bench-unpatched: $$failed runs fail on ECO 1's RTL, every error on SLICES.PERIODIC or a periodic stream"; \
+	else \
+	  echo "FAIL  eco2-bench-unpatched: $$failed runs failed, errors on other things or not printed: $$other"; exit 1; \
+	fi
+
+# The four-state check of the second ECO level, on its patched copies
+.PHONY: eco2-xcheck
+eco2-xcheck: $(ECO2_BENCH_SRC)/applied
+	@mkdir -p $(ECO2_SIM)/xcheck
+	$(POPPY) sim $(POPPY_FLAGS) $(ECO2_SIM_DEFINE) --top $(SIM_TOP) $(ECO2_SIM_RTL) $(ECO2_SIM_TB) +test=xcheck $(SIM_PERIOD) \
+	  > $(ECO2_SIM)/xcheck/xcheck.log 2>&1 || true
+	@grep -E "^ERROR" $(ECO2_SIM)/xcheck/xcheck.log | head -n 5 || true
+	@test "$$(tail -n 1 $(ECO2_SIM)/xcheck/xcheck.log)" = "BENCH PASS" && echo "PASS  xcheck, ECO 2" || \
+	  { echo "FAIL  xcheck, ECO 2, see $(ECO2_SIM)/xcheck/xcheck.log"; exit 1; }
