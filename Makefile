@@ -170,8 +170,15 @@ early-levels:
 	  $(MAKE) --no-print-directory LEVEL=$$level early || exit 1; \
 	done
 
-ci: model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels ci-eco1
-	@echo "ci passed: $^"
+# The ECO levels' checks need no layout and run beside the rest, to keep
+# CI within its 20 minutes.
+CI_MAIN := model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-eco1 ci-eco2 > build/ci_eco.log 2>&1 & eco=$$!; \
+	status=0; $(MAKE) --no-print-directory $(CI_MAIN) || status=1; \
+	wait $$eco || status=1; cat build/ci_eco.log; \
+	if [ $$status -eq 0 ]; then echo "ci passed: $(CI_MAIN) ci-eco1 ci-eco2"; else echo "ci failed"; fi; exit $$status
 
 # The five-lane bench in CI: sign-off's bench, coverage and mutants, the
 # runs beyond them, the figures against the model, the normalizer bench,
@@ -516,6 +523,16 @@ ci-eco1: $(ECO1_SRC)/applied
 # VIEWS AGAINST RELEASE 1.2
 # The ECO level's LEF must keep every pin of the four-lane level's, and the
 # Liberty tables that moved are listed.
+# ECO 2 in CI: the patched model's check, sign-off's lock, design and
+# bench checks, the bench on ECO 1's RTL and the four-state check
+.PHONY: ci-eco2
+ci-eco2: $(ECO2_SRC)/applied
+	status=0; \
+	$(MAKE) --no-print-directory eco2-model-check > $(ECO2)/ci_model_check.log 2>&1 & model=$$!; \
+	signoff run signoff/dslash_tile_eco2.toml --only lock,design,bench --out $(ECO2)/ci_signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-bench-unpatched eco2-xcheck || status=1; \
+	wait $$model || status=1; tail -3 $(ECO2)/ci_model_check.log; exit $$status
+
 .PHONY: compare-views
 compare-views:
 	$(MAKE) --no-print-directory LEVEL=dslash_tile views
