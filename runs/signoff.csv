@@ -27,6 +27,20 @@ dslash_tile_eco1,setup_slack_ns,0.011348
 dslash_tile_eco1,synth_cells,47324
 dslash_tile_eco1,timed_endpoints,45466
 dslash_tile_eco1,wire_length_um,545722
+dslash_tile_eco2,bench_lane_cycles_per_site,264
+dslash_tile_eco2,bench_latency_over_product_cycles,1
+dslash_tile_eco2,cell_area_um2,8793.97
+dslash_tile_eco2,core_area_um2,40706.9
+dslash_tile_eco2,die_area_um2,40706.9
+dslash_tile_eco2,excepted_endpoints,0
+dslash_tile_eco2,exceptions,2
+dslash_tile_eco2,hold_slack_ns,0.007054
+dslash_tile_eco2,period_ns,1
+dslash_tile_eco2,power_mw,71.4818
+dslash_tile_eco2,setup_slack_ns,0.012112
+dslash_tile_eco2,synth_cells,47277
+dslash_tile_eco2,timed_endpoints,45474
+dslash_tile_eco2,wire_length_um,546554
 dslash_tile_l5,bench_lane_cycles_per_site,264
 dslash_tile_l5,bench_latency_over_product_cycles,9
 dslash_tile_l5,cell_area_um2,11403.7
