@@ -204,7 +204,7 @@ signoff: final views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,$(if $(filter $(ECO2_LEVEL),$(LEVEL)),eco2-xcheck,xcheck check-final-floorplan)) \
+own-checks: backend-checks $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco1-xcheck,$(if $(filter $(ECO2_LEVEL),$(LEVEL)),eco2-xcheck eco2-drc-windows,xcheck check-final-floorplan)) \
 	check-floorplan equivalence
 
 signoff-levels:
@@ -457,6 +457,47 @@ $(BUILD)/eco2/clock_budget.txt: $(BUILD)/eco2/extracted/dslash_tile.spef scripts
 	  if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 $(BUILD)/final/dslash_tile.def: $(BUILD)/eco2/clock_budget.txt
+
+# ECO 2 DRC WINDOWS
+# Sign-off judges a random sample of DRC windows, so every 10 um window
+# that holds a changed wire or via of ECO 2, or a taken spare, is judged
+# here. The deck runs on clips of the start and the ECO GDS, and a marker
+# that the start's clip lacks fails the window unless the start breaks
+# its rule in these windows too.
+ECO2_DRC := $(BUILD)/eco2_drc
+ECO2_DRC_JOBS ?= 6
+PYTHON_EXE ?= python3
+ECO2_DRC_FILES := --start-def $(ECO2_BASE)/final/dslash_tile.def --eco-def $(BUILD)/final/dslash_tile.def \
+	--nets $(BUILD)/eco2/route_nets.txt --lef $(ASAP7_LEFS)
+ECO2_DRC_CHECK = $(PYTHON_EXE) scripts/eco_drc_windows.py $(ECO2_DRC_FILES) --spares $(TAKEN_SPARES) \
+	--start-gds $(ECO2_BASE)/final/dslash_tile.gds --eco-gds $(1) --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+	--jobs $(ECO2_DRC_JOBS) --label eco2_drc --out $(2)
+
+$(ECO2_BASE)/final/dslash_tile.gds: eco2-base
+	@test -f $@
+
+.PHONY: eco2-drc-windows
+eco2-drc-windows: $(BUILD)/final/dslash_tile.gds $(ECO2_BASE)/final/dslash_tile.gds $(TAKEN_SPARES) scripts/eco_drc_windows.py
+	@mkdir -p $(ECO2_DRC)
+	@$(call ECO2_DRC_CHECK,$<,$(ECO2_DRC)) > $(ECO2_DRC)/check.log 2>&1; status=$$?; \
+	  if [ -f $(ECO2_DRC)/windows.txt ]; then cat $(ECO2_DRC)/windows.txt; else tail -5 $(ECO2_DRC)/check.log; fi; exit $$status
+
+# The same check must fail on a copy of the ECO GDS with one M2 shape
+# 12 nm beside a new M2 wire, in the window that holds it and on an M2
+# spacing rule.
+.PHONY: check-eco2-drc-damaged
+check-eco2-drc-damaged: $(BUILD)/final/dslash_tile.gds $(ECO2_BASE)/final/dslash_tile.gds $(TAKEN_SPARES) \
+		scripts/eco_drc_windows.py scripts/damage_gds.py
+	@mkdir -p $(ECO2_DRC)/damaged
+	$(PYTHON_EXE) scripts/damage_gds.py $(ECO2_DRC_FILES) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --gds $< --out $(ECO2_DRC)/damaged/dslash_tile.gds | tee $(ECO2_DRC)/damaged/made.txt
+	@window=$$(sed -n 's/^damage: .* in window \([0-9]*,[0-9]*\)$$/\1/p' $(ECO2_DRC)/damaged/made.txt); \
+	  $(call ECO2_DRC_CHECK,$(ECO2_DRC)/damaged/dslash_tile.gds,$(ECO2_DRC)/damaged) > $(ECO2_DRC)/damaged/check.log 2>&1; \
+	  status=$$?; grep -E "^(new M2\.|FAIL |eco2_drc: )" $(ECO2_DRC)/damaged/check.log; \
+	  if [ $$status -ne 0 ] && [ -n "$$window" ] && grep -qE "^new M2\.S\.[^ ]+ .* in window $$window\b.*a rule that the start does not break" $(ECO2_DRC)/damaged/check.log \
+	      && grep -qE "^$$window +.* fail$$" $(ECO2_DRC)/damaged/windows.txt; then \
+	    echo "eco2 drc windows: fails on the damaged copy (M2 spacing in window $$window)"; \
+	  else echo "eco2 drc windows: not seen to fail on the damaged copy, see $(ECO2_DRC)/damaged/check.log"; exit 1; fi
 
 # ECO 2 REPORT
 # The new registers' and the read bit's paths on the start's and the ECO's

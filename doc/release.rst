@@ -1,6 +1,75 @@
 YENISEI-DSLASH tile releases
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the level ``dslash_tile_eco2``, the four-lane block with
+ECO 1 and ECO 2. ECO 2 adds SLICES bit 8, PERIODIC, which turns off the
+negation of the time links on a stream's boundary slices. It is made in
+the metal masks alone on the ECO 1 level's final database with 22 of
+release 1.4's spare cells. The levels ``dslash_tile``, ``dslash_tile_l5``
+and ``dslash_tile_eco1`` are release 1.4's, and make rebuilds their final
+DEFs byte for byte.
+
+Contents
+~~~~~~~~
+
+- The specification's section "ECO 2: periodic time boundary" (register
+  and use, the cone as spare cells, hold, clock leaves, scan, layout
+  method, masks, frozen items and targets), review findings P1 to P5 with
+  their covering checks, the interface note's PERIODIC rows and requests
+  that meet, and the integration notes' "ECO 2".
+- ``eco/eco2/``: the RTL, model and bench patches, applied after ECO 1's.
+  The model takes PERIODIC per stream, and the case ``periodic`` holds
+  three streams with PERIODIC 1, 0 and 1.
+- ``flow/eco2.tcl`` and ``flow/eco2_route.tcl``: the metal-only stage and
+  the routing session with every other net held, the splice and its check
+  of every other net's wiring and of the masks, the router's rule check
+  over the die and the clock budget before the final files.
+- The floorplan check reads the ECO's list of taken spares and holds the
+  rest to every spare rule and their ``dont_touch``. ``make
+  check-eco2-spares-damaged`` shows it failing on two damaged copies.
+- ``make eco2-report`` gives the new paths' slacks and the arrivals at the
+  two extended clock leaves, start and final.
+- ``make LEVEL=dslash_tile_eco2 eco2-drc-windows`` runs the kit's deck on
+  every window that holds the ECO's wires, in the start and the ECO
+  layout, and ``make check-eco2-drc-damaged`` shows it failing on a
+  damaged copy.
+- 26 hand-made faults in the ECO level's sign-off configuration.
+- CI runs both ECO levels' checks beside the rest.
+
+Sign-off
+~~~~~~~~
+
+Run 36 signs off ``dslash_tile_eco2`` with SIGNOFF PASS in both modes at
+SS and FF and records its figures.
+
+=================================  ===============  ===============
+figure                             ECO 1            ECO 2
+=================================  ===============  ===============
+cells added, removed, moved,       30, 0, 0, 0      0, 0, 0, 0
+resized
+spare cells taken                  none             22 in 7 groups
+nets rerouted                      95               52
+masks changed                      every layer      M1 to M5, V1 to V4
+placed cells                       53,159           53,159
+setup slack, worst (SS, func)      +11.3 ps, TNS 0  +12.1 ps, TNS 0
+hold slack, worst (FF)             +7.1 ps          +7.1 ps
+clock-port budget at FF, later     68.2 / 35.4 ps   68.2 / 35.6 ps
+and earlier (published 58 / 35)
+power, workload at TT              71.48 mW         71.48 mW
+=================================  ===============  ===============
+
+Open
+~~~~
+
+- The DRC of every window that holds ECO 2's wires is a 'tool:' row in
+  ``signoff/pending``, because sign-off's ASAP7 check draws its windows at
+  random. The own window check passes, with 18 new markers of M4 spacing
+  rules that the start already breaks in those windows and that sign-off
+  does not judge.
+
 Release 1.4
 -----------
 

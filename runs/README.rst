@@ -42,6 +42,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 33    c7d2afe             sign-off, ECO   +11.3     0        +7.1      --        0      8,794 cells
 34    aab79bb             DRC draws       --        --       --        --        0      --
 35    aab79bb             release 1.4     +12.2     0        +7.0      0         0      8,790 cells
+36    bedf92c             sign-off, ECO 2 +12.1     0        +7.1      --        0      8,794 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -80,6 +81,9 @@ buffers, 32 the sign-off of both levels with their figures renewed (the
 row gives four lanes; five lanes are in its record), 33 ECO 1 made again on
 the new four-lane database, 34 DRC draws on all three levels, and 35 the
 release, all three levels rebuilt from a clean checkout.
+
+Run 36 is ECO 2 on ``dslash_tile_eco2``, made in the metal masks alone
+with spare cells on the ECO 1 level's final database, and its sign-off.
 
 A commit marked + is the working tree after it, with the change that the
 run's record describes.

@@ -23,6 +23,10 @@ saturation flag"). The frozen sources of `dslash_tile` are unchanged, and
 the ECO's RTL, model and bench changes are patches in [eco/](eco/).
 Release 1.4 is a base revision of both layouts with spare cells for later
 metal-only fixes, with ECO 1 made again on the new four-lane database.
+Release 1.5 adds a fourth level, `dslash_tile_eco2`: the four-lane block
+with ECO 1 and ECO 2, a periodic time boundary selected by SLICES bit 8,
+made in the metal masks alone with the spare cells (specification, "ECO 2:
+periodic time boundary"). The other three levels stay as released in 1.4.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the notes for chip
@@ -40,7 +44,63 @@ and its placed view (`make LEVEL=dslash_tile_l5 doc-image`). `make
 marked-images` draws the four-lane spare groups
 ([doc/images/spares.png](doc/images/spares.png)) and the ECO level's added
 cells ([doc/images/dslash_tile_eco1_cells.png](doc/images/dslash_tile_eco1_cells.png))
-in red.
+in red, and ECO 2's taken spares in red with its routed nets in blue
+([doc/images/dslash_tile_eco2_cells.png](doc/images/dslash_tile_eco2_cells.png),
+run 36's layout).
+
+## Release 1.5
+
+Release 1.5 adds the level `dslash_tile_eco2`, the four-lane block with
+ECO 1 and ECO 2. With SLICES bit 8 (PERIODIC) set, a stream negates no
+time link on its boundary slices ([doc/interface.rst](doc/interface.rst),
+"Registers" and "Requests that meet"). The change is made in the metal
+masks alone on the ECO 1 level's final database: every cell, fill
+included, stays where it is, and 22 spare cells of release 1.4 are wired
+in (specification, "ECO 2: periodic time boundary"; review findings P1 to
+P5 in [doc/design_review.rst](doc/design_review.rst)).
+
+- `rtl/`, `tb/`, the constraints and the three released levels' scripts
+  are release 1.4's, and make rebuilds their final DEFs byte for byte
+  (sha256 9615d31df4b6, 3e3951b735cb and fc5e62bbd079).
+- The RTL, model and bench changes are the patches in
+  [eco/eco2/](eco/eco2/), applied after ECO 1's to copies in
+  `build/dslash_tile_eco2/src`.
+- `flow/eco2.tcl` wires the cone into spare cells by query, clears
+  `dont_touch` on the taken cells and their tie nets alone, and checks
+  each candidate clock leaf's new load against the crossings and ports
+  before it is taken. `flow/eco2_route.tcl` routes only the touched nets
+  with every other net's wiring held, and the routed nets are spliced into
+  the edited DEF.
+- `signoff/dslash_tile_eco2.toml` signs it off with the four-lane limits,
+  a `[frozen]` table against the ECO 1 level's final DEF and 26 hand-made
+  faults.
+
+| ECO 2 target | bound | measured (run 36) | state |
+|---|---|---|---|
+| sign-off of `dslash_tile_eco2`, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `[frozen]` 16 of 16, faults 26 of 26, figures recorded | met |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | met |
+| spares taken | listed | 22 cells in 7 groups: 2 SDFH, 9 NOR2, 3 NAND2, 3 INV, 2 AOI21, 1 OAI21, 2 BUF; farthest load 69.6 um (`cfg_wstrb[1]`'s buffer), 48.9 um for a flop | met |
+| nets rerouted, with reason | listed | 52: 22 new, 7 tie nets, 21 existing nets whose pins changed, 2 clock leaves extended; every other net's wiring equal | met |
+| masks changed | listed, M8, M9 and their vias never | M1 to M5 and V1 to V4; V0, V5 to V9 and M6 to M9 unchanged (`[frozen]` layers) | met |
+| setup and hold, SS and FF, both modes | at least 0 | +12.1 ps (SS), +7.1 ps (FF); new paths' hold at FF at least +20.2 ps | met |
+| hold of the new paths with spares and wire alone (P2) | no hold repair | no delay stage needed, hold repair not run | met |
+| clock-port budget at FF (P1) | 58 ps later, 35 ps earlier | 68.2 and 35.6 ps; the two leaves' sinks move by +0.67 to +1.25 ps | met |
+| netlist against the RTL with both patches | own proof and sign-off's equiv | proof EQUIVALENT; sign-off's equiv and rtl pass | met |
+| scan shift, new lengths | all eight chains | 8 of 8, chains 0 and 2 at 1,333 and 1,332 | met |
+| four-state check | pass | pass on the patched copies | met |
+| bench on ECO 1's RTL | fails on PERIODIC alone | 4 of 16 runs fail, every error on PERIODIC or a periodic stream | met |
+| floorplan check with the taken list, seen failing (P3) | fails on damage | passes; fails on an untaken spare without `dont_touch` and on a moved taken spare | met |
+| DRC on every window with the ECO's wires | every window judged | sign-off's draw: no violation in 85 windows. Own check of all 32 windows against the start: 18 new markers, all in M4.S.3, M4.S.4 and M4.S.5, rules that the start breaks 226 times in them and that sign-off does not judge | pending, tool: |
+| time from the start database to the GDS | none | about 2 minutes (run 36) | -- |
+
+Sign-off's DRC draws 85 of the 425 windows at random and can't be given
+the windows to judge, so the DRC of every window that holds the ECO's
+wires stays open in `signoff/pending` with a reason that starts with
+'tool:'. `make LEVEL=dslash_tile_eco2 eco2-drc-windows` stands in: it runs
+the kit's deck on each of the 32 windows in the start and the ECO layout
+and fails on a new marker of any rule that the start does not break in
+them (`make check-eco2-drc-damaged` shows it failing on a copy with an M2
+shape 12 nm beside an ECO wire).
 
 ## Release 1.4
 
@@ -319,7 +379,7 @@ error shows only as a missing proof.
   For a damaged five-lane netlist the checker gives no counterexample, only
   no proof (run 15).
 - Sign-off's DRC judges a fifth of the die's windows in each run, and no
-  run of release 1.4 found a violation. The draws of run 34 judged 202 of
+  run of release 1.4 or 1.5 found a violation. The draws of run 34 judged 202 of
   the 425 four-lane windows, 249 of the 486 five-lane ones and 179 of the
   ECO level's 425, with 48 of 68, 66 of 96 and 43 of 68 windows that hold
   spare groups and 11 of the 14 with the ECO's cells. The last draws still
@@ -356,9 +416,23 @@ error shows only as a missing proof.
   port buffer's output (run 32).
 - The five-lane spare grid is 7 x 10 (74 groups, 962 cells), not the
   plan's 6 x 10, because six columns on that core stand 29.0 um apart.
-- No metal-only ECO has used a spare yet. The spares' tie nets are
-  `dont_touch`, which such an ECO must clear first; the way a spare is
-  taken is described in the specification, not exercised.
+- ECO 2 adds 18 DRC markers of the rules M4.S.3, M4.S.4 and M4.S.5 in
+  the 32 windows that hold its wires, where the signed-off start has 226
+  of those rules. Sign-off counts these rules as broken by stock blocks
+  and does not judge them, and the router's own rule check finds nothing.
+  The ECO's nets were not routed again to remove them (run 36). Sign-off
+  can't be told which windows to judge, so that item is a 'tool:' row in
+  `signoff/pending`, with the own window check standing in.
+- The stream copy's `rst_n` reset in ECO 2 changes no output, since every
+  stream loads the copy at its first beat before the flags are read, and
+  no fault removes it.
+- ECO 2's stage estimated the hold of the crossing into the stream copy at
+  134.2 ps at FF, and the final layout gives 44.3 ps against a target of
+  38.6 ps. Why the estimate was so far off was not traced (run 36).
+- ECO 2's bench keeps sign-off's twelve runs by leaving the random
+  workload of seed 5 to `make eco2-bench`, which runs it with three more.
+  The periodic run ends two edges apart in the two simulators, which
+  points to an ordering between the bench's processes in its random phase.
 - Sign-off's extraction reads long wires 5 to 10% faster than the flow's,
   so the flow mends hold to 10 ps to keep a few ps at sign-off (runs 21
   and 23). Hold slack at FF is smaller than in release 1.1.
@@ -384,9 +458,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's check (`python3 -m model.check`), and for each level
-sign-off's lock, design, bench, coverage and mutant checks. For the ECO
+sign-off's lock, design, bench, coverage and mutant checks. For each ECO
 level it applies the patches, runs the patched model's check and
-sign-off's lock, design and bench checks. At four lanes it
+sign-off's lock, design and bench checks, and for ECO 2 also the bench on
+ECO 1's RTL and the four-state check, beside the rest of CI. At four lanes it
 adds the normalizer bench against fresh model vectors (`make unit`), a stream
 of 256 slices (`make long`), the four-state check of the control outputs
 after reset, synthesis and the flow through placement with its floorplan
@@ -435,8 +510,17 @@ LEVEL=dslash_tile_eco1 signoff` signs it off and runs its own checks, with
 the four-state check and the equivalence proof on the patched copies, and
 `make compare-views` compares its LEF and Liberty with the four-lane
 level's. `make eco1-bench-unpatched` shows the ECO bench failing on release
-1.2's RTL. `make signoff-levels` signs off all three levels in turn, and
-`make sim` runs the bench in the simulator.
+1.2's RTL. `make LEVEL=dslash_tile_eco2` builds the second ECO level from
+the ECO 1 level's final database in the metal masks alone, and `make
+LEVEL=dslash_tile_eco2 signoff` signs it off and runs its own checks, the
+DRC of every window with the ECO's wires among them. `make
+eco2-bench-unpatched` shows its bench failing on ECO 1's RTL, `make
+LEVEL=dslash_tile_eco2 check-eco2-spares-damaged` and
+`check-eco2-drc-damaged` show the floorplan check and the window DRC
+failing on damaged copies, and `make LEVEL=dslash_tile_eco2 eco2-report`
+gives the new paths' slacks and the two clock leaves' arrivals before and
+after. `make signoff-levels` signs off all four levels in turn, and `make
+sim` runs the bench in the simulator.
 
 The project needs the sign-off command `signoff`, Python 3, OpenROAD and
 KLayout, and the synthesis, place-and-route, simulation and equivalence tools
