@@ -34,12 +34,12 @@ the hold estimates that follow. A hold report with no slack line and no
 "No paths found" now stops the stage, where it gave an empty figure
 before.
 
-=============================  ===========  ===========
-port hold at FF into the leaf  first pass   now
-=============================  ===========  ===========
+=============================  ============  ============
+port hold at FF into the leaf  first pass    now
+=============================  ============  ============
 ``clknet_leaf_3_cfg_clk``      11.8 -> 11.4  11.8 -> 10.7
 ``clknet_leaf_43_clk``         24.5 -> 33.3  24.5 -> 23.3
-=============================  ===========  ===========
+=============================  ============  ============
 
 The same estimate on the SLICES copy's gated leaf ``_012003_`` (about 1 fF
 of wire, 35.46 ps of crossing hold at FF) gives 33.0, 31.8 and 30.8 ps with

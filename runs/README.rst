@@ -37,12 +37,13 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 28    ee915ec+            sign-off, ECO   +48.5     0        +5.7      --        0      8,683 cells
 29    068fa31             DRC draws       --        --       --        --        0      --
 30    068fa31             release 1.3     +48.5     0        +5.7      --        0      8,683 cells
-31    ce670cf+            layouts, trials +6.3 **   0        +9.9 **   0         --     --
+31    ce670cf+            layout, trials  +6.3 **   0        +9.9 **   0         --     --
 32    ce670cf             sign-off ×2     +12.2     0        +7.0      0         0      8,790 cells
 33    c7d2afe             sign-off, ECO   +11.3     0        +7.1      --        0      8,794 cells
 34    aab79bb             DRC draws       --        --       --        --        0      --
 35    aab79bb             release 1.4     +12.2     0        +7.0      0         0      8,790 cells
-36    bedf92c             sign-off, ECO 2 +12.1     0        +7.1      --        0      8,794 cells
+36    bedf92c             ECO 2 sign-off  +12.1     0        +7.1      --        0      8,794 cells
+37    2814792             release 1.5     +12.2     0        +7.0      0         0      8,790 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -84,6 +85,8 @@ release, all three levels rebuilt from a clean checkout.
 
 Run 36 is ECO 2 on ``dslash_tile_eco2``, made in the metal masks alone
 with spare cells on the ECO 1 level's final database, and its sign-off.
+Run 37 is release 1.5, all four levels rebuilt and signed off from a clean
+checkout (the row gives four lanes), with CI on a fresh clone.
 
 A commit marked + is the working tree after it, with the change that the
 run's record describes.

@@ -102,6 +102,18 @@ and fails on a new marker of any rule that the start does not break in
 them (`make check-eco2-drc-damaged` shows it failing on a copy with an M2
 shape 12 nm beside an ECO wire).
 
+Release 1.5 is commit 2814792; the ECO 2 figures above are run 36's
+(commit bedf92c, the same layout). A clean checkout of it rebuilt the four
+final DEFs (sha256 9615d31df4b6, 3e3951b735cb, fc5e62bbd079 and
+5791cccddd01), the first three byte for byte equal to release 1.4's and
+the fourth to run 36's, and ran `make signoff-levels
+SIGNOFF_FLAGS=--release`: SIGNOFF PASS at every level with the release
+bars, the lock and an equal record (29, 29, 30 and 31 checks), and the own
+checks passed, the window DRC among them, in 6,776 s (run 37). From the
+start database to the GDS the ECO 2 stages took 1 min 41 s there.
+`.ci/run` on a fresh clone of 2814792 with an empty `HOME` passed in 926 s
+with both ECO levels' checks (run 37).
+
 ## Release 1.4
 
 Release 1.4 lays out `dslash_tile` and `dslash_tile_l5` again from their
@@ -473,8 +485,8 @@ stream, the four-state check, and the flow through placement with its
 floorplan check and the equivalence proof of the placed netlist. The
 five-lane early sign-off of the placed DEF took CI past its 20-minute aim
 (1,203 s on a fresh clone of e01e40f, run 17), so it stays outside CI:
-`make early-levels` runs it at both levels. CI took 1,144 s on a fresh
-clone of b258085 with an empty `HOME` (run 35). `make check-port-assertions` shows the macro-port assertion
+`make early-levels` runs it at both levels. CI took 926 s on a fresh
+clone of 2814792 with an empty `HOME` (run 37). `make check-port-assertions` shows the macro-port assertion
 stopping a damaged copy of the RTL at three, four and five lanes, and `make
 check-bank-target-damaged` shows lane 4's bank assertion failing on a
 five-lane copy whose bank targets point past entry 23; CI runs both.
