@@ -107,9 +107,12 @@ that goes on with the old stream after the reset until the old stream's
 last beat arrives: its ``s_axis_tlast`` then falls where the new stream has
 none, and it sets STATUS.FRAMING.
 
-``cfg_rst_n`` drops every AXI4-Lite transfer whose response has not been
-taken, and also one whose handshake meets an edge that samples
-``cfg_rst_n`` low. Such a transfer has no effect and gets no response. A
+``cfg_rst_n`` drops every AXI4-Lite response that has not been taken. A
+transfer whose handshake meets an edge that samples ``cfg_rst_n`` low has
+no effect and gets no response. A write whose handshake completed before
+that edge keeps its effect and loses only its response: a CLEAR or a
+STATUS clear has acted, and a stream that started since has sampled the
+SLICES that it wrote. A
 request that is valid in the first cycle after the release (the ``cfg_clk``
 cycle that ends with the first edge sampling ``cfg_rst_n`` high) is served
 with the normal timing below. A master that keeps a request valid across the
@@ -205,6 +208,9 @@ offset  name    access  reset       reset by   contents
 - FRAMING is set by a stream beat whose ``s_axis_tlast`` breaks the rule above
   and stays set until 1 is written to bit 1 of STATUS. Writing 0 there, or
   anything to bit 0, changes nothing.
+- The tile checks a beat in the cycle that writes it into the pipeline, so
+  FRAMING is set at the edge that ends the first unstalled cycle after the
+  offending beat's transfer. A hold after the beat delays it.
 - SATURATED (ECO 1 only) is set by a result of which at least one output
   mantissa was clamped, and stays set until 1 is written to bit 2 of
   STATUS. It behaves as FRAMING does: writing 0 there, or anything to the
@@ -274,7 +280,7 @@ Requests that meet
        next cycle.
    * - A write of 1 to STATUS bit 1 and a framing error meet.
      - The clear acts in the first ``clk`` cycle after the write's edge. A
-       framing error in that cycle leaves FRAMING set.
+       framing error whose setting edge ends that cycle leaves FRAMING set.
    * - A write of 1 to STATUS bit 2 and a saturating result meet (ECO 1).
      - The clear acts in the first ``clk`` cycle after the write's edge. A
        result whose setting edge ends that cycle leaves SATURATED set. One
@@ -300,6 +306,10 @@ Requests that meet
        acts once, as usual. After ``cfg_rst_n``, the first request is
        served with the normal timing and reads or clears SATURATED as
        usual.
+   * - A read of STATUS or a counter completes at the first edge that
+       samples ``rst_n`` low.
+     - The read returns the value before the reset. Reads that complete at
+       later edges while ``rst_n`` is low return zero.
    * - A counter is read while it counts.
      - The value follows the rule for counter reads under "Registers".
    * - SLICES is written while a stream runs.

@@ -196,14 +196,17 @@ Schedule at four lanes
 The sequencer runs a state (preamble, lead-in, site, drain) and a position
 counter c = 0..65 in every period. Positions advance only in unstalled
 cycles, so every rule below holds in unstalled cycles. In the preamble
-every position is an input slot. The lead-in period precedes site 0. It
-takes packet 0's first part, rebuilds site 0's first two links and
+every position is an input slot. The lead-in period precedes site 0, and
+at every lane count its position 0 is the first unstalled cycle after the
+preamble's last slot. It takes packet 0's first part, rebuilds site 0's first two links and
 prefetches its exponents, and issues no site products. The drain period
 follows the last site. It runs all 66 positions, takes no beats and sends
 the last result. After the drain the sequencer returns to the preamble,
 whose every position is a slot, so a tile that waits for a stream owes a
-beat and counts starved cycles. The first cycle after ``rst_n`` is
-released is not a slot.
+beat and counts starved cycles. The cycle that ends with the first edge
+sampling ``rst_n`` high is not a slot, and the next one is the preamble's
+first slot, so the first beat can be taken at the second edge that samples
+``rst_n`` high.
 
 Period n computes site n. Its positions are:
 
