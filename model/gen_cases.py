@@ -169,6 +169,89 @@ def ties():
     return 3, [stream], None
 
 
+# Largest outputs at the shift ceiling s = 269 - emax, by site: the emax and
+# one entry a clover block, each the rounded value, how it is reached and the
+# output's mantissa index. The sum before rounding is 8 * (rounded *
+# 2^(s - 3) + offset). A 'carry' offset of -1 leaves 0x7FFF in the low 16
+# bits of the truncated value and rounds up, a 'tie' of -2^(s - 4) rounds up
+# to even, 'short' one below the tie keeps 0x7FFF, and 'exact' (+1) has the
+# rounded value as its truncated value.
+SATURATE_OFFSETS = {
+    'carry': lambda shift: -1,
+    'tie': lambda shift: -(1 << (shift - 4)),
+    'short': lambda shift: -(1 << (shift - 4)) - 1,
+    'exact': lambda shift: 1,
+}
+
+SATURATE_SITES = {
+    1: (253, [(-32768, 'carry', 7), (-98304, 'carry', 14)]),
+    3: (255, [(-98304, 'carry', 3), (-163840, 'carry', 21)]),
+    5: (255, [(-32768, 'carry', 0)]),
+    7: (253, [(-163840, 'carry', 10), (-32768, 'carry', 19)]),
+    9: (255, [(-163840, 'tie', 5), (-32768, 'carry', 23)]),
+    11: (253, [(-98304, 'tie', 8), (-163840, 'carry', 16)]),
+    13: (255, [(-98304, 'short', 1), (-32768, 'exact', 12)]),
+    15: (253, [(-163840, 'short', 11), (-98304, 'exact', 18)]),
+    17: (255, [(32768, 'carry', 2), (-98304, 'carry', 13)]),
+    19: (253, [(98304, 'carry', 9), (-32768, 'tie', 22)]),
+    21: (255, [(163840, 'exact', 6), (-163840, 'carry', 15)]),
+    23: (253, [(-32768, 'carry', 4), (163840, 'carry', 17)]),
+    24: (254, [(-98304, 'carry', 0), (-32768, 'carry', 20)]),
+    26: (255, [(-32768, 'short', 9), (98304, 'short', 12)]),
+    28: (253, [(-163840, 'exact', 3), (-98304, 'short', 23)]),
+    30: (255, [(-98304, 'exact', 10), (-163840, 'tie', 19)]),
+}
+
+
+def place_at_ceiling(packet, emax, placements):
+    """Own spinor and clover of a site, with one placement's sum in each clover block.
+
+    The output's row takes -32768 on its diagonal entry, split with the entry two rows on where the weight would
+    pass 32767, and the entry one row on, of weight 1, takes the offset as its mantissa.
+    """
+    shift = 255 + dslash.EXPONENT_OFFSET - emax
+    mantissas = [0] * 24
+    clover = [0] * 72
+
+    def set_entry(block, row, column, value):
+        low, high = min(row, column), max(row, column)
+        clover[36 * block + 6 + 2 * (low * (11 - low) // 2 + high - low - 1)] = value
+
+    for rounded, kind, index in placements:
+        block, row = divmod(index // 2, 6)
+        part = index % 2
+        weight = rounded * (1 << (shift - 3)) // -32768
+        diagonal = weight if abs(weight) <= 32767 else weight // abs(weight) * 16384
+        mantissas[12 * block + 2 * row + part] = -32768
+        clover[36 * block + row] = diagonal
+        if weight != diagonal:
+            following = (row + 2) % 6
+            set_entry(block, row, following, weight - diagonal)
+            mantissas[12 * block + 2 * following + part] = -32768
+        following = (row + 1) % 6
+        set_entry(block, row, following, 1)
+        mantissas[12 * block + 2 * following + part] = SATURATE_OFFSETS[kind](shift)
+    packet.own = dslash.Spinor(mantissas, emax)
+    packet.clover = clover
+
+
+def saturate():
+    """Negative sums at the shift ceiling that round to -32768, -98304 or -163840 through a carry, and neighbours."""
+    rng = random.Random(16)
+    stream = random_stream(rng, 1, list(range(200, 253)))
+    for slice_ in stream.window.values():
+        for spinor in slice_:
+            spinor.mantissas = [0] * 24
+    for n, packet in enumerate(stream.packets):
+        packet.links = [[0] * 12 for direction in range(8)]
+        if n in SATURATE_SITES:
+            place_at_ceiling(packet, *SATURATE_SITES[n])
+        else:
+            packet.own.mantissas = [0] * 24
+            packet.clover = [0] * 72
+    return 1, [stream], None
+
+
 def rebuild():
     rng = random.Random(9)
     exponents = exponent_range(rng, 0)
@@ -306,6 +389,7 @@ CASES = {
     'rebuild': rebuild,
     'extremes': extremes,
     'alternating': alternating,
+    'saturate': saturate,
 }
 
 # Written at test time only and never committed, because its files take about 10 MB.

@@ -113,6 +113,28 @@ class CaseContents(unittest.TestCase):
                 self.assertGreaterEqual(abs(packet.own.exponent - following[0].own.exponent), 20, n)
                 self.assertNotEqual(emax, following[2], n)
 
+    def test_saturate_carries_clamp_by_sign(self):
+        stream, = streams_of('saturate')
+        carried = set()
+        for n in range(dslash.SITES_PER_SLICE):
+            acc, emax = dslash.site_accumulators(stream, n)
+            values = dslash.lane_sums(acc)
+            result = dslash.normalize(values, emax)
+            if n not in gen_cases.SATURATE_SITES:
+                self.assertEqual(result, dslash.Result([0] * 24, 0), n)
+                continue
+            self.assertEqual((emax, result.exponent), (gen_cases.SATURATE_SITES[n][0], 255), n)
+            shift = 255 + dslash.EXPONENT_OFFSET - emax
+            for rounded, kind, index in gen_cases.SATURATE_SITES[n][1]:
+                value = values[index]
+                self.assertEqual(dslash.rne(value, shift), rounded - int(kind == 'short'), (n, index))
+                self.assertEqual((value >> shift) & 0xFFFF, 0x8000 if kind == 'exact' else 0x7FFF, (n, index))
+                self.assertEqual(result.mantissas[index], 32767 if rounded > 0 else -32767, (n, index))
+                if rounded < 0 and kind in ('carry', 'tie'):
+                    carried.add((rounded, emax))
+        self.assertLessEqual({(rounded, emax) for rounded in (-32768, -98304, -163840) for emax in (253, 255)}, carried)
+        self.assertEqual(lines('saturate', 'out')[5 * dslash.RESULT_BEATS], '0000fff000008001')
+
     def test_committed_files_are_current(self):
         for name in gen_cases.CASES:
             for file_name, text in gen_cases.case_files(name).items():

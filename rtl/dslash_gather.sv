@@ -315,6 +315,14 @@ module dslash_gather
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Shift mode loads registers without their enables, so the checks stand
+  // down from the start of shift mode until rst_n has reset the state.
+  logic shifted_q = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+  assign checks_off = !rst_n | scan_en | shifted_q;
+
   logic [1:0] site_bank_after;
   logic [1:0] site_bank_before;
   logic [1:0] next_bank_after;
@@ -326,19 +334,19 @@ module dslash_gather
   assign next_bank_before = next_t - 2'd1;
 
   // One access per macro and cycle: a write never meets a read.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (read_request & write_request) == 4'd0);
 
   // The fill never writes a bank that site n+1 reads.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (bank_write & has_next) |-> (bank_write_index != next_t) && (bank_write_index != next_bank_after)
       && (bank_write_index != next_bank_before));
 
   // Site n reads its own slice and the one after, which no write touches. At a slice change the slice before is
   // written with halo words only, while site n reads interior words there.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (bank_write & in_site) |-> (bank_write_index != site_t) && (bank_write_index != site_bank_after));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (bank_write & in_site & (bank_write_index == site_bank_before)) |-> (bank_write_addr < 8'd96));
 `endif
 

@@ -249,12 +249,20 @@ module dslash_input
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Shift mode loads registers without their enables, so the checks stand
+  // down from the start of shift mode until rst_n has reset the state.
+  logic shifted_q = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+  assign checks_off = !rst_n | scan_en | shifted_q;
+
   // Spinor beats come in whole spinors, so a fill slot never starts in the middle of one.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (fill_slot & ~stall & ~in_preamble & (position == 7'd9)) |-> (fill_beat_q == 2'd0));
 
   // At most one macro group is written from one beat.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     $onehot0({bank_write, site_write, link_write}));
 `endif
 

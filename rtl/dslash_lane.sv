@@ -418,10 +418,18 @@ module dslash_lane
     assign bank_im = value_im;
 
 `ifndef SYNTHESIS
+    // Shift mode loads registers without their enables, so the checks stand
+    // down from the start of shift mode until rst_n has reset the state.
+    logic shifted_q = 1'b0;
+    logic checks_off;
+
+    always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+    assign checks_off = !rst_n | scan_en | shifted_q;
+
     // The base register reads the bank with a 5-bit target, and the RTL gives x past entry 23. Whenever the value read
     // is taken (this lane's write is in the combine stage, the pipeline moves, and neither a fresh load nor the bypass
     // takes its place), the target names one of the 24 accumulators.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (checks_off)
       (combine_write_q[0] & ~stall & ~combine_load_q & ~bypass) |-> (combine_target_q < 5'd24))
       else $error("lane 4 reads its accumulator bank past entry 23: target %0d", combine_target_q);
 `endif

@@ -1131,27 +1131,35 @@ module dslash_link
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Shift mode loads registers without their enables, so the checks stand
+  // down from the start of shift mode until rst_n has reset the state.
+  logic shifted_q = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+  assign checks_off = !rst_n | scan_en | shifted_q;
+
   // One access per staging macro and cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     !(link_read_q & link_write) && !(site_read_q & site_write));
 
   // The pointer stays one-hot.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     $onehot(pointer_q));
 
   if (LANES == 5) begin : g_five_checks
     // A site starts on lane 4 only when the site before it has its last product decoded, or none is left.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (checks_off)
       (g_lane4.begin_site & ~stall[0]) |-> !g_lane4.active_q || g_lane4.last_step);
 
     // Each site runs without a gap into the next while the schedule has sites.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (checks_off)
       (g_lane4.active_q & g_lane4.last_step & in_site & ~stall[0]) |-> g_lane4.begin_site);
 
     // An own spinor bank loads only while lane 4 neither decodes nor selects from it, and while it is not site n's,
     // which lanes 0..3 read.
     for (genvar i = 0; i < OWN_WORDS; i++) begin : g_own_check
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (checks_off)
         g_own[i].enable |-> !(g_lane4.active_q && g_lane4.bank_q == 1'(i / 3))
           && !(g_lane4.valid_q && g_lane4.select_bank_q == 1'(i / 3))
           && !(in_site && site_parity == 1'(i / 3)));

@@ -321,8 +321,11 @@ module dslash_normalize
     // quotient + increment is 32768, or quotient alone is -32768
     assign high = quotient == 17'h07fff && increment;
     assign low = quotient == 17'h18000 && !increment;
-    assign mantissa[index] = (overflow_q[index] && !negative) || high ? 16'h7fff
-                           : (overflow_q[index] && negative) || low ? 16'h8001
+    // An overflowing value saturates by its sign first: at the ceiling its
+    // truncated value may wrap in 17 bits and look like a high or low one.
+    assign mantissa[index] = overflow_q[index] ? (negative ? 16'h8001 : 16'h7fff)
+                           : high ? 16'h7fff
+                           : low ? 16'h8001
                            : quotient[15:0] + 16'(increment);
   end
 

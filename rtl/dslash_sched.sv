@@ -411,41 +411,49 @@ module dslash_sched
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Shift mode loads registers without their enables, so the checks stand
+  // down from the start of shift mode until rst_n has reset the state.
+  logic shifted_q = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+  assign checks_off = !rst_n | scan_en | shifted_q;
+
   logic stall_q;
 
   assign stall_q = hold_q | owed_q;
 
   // An owed beat is set only by a slot of an unstalled cycle without a handshake.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     $rose(owed_q) |-> $past(slot_q & ~stall_q & ~s_axis_tvalid));
 
-  // It is cleared only by a handshake.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $fell(owed_q) |-> $past(handshake));
+  // It is cleared only by a handshake or by the reset.
+  assert property (@(posedge clk) disable iff (checks_off)
+    $fell(owed_q) |-> $past(handshake) || !$past(rst_n));
 
   // While a beat is owed the schedule stands still.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     owed_q |=> $stable(position_q) && $stable(state_q));
 
   // No beat is taken outside a slot unless it is owed.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     handshake |-> (slot_q & ~stall_q) | owed_q);
 
   // The copies follow the master flags.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     stall == {STALL_COPIES{stall_q}});
 
   // Direction and step follow the position.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     (7'(direction_q) * 7'(LAST_STEP + 1) + 7'(step_q) == position_q) && (step_q <= LAST_STEP));
 
   // The state is one-hot.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     $onehot(state_q));
 
   if (LANES == 5) begin : g_five_checks
     // The short period is the one of sites with n mod 5 = 0, and the lead-in counts as n = -1.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (checks_off)
       (short_q == (phase_q == 3'd0)) && (phase_q <= 3'd4) && (!in_leadin || phase_q == 3'd4));
   end
 `endif

@@ -544,8 +544,16 @@ module dslash_tile
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Shift mode loads registers without their enables, so the checks stand
+  // down from the start of shift mode until rst_n has reset the state.
+  logic shifted_q = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) shifted_q <= scan_en | (shifted_q & rst_n);
+  assign checks_off = !rst_n | scan_en | shifted_q;
+
   // No macro is enabled in a stalled cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     stall[0] |-> !(u_bank0.u_macro.ce_in | u_bank1.u_macro.ce_in | u_bank2.u_macro.ce_in | u_bank3.u_macro.ce_in
       | u_link_stage.u_macro.ce_in | u_site_stage.u_macro.ce_in));
 
@@ -568,7 +576,7 @@ module dslash_tile
 
     // Lane 4 has nothing left for the bank that the second snapshot reads: no product in its pipeline and none
     // issued in that cycle.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (checks_off)
       (norm_second & ~stall[0]) |-> !(multiply_valid && (multiply_target >= 5'd12) == second_bank)
         && !(combine_valid && (combine_target >= 5'd12) == second_bank)
         && !(align_valid && (align_target >= 5'd12) == second_bank)
@@ -576,7 +584,7 @@ module dslash_tile
 
     // The shift of a bank is loaded while lane 4 neither decodes nor selects for that bank.
     for (genvar parity = 0; parity < 2; parity++) begin : g_shift_check
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (checks_off)
         u_gather.g_five_shift.g_parity[parity].enable
           |-> !(u_link.g_lane4.active_q && u_link.g_lane4.bank_q == 1'(parity))
             && !(u_link.g_lane4.valid_q && u_link.g_lane4.select_bank_q == 1'(parity)));
