@@ -33,12 +33,13 @@ SIM_RUNS := $(shell python3 -c 'import json, sys; \
   $(LANES_DESIGN))
 
 # Runs beyond sign-off's twelve: stall-free streams of one to four slices
-# for the throughput figure, more random stalls, and the five-lane cases
-# that only one level's list holds.
+# for the throughput figure, more random stalls, the five-lane cases that
+# only one level's list holds, and the rounding carries at the exponent
+# ceiling.
 SIM_ALL_RUNS := test=workload,case=small test=workload,case=boundary test=workload,case=ties \
   test=workload,case=alternating test=random,seed=3 test=random,seed=4,case=alternating \
   test=random,seed=5,case=workload test=random,seed=6,case=twostreams test=random,seed=7,case=extremes \
-  test=cloverholds test=cloverholds,case=small
+  test=cloverholds test=cloverholds,case=small test=workload,case=saturate
 SIM_MORE_RUNS := $(filter-out $(SIM_RUNS),$(SIM_ALL_RUNS))
 
 # make sim TEST=random SEED=2 CASE=workload runs one test alone
@@ -50,7 +51,8 @@ SIM_SELECTED := $(SIM_RUNS)
 endif
 
 # A run passes when its last line is BENCH PASS, leaving out the lines that
-# Verilator prints after $finish, and no line reports an error.
+# Verilator prints after $finish, and no line reports an error. Poppy goes
+# on past a failed assertion and reports it as ProcAssertFail.
 define run_bench
 	@mkdir -p $(1)
 	@failed=0; \
@@ -62,12 +64,12 @@ define run_bench
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=FAIL; \
 	  if [ "$$(grep -v -E '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
-	     ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then verdict=PASS; fi; \
+	     ! grep -q -E 'BENCH FAIL|%Error|%Fatal|ProcAssertFail' $$log; then verdict=PASS; fi; \
 	  printf "%s  %-40s %3d.%03d s  %s\n" $$verdict $$run $$((milliseconds / 1000)) $$((milliseconds % 1000)) \
 	    "$$(grep -E '^FIGURE lane_cycles_per_site' $$log | cut -d ' ' -f 3)"; \
 	  if [ $$verdict = FAIL ]; then \
 	    failed=1; \
-	    grep -m 5 -E "^ERROR|%Error|BENCH FAIL" $$log; \
+	    grep -m 5 -E "^ERROR|%Error|BENCH FAIL|ProcAssertFail" $$log; \
 	  fi; \
 	done; \
 	exit $$failed
@@ -104,18 +106,21 @@ bench-more: $(LANES_BUILD)/verilator/$(SIM_TOP)
 	@echo "$(LANES) lanes, runs beyond sign-off's"
 	$(call run_bench,$(LANES_BUILD)/verilator,$(LANES_BUILD)/verilator/$(SIM_TOP))
 
-# The throughput figure of every stall-free run against the model's count
-# for its slices, to four decimals.
+# Both throughput figures of every stall-free run against the model's
+# counts for its slices, to four decimals: the whole stream, and the site
+# periods alone.
 figures:
 	@failed=0; \
 	for log in $(LANES_BUILD)/verilator/run.test=workload*.log; do \
 	  slices=$$(sed -n 's/^case [a-z]*: \([0-9]*\) slices.*/\1/p' $$log | head -n 1); \
-	  printed=$$(sed -n 's/^FIGURE lane_cycles_per_site //p' $$log); \
-	  expected=$$(python3 -c 'import sys; from model import schedule; \
-	    print("%.4f" % schedule.summary(schedule.generate($(LANES), [int(sys.argv[1])]), {})["lane_cycles_per_site"])' \
-	    $$slices); \
-	  if [ -n "$$printed" ] && [ "$$printed" = "$$expected" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  echo "$$verdict  $$(basename $$log .log | sed 's/^run.//'), slices $$slices: printed $${printed:-nothing}, model $$expected"; \
+	  for figure in lane_cycles_per_site site_period_lane_cycles_per_site; do \
+	    printed=$$(sed -n "s/^FIGURE $$figure //p" $$log); \
+	    expected=$$(python3 -c 'import sys; from model import schedule; \
+	      print("%.4f" % schedule.summary(schedule.generate($(LANES), [int(sys.argv[1])]), {})[sys.argv[2]])' \
+	      $$slices $$figure); \
+	    if [ -n "$$printed" ] && [ "$$printed" = "$$expected" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	    echo "$$verdict  $$(basename $$log .log | sed 's/^run.//'), slices $$slices, $$figure: printed $${printed:-nothing}, model $$expected"; \
+	  done; \
 	done; \
 	exit $$failed
 
@@ -128,6 +133,98 @@ bench3 bench4 bench5: bench%:
 	echo "$* lanes: bench set $$(( $$(date +%s) - start )) s"; exit $$status
 
 bench-lanes: bench4 bench5
+
+# RESETS AND SHIFT MODE
+# A bench of its own pulses rst_n over one edge while the tile waits for a
+# stream, with and without a hold, and enters shift mode in the middle of a
+# stream before both resets. Each test is a run of its own.
+RESET_BENCH := tb/reset_shift_tb.sv
+RESET_TOP := reset_shift_tb
+RESET_RUNS := test=pulse test=pulse_hold test=shift test=shift_quiet
+RESET_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(RESET_BENCH)
+
+# Verilator ends the run at a failed assertion without the bench's final
+# block. The bench therefore reads Verilator's error count at each falling
+# edge and gives its own verdict, and the run lets the errors pass on to
+# it. Poppy stops at the first error and runs the final block.
+RESET_VERILATOR_FLAGS := '-DSIMULATOR_ERRORS=$$c32("Verilated::threadContextp()->errorCount()")'
+RESET_VERILATOR_RUN := +verilator+error+limit+1000
+RESET_POPPY_FLAGS := --stop-after-errors 1
+
+$(LANES_BUILD)/reset/$(RESET_TOP): $(RESET_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(RESET_VERILATOR_FLAGS) $(LANES_DEFINE) --top-module $(RESET_TOP) -Mdir $(@D)/obj \
+	  -o ../$(RESET_TOP) $(RESET_FILES) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: bench-reset sim-reset check-repair-tests
+bench-reset: SIM_SELECTED := $(RESET_RUNS)
+bench-reset: $(LANES_BUILD)/reset/$(RESET_TOP)
+	@echo "$(LANES) lanes, reset and shift runs"
+	$(call run_bench,$(LANES_BUILD)/reset,$(LANES_BUILD)/reset/$(RESET_TOP) $(RESET_VERILATOR_RUN))
+
+sim-reset: SIM_SELECTED := $(RESET_RUNS)
+sim-reset:
+	$(call run_bench,$(LANES_BUILD)/poppy_reset,$(POPPY) sim $(POPPY_FLAGS) $(RESET_POPPY_FLAGS) $(LANES_DEFINE) \
+	  --cache $(LANES_BUILD)/poppy_reset/cache --top $(RESET_TOP) $(RESET_FILES))
+
+# The tests of the last RTL repairs at every lane count: the case saturate
+# on the main bench and the reset and shift runs.
+check-repair-tests:
+	@status=0; start=$$(date +%s); \
+	for lanes in 3 4 5; do \
+	  $(MAKE) --no-print-directory LANES=$$lanes TEST=workload CASE=saturate sim-verilator || status=1; \
+	  $(MAKE) --no-print-directory LANES=$$lanes bench-reset || status=1; \
+	done; \
+	echo "repair tests at 3, 4 and 5 lanes: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The same tests on an RTL folder from before the repairs, given as
+# PREMEND_RTL=DIR. The check passes only when every run fails on an
+# assertion or a wrong result beat, and it prints the first of them.
+PREMEND_RTL ?=
+PREMEND_BUILD := $(SIM_BUILD)/premend/lanes$(LANES)
+PREMEND_SIM_RTL := $(PREMEND_RTL)/dslash_pkg.sv \
+  $(filter-out $(PREMEND_RTL)/dslash_pkg.sv,$(sort $(wildcard $(PREMEND_RTL)/*.sv)))
+PREMEND_FAILURE := Assertion failed|assertion failed|result beat [0-9]+ .*got
+
+$(PREMEND_BUILD)/bench/$(SIM_TOP): $(PREMEND_SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(LANES_DEFINE) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $^ > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+$(PREMEND_BUILD)/reset/$(RESET_TOP): $(PREMEND_SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(RESET_BENCH)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(RESET_VERILATOR_FLAGS) $(LANES_DEFINE) --top-module $(RESET_TOP) -Mdir $(@D)/obj \
+	  -o ../$(RESET_TOP) $^ > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+.PHONY: check-repair-tests-premend check-repair-tests-premend-lanes
+check-repair-tests-premend:
+	@test -n "$(PREMEND_RTL)" || { echo "FAIL  check-repair-tests-premend: give the RTL folder as PREMEND_RTL=DIR"; exit 1; }
+	@status=0; for lanes in 3 4 5; do \
+	  $(MAKE) --no-print-directory LANES=$$lanes PREMEND_RTL=$(PREMEND_RTL) check-repair-tests-premend-lanes || status=1; \
+	done; exit $$status
+
+check-repair-tests-premend-lanes: $(PREMEND_BUILD)/bench/$(SIM_TOP) $(PREMEND_BUILD)/reset/$(RESET_TOP)
+	@test -f "$(PREMEND_RTL)/dslash_tile.sv" || { echo "FAIL  no dslash_tile.sv in '$(PREMEND_RTL)'"; exit 1; }
+	@echo "$(LANES) lanes, repair tests on $(PREMEND_RTL)"
+	@unexpected=0; \
+	for run in test=workload,case=saturate $(addprefix reset:,$(RESET_RUNS)); do \
+	  case $$run in \
+	    reset:*) run=$${run#reset:}; binary="$(PREMEND_BUILD)/reset/$(RESET_TOP) $(RESET_VERILATOR_RUN)"; log=$(PREMEND_BUILD)/reset/run.$$run.log;; \
+	    *) binary=$(PREMEND_BUILD)/bench/$(SIM_TOP); log=$(PREMEND_BUILD)/bench/run.$$run.log;; \
+	  esac; \
+	  plusargs="$$(echo "+$$run" | sed 's/,/ +/g')"; \
+	  start=$$(date +%s%N); \
+	  $$binary $$plusargs $(SIM_PERIOD) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  time=$$(printf "%d.%03d s" $$((milliseconds / 1000)) $$((milliseconds % 1000))); \
+	  if [ "$$(grep -v -E '^- ' $$log | tail -n 1)" = "BENCH FAIL" ] && grep -q -E "$(PREMEND_FAILURE)" $$log; then \
+	    echo "FAILS as expected  $$run, $$time"; \
+	  else \
+	    echo "DOES NOT FAIL  $$run, $$time, last line: $$(grep -v -E '^- ' $$log | tail -n 1)"; unexpected=1; \
+	  fi; \
+	  grep -m 3 -E "$(PREMEND_FAILURE)" $$log | sed 's/^/  /'; \
+	done; \
+	exit $$unexpected
 
 # NORMALIZER ALONE
 # Vectors come fresh from the model, weighted toward the exponent limits.
@@ -226,7 +323,7 @@ check-bank-target-damaged:
 # ECO 1 BENCH
 # The ECO's bench and cases are the patched copies under the ECO's build
 # folder, and its runs are those of its design description. The same bench
-# copy is also built on release 1.2's RTL, where STATUS.SATURATED is
+# copy is also built on the RTL without ECO 1, where STATUS.SATURATED is
 # missing: that check passes only when some runs fail and every error they
 # report is on SATURATED.
 ECO1_BENCH_SRC := build/dslash_tile_eco1/src
@@ -275,7 +372,7 @@ eco1-bench-unpatched: $(ECO1_SIM)/unpatched/$(SIM_TOP)
 	  fi; \
 	done; \
 	if [ $$failed -gt 0 ] && [ $$other -eq 0 ]; then \
-	  echo "PASS  eco1-bench-unpatched: $$failed runs fail on release 1.2's RTL, every error on STATUS.SATURATED"; \
+	  echo "PASS  eco1-bench-unpatched: $$failed runs fail on the RTL without ECO 1, every error on STATUS.SATURATED"; \
 	else \
 	  echo "FAIL  eco1-bench-unpatched: $$failed runs failed, errors other than STATUS.SATURATED: $$other"; exit 1; \
 	fi
