@@ -172,7 +172,7 @@ early-levels:
 
 # The ECO levels' checks need no layout and run beside the rest, to keep
 # CI within its 20 minutes.
-CI_MAIN := model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged ci-levels
+CI_MAIN := model-check unit long signoff-bench xcheck ci-flow ci-l5 check-port-assertions check-bank-target-damaged check-repair-tests ci-levels
 ci:
 	@mkdir -p build
 	$(MAKE) --no-print-directory ci-eco1 ci-eco2 > build/ci_eco.log 2>&1 & eco=$$!; \

@@ -306,8 +306,12 @@ item                             ``dslash_tile``         ``dslash_tile_l5``
 lanes                            4                       5
 site period (cycles)             66                      52 and 53, five sites
                                                          in 264
-throughput (lane-cycles a site)  264                     263.91 to 264.00
-sites a microsecond at 1 GHz     15.15                   18.94
+site periods (lane-cycles a      264                     263.91 to 264.00
+site)
+throughput, five-slice workload  285.30                  289.78
+stream (lane-cycles a site)
+sites a microsecond at 1 GHz,    14.02                   17.25
+five-slice workload stream
 latency, last input beat to      67                      61
 first result beat (cycles)
 outline (um)                     164.592 x 247.320       174.096 x 261.360
@@ -317,10 +321,16 @@ power, workload at TT            71.46 mW                78.05 mW
 energy a site, workload          5.19 nJ                 4.63 nJ
 ===============================  ======================  ======================
 
-The throughput is the sum of the site periods over the sites, times five.
-It is 264.00 for any multiple of five sites, and falls a little below for
-other counts, because the 52-cycle period comes first in each group of
-five (263.91 at one slice, 32 sites).
+The throughput counts each stream from its first beat to the end of its
+drain, stalls left out. The preamble, the lead-in and the drain add 852
+cycles to every stream at four lanes, and 825 or 826 at five, since the
+next stream's beats are taken only after the drain. Over a stream of T
+slices the throughput is 264 + 106.5 / T lane-cycles a site at four
+lanes, so every stream misses the required 264. The site periods alone
+take 264 lane-cycles a site at four lanes. At five lanes they take 264.00
+for any multiple of five sites, and a little less for other counts,
+because the 52-cycle period comes first in each group of five (263.91 at
+one slice, 32 sites).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -348,8 +348,19 @@ A site's last input beat is its clover beat 8 at position 8. Its first
 result beat is at position 9 of the next period. The latency is the number
 of unstalled cycles after the cycle of the last input beat up to and
 including the cycle of the first result beat: 67 for every site, against
-the bound P + 14 = 80. The period is 66 cycles, so the array does
+the bound P + 14 = 80. The period is 66 cycles, so the site periods take
 264 lane-cycles a site.
+
+The throughput figure counts a stream's unstalled cycles from its first
+beat to the last position of its drain, since the preamble, the lead-in
+and the drain belong to the workload. They add 720 + 66 + 66 = 852 cycles
+to every stream, and the next stream's beats are taken only after the
+drain. A stream of T slices therefore takes 66 x 32T + 852 unstalled
+cycles, or 264 + 106.5 / T lane-cycles a site: 370.50 at one slice,
+285.30 for the five-slice workload and 264.42 at 256 slices. This misses
+the required 264 lane-cycles a site for every stream. The testbench
+prints the figure as ``lane_cycles_per_site`` and the site periods alone
+as ``site_period_lane_cycles_per_site``.
 
 Five-lane derivative
 --------------------
@@ -450,11 +461,13 @@ Latency and throughput
    period, so the latency is 61 unstalled cycles for every site, against
    the bound of the shorter period plus 14, 66. Five sites take 264
    cycles. A one-slice stream of 32 sites takes 1,689 product cycles, so
-   263.91 lane-cycles a site, and two, three and four slices give 263.98,
-   263.96 and 263.98. The testbench measures the figure as lanes times the
-   sum of the site periods over the site count, and prints it unrounded.
-   Its latency figure is the latency less the shorter period, 9 against
-   14.
+   its site periods take 263.91 lane-cycles a site, and two, three and four
+   slices give 263.98, 263.96 and 263.98. The preamble, the lead-in and the
+   drain add 720 + 53 + 52 = 825 cycles to a stream whose site count is a
+   multiple of five, and 826 to any other. The throughput figure is 392.97
+   lane-cycles a site at one slice and 289.78 for the five-slice workload.
+   The testbench's latency figure is the latency less the shorter period,
+   9 against 14.
 
 Size and outline
    About 62,000 synthesized cells are planned: the four-lane 47,328, a

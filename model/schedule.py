@@ -912,7 +912,7 @@ class Checker:
             cycles = starts[(stream, sites)] - starts[(stream, 0)]
             figure = self.schedule.lanes * cycles / sites
             if figure > 264:
-                self.error(f'stream {stream} takes {figure:.4f} lane-cycles a site, over 264')
+                self.error(f'stream {stream} has site periods of {figure:.4f} lane-cycles a site, over 264')
 
 
 def product_of(issue, streams):
@@ -1107,10 +1107,17 @@ def summary(schedule, latencies):
             periods.append(schedule.starts[(stream, n + 1)] - cycle)
     product_cycles = sum(periods)
     sites = len(periods)
+
+    # Each stream from its first slot to the end of its drain
+    stream_cycles = 0
+    for stream, slices in enumerate(schedule.streams):
+        first_slot = schedule.starts[(stream, -1)] - dslash.PREAMBLE_BEATS
+        stream_cycles += schedule.starts[(stream, SITES * slices + 1)] - first_slot
     return {
         'lanes': schedule.lanes,
         'period': product_cycles / sites,
-        'lane_cycles_per_site': schedule.lanes * product_cycles / sites,
+        'lane_cycles_per_site': schedule.lanes * stream_cycles / sites,
+        'site_period_lane_cycles_per_site': schedule.lanes * product_cycles / sites,
         'latency': sorted(set(latencies.values())),
         'bound': min(periods) + 14,
         'utilization': len(schedule.issues) / (schedule.lanes * product_cycles),
@@ -1175,7 +1182,8 @@ def main(argv=None):
             report = summary(schedule, latencies)
             status = 'FAIL' if errors else 'pass'
             print(f'{status} lanes {lanes} slices {"+".join(map(str, streams))}: '
-                  f'period {report["period"]:.3f}, {report["lane_cycles_per_site"]:.4f} lane-cycles a site, '
+                  f'period {report["period"]:.3f}, {report["lane_cycles_per_site"]:.4f} lane-cycles a site '
+                  f'({report["site_period_lane_cycles_per_site"]:.4f} in the site periods), '
                   f'latency {report["latency"]} (bound {report["bound"]:.1f}), '
                   f'utilization {100 * report["utilization"]:.1f}%')
             for error in errors[:20]:

@@ -132,7 +132,7 @@ class OtherLaneCounts(unittest.TestCase):
                 self.assertEqual(report['latency'], [latency])
                 self.assertLessEqual(latency, report['bound'])
                 if streams == [2]:
-                    self.assertAlmostEqual(report['lane_cycles_per_site'], 264, delta=0.5)
+                    self.assertAlmostEqual(report['site_period_lane_cycles_per_site'], 264, delta=0.5)
                     self.assertAlmostEqual(report['period'], period, delta=0.05)
 
     def test_schedules_compute_the_model(self):
@@ -142,6 +142,23 @@ class OtherLaneCounts(unittest.TestCase):
         for lanes in (3, 4, 5):
             results = schedule.evaluate(schedule.generate(lanes, [1]), [content])
             self.assertEqual([results[(0, n)] for n in range(len(model))], model, lanes)
+
+
+class StreamFigure(unittest.TestCase):
+    """The throughput figure counts the preamble, lead-in and drain of each stream."""
+
+    def test_stream_overhead(self):
+        expected = {4: {1: 370.50, 2: 317.25, 3: 299.50, 5: 285.30},
+                    5: {1: 392.97, 2: 328.52, 3: 306.98, 5: 289.78}}
+        for lanes, figures in expected.items():
+            for slices, figure in figures.items():
+                report = schedule.summary(schedule.generate(lanes, [slices]), {})
+                self.assertAlmostEqual(report['lane_cycles_per_site'], figure, delta=0.005, msg=(lanes, slices))
+
+    def test_back_to_back_streams(self):
+        for lanes, figure in ((4, 283.36), (5, 287.44)):
+            report = schedule.summary(schedule.generate(lanes, [3, 8]), {})
+            self.assertAlmostEqual(report['lane_cycles_per_site'], figure, delta=0.005, msg=lanes)
 
 
 class ShortPeriodLast(schedule.FiveLanes):
@@ -183,12 +200,12 @@ class FiveLaneRules(unittest.TestCase):
             report = schedule.summary(generated, latencies)
             self.assertEqual(report['latency'], [61])
             self.assertEqual(report['bound'], 66)
-            self.assertGreaterEqual(report['lane_cycles_per_site'], 263.9)
-            self.assertLessEqual(report['lane_cycles_per_site'], 264)
+            self.assertGreaterEqual(report['site_period_lane_cycles_per_site'], 263.9)
+            self.assertLessEqual(report['site_period_lane_cycles_per_site'], 264)
 
     def test_short_period_last_fails(self):
         errors, latencies = schedule.check(schedule.Generator(ShortPeriodLast(), [1]).run())
-        self.assertIn('stream 0 takes 264.0625 lane-cycles a site, over 264', errors)
+        self.assertIn('stream 0 has site periods of 264.0625 lane-cycles a site, over 264', errors)
 
     def test_shared_own_exponent_fails(self):
         errors, latencies = schedule.check(schedule.Generator(SharedOwnExponent(), [1]).run())

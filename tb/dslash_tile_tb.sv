@@ -970,23 +970,23 @@ module dslash_tile_tb #(
     end
   endtask
 
-  // The first stream's product cycles run from the start of site 0's
-  // period, found from its clover beat 0, to the start of the drain period,
-  // found from the last site's first result beat.
+  // The throughput figure counts the first stream's unstalled cycles from its
+  // first beat to the last position of its drain, since the preamble, lead-in
+  // and drain belong to the workload. Product cycles are the site periods.
   task automatic print_figures();
     int first_beat;
     int product_cycles;
-    real lane_cycles;
+    int stream_cycles;
     if (latency_count > 0) begin
       $display("FIGURE latency_over_product_cycles %0d", latency_max - SHORT_PERIOD);
     end
     first_beat = find_beat(KIND_CLOVER, 0, 0);
-    if (result_index >= BEATS_PER_RESULT * sites_per_stream && first_beat >= 0 && beat_taken[first_beat]) begin
-      product_cycles = site_first_unstalled[sites_per_stream - 1] - OUTPUT_POSITION -
-                       (beat_unstalled[first_beat] - clover_position(0, 0));
-      lane_cycles = real'(LANES * product_cycles) / real'(sites_per_stream);
-      $display("FIGURE lane_cycles_per_site %.4f", lane_cycles);
-      if (lane_cycles > real'(LANE_CYCLES_LIMIT)) begin
+    if (result_index >= BEATS_PER_RESULT * sites_per_stream && first_beat >= 0 && beat_taken[first_beat] && beat_taken[0]) begin
+      product_cycles = site_first_unstalled[sites_per_stream - 1] - OUTPUT_POSITION - (beat_unstalled[first_beat] - clover_position(0, 0));
+      stream_cycles = site_first_unstalled[sites_per_stream - 1] - OUTPUT_POSITION + period_cycles(sites_per_stream) - beat_unstalled[0];
+      $display("FIGURE lane_cycles_per_site %.4f", real'(LANES * stream_cycles) / real'(sites_per_stream));
+      $display("FIGURE site_period_lane_cycles_per_site %.4f", real'(LANES * product_cycles) / real'(sites_per_stream));
+      if (LANES * product_cycles > LANE_CYCLES_LIMIT * sites_per_stream) begin
         fail($sformatf("%0d product cycles for %0d sites, over %0d lane-cycles a site", product_cycles,
                        sites_per_stream, LANE_CYCLES_LIMIT));
       end
