@@ -188,20 +188,37 @@ for {set index 0} {$index < 24} {incr index} {
 }
 
 # ROUND-UP REFUSED AT THE CEILING
-# round_up_q takes AOI21(A1, A2, at_ceiling), where A1 & A2 is "no
-# round-up hit". The refused flag is the same gate with the register's QN
-# (not at ceiling) as B.
+# round_up_q takes either AOI21(A1, A2, at_ceiling), where A1 & A2 is "no
+# round-up hit", or OA21(A1, A2, not at_ceiling), where A1 | A2 is "a
+# round-up hit". The refused flag is the same gate with the ceiling term
+# inverted, from the register's QN.
 set round_up_gate [gate_driver [pin_net $round_up D]]
-expect_master $round_up_gate AOI21* "the driver of round_up_q/D"
-set ceiling_inverter [gate_driver [pin_net $round_up_gate B]]
-expect_master $ceiling_inverter INV* "the driver of the round-up gate's B"
-if {[source_net [pin_net $ceiling_inverter A]] ne [pin_net $at_ceiling QN]} {
-    error "eco1: the round-up gate's B is not at_ceiling_q inverted"
-}
 set refused_d [new_net eco1_round_up_refused_d]
 set refused_qn [new_net eco1_round_up_refused_qn]
-set gate [new_cell AOI21x1_ASAP7_75t_L eco1_round_up_refused [list \
-    A1 [pin_net $round_up_gate A1] A2 [pin_net $round_up_gate A2] B [pin_net $at_ceiling QN] Y $refused_d]]
+switch -glob -- [master_of $round_up_gate] {
+    AOI21* {
+        set ceiling_inverter [gate_driver [pin_net $round_up_gate B]]
+        expect_master $ceiling_inverter INV* "the driver of the round-up gate's B"
+        if {[source_net [pin_net $ceiling_inverter A]] ne [pin_net $at_ceiling QN]} {
+            error "eco1: the round-up gate's B is not at_ceiling_q inverted"
+        }
+        set gate [new_cell AOI21x1_ASAP7_75t_L eco1_round_up_refused [list \
+            A1 [pin_net $round_up_gate A1] A2 [pin_net $round_up_gate A2] B [pin_net $at_ceiling QN] Y $refused_d]]
+    }
+    OA21* {
+        if {[source_net [pin_net $round_up_gate B]] ne [pin_net $at_ceiling QN]} {
+            error "eco1: the round-up gate's B is not at_ceiling_q/QN"
+        }
+        set ceiling [new_net eco1_at_ceiling]
+        set inverter [new_cell INVx1_ASAP7_75t_L eco1_at_ceiling [list A [pin_net $at_ceiling QN] Y $ceiling]]
+        place_near $inverter [list $at_ceiling]
+        set gate [new_cell OA21x2_ASAP7_75t_L eco1_round_up_refused [list \
+            A1 [pin_net $round_up_gate A1] A2 [pin_net $round_up_gate A2] B $ceiling Y $refused_d]]
+    }
+    default {
+        error "eco1: the driver of round_up_q/D is [$round_up_gate getName] ([master_of $round_up_gate]), not AOI21* or OA21*"
+    }
+}
 place_near $gate [list $round_up_gate]
 set refused [new_flop {u_normalize.round_up_refused_q$_DFF_P_} $round_up $refused_d $refused_qn]
 

@@ -79,7 +79,9 @@ foreach inst [$restitch_block getInsts] {
 set chain_end_pins {}
 for {set index 0} {$index < $chain_count} {incr index} {
     # The pin that takes the chain's last output: the first cell on the
-    # way to the scan_out port.
+    # way to the scan_out port. Repair may have put one buffer on the last
+    # flop's functional loads and the port together. Such a buffer stays
+    # with its flop, and the pin after it moves to the new last flop.
     set net [[$restitch_block findBTerm "scan_out\[$index\]"] getNet]
     set pin ""
     while {1} {
@@ -89,6 +91,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set inst [$driver getInst]
         if {[regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set path_loads [expr {$pin eq "" ? 0 : 1}]
+        if {[llength [$net getITerms]] - 1 > $path_loads || ($pin ne "" && [llength [$net getBTerms]] > 0)} {
+            if {$pin eq ""} {
+                error "scan_out\[$index\] shares its net with other loads of [$inst getName]"
+            }
+            puts "restitch: chain $index ends at [pin_name $pin], after [$inst getName], which drives other loads too"
             break
         }
         set pin [$inst findITerm A]
