@@ -442,12 +442,14 @@ spare_gate oai $read_place "read OR" [list A1 $read_select_n A2 $periodic_qn B $
 join_pin [$read_load getInst] [[$read_load getMTerm] getName] $read_new
 
 # STREAM COPY, CLK
-# copy = (first_beat ? PERIODIC : copy) & rst_n
+# copy = (first_beat ? PERIODIC : copy) & rst_n. The flops' QN is weak, so
+# each flop's long wire is driven by an inverter beside it: PERIODIC's
+# towards the copy, and the copy's towards the flags.
 set copy [take flop $copy_place "stream copy of PERIODIC (clk)"]
 set copy_qn [new_net eco2_copy_qn]
 join_pin $copy QN $copy_qn
 set periodic_crossing [new_net eco2_periodic]
-spare_gate inv $copy_place "PERIODIC into the clk domain" [list A $periodic_qn Y $periodic_crossing]
+spare_gate inv $cfg_place "PERIODIC into the clk domain" [list A $periodic_qn Y $periodic_crossing]
 set copy_keep [new_net eco2_copy_keep]
 spare_gate nor $copy_place "copy hold term" [list A $first_beat B $copy_qn Y $copy_keep]
 set copy_next_low [new_net eco2_copy_next_n]
@@ -459,8 +461,19 @@ spare_gate nor $copy_place "copy reset term" [list A $copy_next_low B $reset_low
 # Each flag's inverter also feeds its register's own hold mux, which must
 # keep the plain flag. Every other load, the link unit's boundary term
 # beside the register, moves to a NOR2 of the register's QN and the copy.
-set copy_bit [new_net eco2_copy]
-spare_gate inv $flag_place "stream copy for the flags" [list A $copy_qn Y $copy_bit]
+# Where the flags lie far from the copy, spare buffers repeat the copy
+# about every 70 um along the straight line between them.
+set flag_reach [distance $copy_place $flag_place]
+set repeaters [expr {max(0, int(ceil($flag_reach / 70.0)) - 1)}]
+set copy_bit [new_net [expr {$repeaters ? "eco2_copy_0" : "eco2_copy"}]]
+spare_gate inv $copy_place "stream copy for the flags" [list A $copy_qn Y $copy_bit]
+for {set stage 1} {$stage <= $repeaters} {incr stage} {
+    set fraction [expr {double($stage) / ($repeaters + 1)}]
+    set place [lmap from $copy_place to $flag_place {expr {$from + $fraction * ($to - $from)}}]
+    set repeated [new_net [expr {$stage < $repeaters ? "eco2_copy_$stage" : "eco2_copy"}]]
+    spare_gate buf $place "copy repeater $stage" [list A $copy_bit Y $repeated]
+    set copy_bit $repeated
+}
 foreach {name register inverter} $flags {
     set flag [pin_net $inverter Y]
     set own_gate [gate_driver [pin_net $register D]]
@@ -630,7 +643,7 @@ proc choose_leaf {flop candidates other bound} {
 }
 lassign $clock_budget budget_later budget_earlier
 
-# The cfg_clk flop goes in chain 2's cfg_clk tail, behind the lockup latch.
+# The cfg_clk flop goes in the cfg_clk tail behind the lockup latch.
 set tail {}
 foreach head $chain_heads {
     if {[lindex $head 2] eq "lockup"} {
@@ -779,6 +792,44 @@ proc worst_slack {side} {
     lindex [string trim $text] end
 }
 puts "eco2: worst setup [worst_slack max] ps, worst hold [worst_slack min] ps on estimates"
+
+# SLEW
+# A spare gate or flop on a long new wire can break the slew limit, which
+# only sign-off would see after routing, so the stage stops here. The nets
+# routed anew have no extraction yet: each takes 0.2 fF a micron of its
+# pins' half perimeter as a lumped load.
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+set longest {0 ""}
+foreach net [lsort -unique $rerouted] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set length [half_perimeter $net]
+    set_load [expr {0.2 * $length}] [get_nets [$net getName]]
+    if {$length > [lindex $longest 0]} {
+        set longest [list $length [$net getName]]
+    }
+}
+puts [format "eco2: longest net routed anew %s, %.1f um of half perimeter" [lindex $longest 1] [lindex $longest 0]]
+with_output_to_variable text {report_check_types -max_slew -violators}
+if {[string match *VIOLATED* $text]} {
+    puts $text
+    error "eco2: slew over its limit on estimates"
+}
 
 # LISTS
 set rerouted [lsort -unique [lmap net $rerouted {$net getName}]]
