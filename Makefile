@@ -396,8 +396,8 @@ endif
 # clock-port budget is checked before the final files are made.
 ifeq ($(LEVEL),$(ECO2_LEVEL))
 ECO2_BASE := build/$(ECO_LEVEL)
-# Masks that ECO 2 must leave as they are: the supply-only top metals
-ECO2_FROZEN_LAYERS := M8 V8 M9
+# Masks that ECO 2 must leave as they are: V5 and above
+ECO2_FROZEN_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9 V9
 
 .PHONY: eco2-base
 eco2-base:

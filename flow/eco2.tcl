@@ -504,7 +504,9 @@ foreach {name register inverter} $flags {
 # neighbour on a chain stretch of its own clock, and its QN becomes the
 # neighbour's scan input. A neighbour's leaf is taken only if, with the new
 # pin's load added (pin and a branch of wire at 0.2 fF/um), every crossing
-# and port path into the leaf's registers keeps its bound at FF.
+# and port path into the leaf's registers keeps its bound at FF. Its scan
+# input and scan enable nets are routed anew, so a neighbour whose nets
+# have wiring above M5 is passed over.
 set chains_in [open build/$base_level/eco1_edit/chains.txt]
 set chain_lines [split [string trimright [read $chains_in] \n] \n]
 close $chains_in
@@ -610,6 +612,9 @@ proc choose_leaf {flop candidates other bound} {
     set tried {}
     foreach entry $sorted {
         lassign $entry reach neighbour
+        if {[top_wire_level [pin_net $neighbour SI]] > 5 || [top_wire_level [pin_net $neighbour SE]] > 5} {
+            continue
+        }
         set leaf [pin_net $neighbour CLK]
         if {[lsearch -exact $tried $leaf] >= 0} {
             continue
@@ -829,6 +834,19 @@ with_output_to_variable text {report_check_types -max_slew -violators}
 if {[string match *VIOLATED* $text]} {
     puts $text
     error "eco2: slew over its limit on estimates"
+}
+
+# MASKS ABOVE M5
+# Every existing net that is routed anew loses its old wiring, so none may
+# have wiring above M5.
+set high_nets {}
+foreach net [lsort -unique $rerouted] {
+    if {[top_wire_level $net] > 5} {
+        lappend high_nets [$net getName]
+    }
+}
+if {[llength $high_nets]} {
+    error "eco2: nets routed anew with wiring above M5: [join $high_nets {, }]"
 }
 
 # LISTS

@@ -32,8 +32,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 start = "build/dslash_tile_eco1/final/dslash_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["spare_56_flop0", "spare_7_flop0"]
-reason = "the two spare flops that ECO 2 takes, SLICES.PERIODIC on cfg_clk and its stream copy on clk, are new sinks on the existing leaves clknet_leaf_3_cfg_clk and clknet_leaf_43_clk, beside the registers that they talk to; no clock cell is added, moved or resized"
+except = ["spare_54_flop0", "spare_55_flop0"]
+reason = "the two spare flops that ECO 2 takes, SLICES.PERIODIC on cfg_clk and its stream copy on clk, are new sinks on the existing leaves clknet_leaf_3_cfg_clk and clknet_leaf_51_clk, beside the registers that they talk to; no clock cell is added, moved or resized"
 
 # SCAN
 [[inserted]]
