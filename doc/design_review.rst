@@ -367,7 +367,7 @@ with the test or run that covers it.
      - medium
      - Each new flop hangs on its neighbour's clock leaf and stands in
        front of that neighbour in its chain, and the ``cfg_clk`` flop in
-       front of a ``cfg_clk`` flop behind chain 2's lockup latch, which the
+       front of a ``cfg_clk`` flop behind the lockup latch, which the
        ECO stage checks. The chain list and lengths are rewritten. The
        repair holds the ``clk``-to-``cfg_clk`` paths to the published
        58 ps.
@@ -506,8 +506,8 @@ each with the test or run that covers it.
      - medium
      - Each new path's hold is timed on the start extraction with the cone
        joined before any delay stage is chosen, and spare buffers or
-       inverter pairs are added until it holds. The cone takes 22 cells in
-       seven groups.
+       inverter pairs are added until it holds. The cone takes 24 cells in
+       nine groups on the four-lane layout of release 1.6.
      - Hold at SS and FF in both modes at sign-off, and the run record's
        table of each path's target, estimate, stages and slack.
    * - P3

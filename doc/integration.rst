@@ -73,16 +73,16 @@ chain's last flop (``cfg_clk`` for the chain that ends in the ``cfg_clk``
 flops, from ``build/LEVEL/cts/chains.txt``), and ``scan_en`` its setup
 and hold. Two more damaged copies in ``make check-views-damaged`` (a
 ``scan_in`` without arcs, and the ``cfg_clk`` chain's output launched on
-``clk``) must fail. The figures at the block's clock pins, from run 24:
+``clk``) must fail. The figures at the block's clock pins, from run 38:
 
 =========================  ===========  ===========  ===========  ===========
 figure (ps)                4 lanes, SS  4 lanes, FF  5 lanes, SS  5 lanes, FF
 =========================  ===========  ===========  ===========  ===========
-``scan_in`` setup arc      -83.2        -68.1        -67.4        -65.0
-``scan_in`` hold arc       196.2        131.8        223.3        143.4
-``scan_out`` clock to      360.8 to     213.4 to     383.4 to     219.1 to
-output                     465.8        272.7        449.8        263.0
-worst hold at the port     83.5         36.4         74.3         31.4
+``scan_in`` setup arc      -99.0        -74.3        -103.9       -91.1
+``scan_in`` hold arc       218.5        140.1        249.4        158.7
+``scan_out`` clock to      390.2 to     226.0 to     409.3 to     242.4 to
+output                     493.5        286.6        489.4        276.6
+worst hold at the port     77.7         32.6         72.3         30.8
 registers
 =========================  ===========  ===========  ===========  ===========
 
@@ -94,8 +94,7 @@ Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze and the floorplan check holds the die
-to it. Every figure in these notes is from run 24, the layout of release
-1.2, unless named otherwise.
+to it. Every figure in these notes is from run 38 unless named otherwise.
 
 =====================  ==================================================
 item                   value
@@ -135,13 +134,13 @@ each staging macro assumed (the SRAM views have no power data):
 =====  ================  ======  ===========================================
 rail   drop              limit   worst point
 =====  ================  ======  ===========================================
-VDD    0.54% (3.79 mV)   3%      a clock buffer near (113.0, 85.1) um
-VSS    0.49% (3.40 mV)   3%      ``u_bank3`` (74.9, 118.8) um
+VDD    0.51% (3.57 mV)   3%      ``u_bank3`` (74.9, 118.8) um
+VSS    0.49% (3.46 mV)   3%      a clock buffer at (113.0, 102.1) um
 =====  ================  ======  ===========================================
 
-The block takes 0.54% of the 3% of each rail, so the chip's grid down to
-the M9 straps may drop up to 2.46%. The figures are estimates because of
-the assumed macro power.
+The block takes at most 0.51% of the 3% of each rail, so the chip's grid
+down to the M9 straps may drop up to 2.49%. The figures are estimates
+because of the assumed macro power.
 
 Clocks
 ------
@@ -155,10 +154,10 @@ the registers, on the routed extraction (``make clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      276.6      222.4 to 314.6
-cfg_clk    SS      273.4      272.1 to 275.0
-clk        FF      170.4      138.5 to 207.8
-cfg_clk    FF      160.0      159.1 to 161.1
+clk        SS      290.7      228.1 to 315.3
+cfg_clk    SS      296.7      295.8 to 297.9
+clk        FF      178.1      145.0 to 196.8
+cfg_clk    FF      173.8      173.1 to 174.7
 =========  ======  =========  ================
 
 The skew between the two clock ports that the top may leave follows from
@@ -169,9 +168,9 @@ at FF binds in both directions:
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
 later by at most                  58 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +77.9 ps at FF)
+                                  +75.0 ps at FF)
 earlier by at most                35 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +35.4 ps at FF)
+                                  +35.7 ps at FF)
 ================================  ========================================
 
 Both bounds already include the block's own 8 ps of hold uncertainty. The
@@ -179,10 +178,10 @@ layout stages repair the paths between the two clocks to these published
 bounds (``flow/port_skew.tcl``, from the level's ``clock_budget``), and
 ``make clock-budget`` fails below them. From release 1.4 each SRAM's clock
 pin sits on the nearest leaf of the register tree, with no buffer of its
-own. The macros' clocks arrive at 222 to 315 ps at SS against the
-registers' mean of 277 ps (``make clock-report`` lists each). Every port
-register is within 30 ps of its clock's mean arrival (worst +27.7 ps at
-SS and +19.0 ps at FF), which the port budgets below rely on.
+own. The macros' clocks arrive at 228 to 310 ps at SS against the
+registers' mean of 291 ps (``make clock-report`` lists each). Every port
+register is within 30 ps of its clock's mean arrival (worst +24.7 ps at
+SS and +18.2 ps at FF), which the port budgets below rely on.
 
 Port budgets
 ------------
@@ -231,10 +230,10 @@ clock gates pass the clock.
 =====  ======  ===============================================================
 chain  flops   contents
 =====  ======  ===============================================================
-0      1,330   clk
+0      1,330   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
+               ``scan_lockup_0``
 1      1,330   clk
-2      1,330   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
-               ``scan_lockup_2``
+2      1,330   clk
 3      1,329   clk
 4      1,330   clk
 5      1,329   clk
@@ -246,7 +245,7 @@ The lockup latch is open while ``clk`` is low, so shift crosses from
 ``clk`` to ``cfg_clk`` safely. The scan flops have only an inverted output,
 so a chain of odd length inverts its data. Inside a chain the flops come
 leaf by leaf of the clock tree, so that most hops join two flops on one
-clock net; 837 of the 10,628 hops between flops cross from one leaf to
+clock net. Of the 10,628 hops between flops, 853 cross from one leaf to
 another.
 ``build/dslash_tile/cts/chains.txt`` lists each chain in order.
 
@@ -254,18 +253,18 @@ Power
 -----
 
 The workload run (``test=workload``, 5 slices, 160 sites, 11.6 us) gives
-71.47 mW at TT in sign-off's power check, 830 nJ for the run (run 32):
+71.24 mW at TT in sign-off's power check, 828 nJ for the run (run 38):
 
 =====================  ========
 part                   mW
 =====================  ========
-SRAM macros            49.16
-combinational logic    11.83
-registers              7.01
-clock tree             3.47
+SRAM macros            49.10
+combinational logic    11.71
+registers              6.86
+clock tree             3.58
 =====================  ========
 
-Leakage is 0.86 mW of the total. The SRAM figure comes from the SRAM views
+Leakage is 0.85 mW of the total. The SRAM figure comes from the SRAM views
 and the assumed 6 and 4 mW a macro, and is an estimate.
 
 Spare cells
@@ -296,9 +295,10 @@ Five-lane derivative
 ``make LEVEL=dslash_tile_l5 views`` for the same set of views, in
 ``build/dslash_tile_l5/views/``. Its ports, clocks, modes, resets, port
 budgets and register map equal the four-lane block's, so the sections
-above hold for it but where this section gives another figure. Its RTL
-is frozen at 74db892, and every figure here is from run 24, the layout of
-release 1.2, unless named otherwise.
+above hold for it but where this section gives another figure. Its
+outline was frozen at commit 74db892, and it is built from the same RTL
+as the four-lane block (commit 1a8e84e). Every figure here is from run
+38 unless named otherwise.
 
 ===============================  ======================  ======================
 item                             ``dslash_tile``         ``dslash_tile_l5``
@@ -316,9 +316,9 @@ latency, last input beat to      67                      61
 first result beat (cycles)
 outline (um)                     164.592 x 247.320       174.096 x 261.360
 die area (um2)                   40,707                  45,502
-placed cells                     52,308                  66,926
-power, workload at TT            71.46 mW                78.05 mW
-energy a site, workload          5.19 nJ                 4.63 nJ
+placed cells, spares included    53,617                  68,628
+power, workload at TT            71.24 mW                78.25 mW
+energy a site, workload          5.17 nJ                 4.65 nJ
 ===============================  ======================  ======================
 
 The throughput counts each stream from its first beat to the end of its
@@ -345,16 +345,16 @@ floorplan. Positions run from the south-west corner, along the edge.
 ================  =========================================  =====  ===================
 edge              ports                                      layer  position (um)
 ================  =========================================  =====  ===================
-west              ``s_axis_tdata``, ``s_axis_tuser``,        M4     75.9 to 89.1
-                  ``s_axis_tlast``, ``s_axis_tvalid``,
-                  ``s_axis_tready``
-east              ``res_data[63:0]``                         M4     6.4 to 21.3
-east              ``res_valid``                              M4     11.8
-east              ``res_hold``                               M4     133.6
+west              ``s_axis_tvalid``, ``s_axis_tready``       M4     16.9, 17.0
+west              ``s_axis_tdata``, ``s_axis_tuser``,        M4     76.0 to 89.1
+                  ``s_axis_tlast``
+east              ``res_data[63:0]``                         M4     32.6 to 89.0
+east              ``res_valid``                              M4     96.8
+east              ``res_hold``                               M4     123.4
 south             the AXI4-Lite port (``cfg_*``)             M5     0.8 to 172.5
-south             ``cfg_rst_n``, ``cfg_clk``, ``clk``,       M5     100.2, 100.3,
-                  ``rst_n``, ``scan_en``                            105.7, 109.0, 111.0
-south             ``scan_out[7:0]``                          M5     98.2 to 104.5
+south             ``rst_n``, ``clk``, ``cfg_rst_n``,         M5     67.9, 106.0, 110.2,
+                  ``cfg_clk``, ``scan_en``                          110.3, 110.4
+south             ``scan_out[7:0]``                          M5     88.7 to 97.1
 south             ``scan_in[7:0]``                           M5     172.6 to 173.3
 ================  =========================================  =====  ===================
 
@@ -367,12 +367,13 @@ Supply and IR drop
 =====  ================  ======  ===========================================
 rail   drop              limit   worst point
 =====  ================  ======  ===========================================
-VDD    0.54% (3.77 mV)   3%      a clock buffer at (113.0, 189.8) um
-VSS    2.05% (14.36 mV)  3%      the input port buffer ``input35`` at
-                                 the west edge, (1.1, 89.1) um
+VDD    0.53% (3.73 mV)   3%      a clock buffer at (113.0, 166.6) um
+VSS    0.95% (6.64 mV)   3%      the input register
+                                 ``u_input.data_q[109]`` at the west
+                                 edge, (2.6, 89.1) um
 =====  ================  ======  ===========================================
 
-The chip's grid down to the M9 straps may drop up to 0.95% on VSS. The
+The chip's grid down to the M9 straps may drop up to 2.05% on VSS. The
 figures rest on the same assumed SRAM power as at four lanes.
 
 Clocks
@@ -384,48 +385,48 @@ LEVEL=dslash_tile_l5 clock-report``):
 =========  ======  =========  ================
 clock      corner  mean (ps)  range (ps)
 =========  ======  =========  ================
-clk        SS      300.0      284.3 to 329.3
-cfg_clk    SS      293.0      291.6 to 294.7
-clk        FF      183.8      172.6 to 211.8
-cfg_clk    FF      171.7      170.5 to 173.2
+clk        SS      313.8      239.3 to 347.6
+cfg_clk    SS      321.5      320.4 to 323.5
+clk        FF      194.5      154.3 to 218.8
+cfg_clk    FF      187.8      186.8 to 189.7
 =========  ======  =========  ================
 
 Every port register is within 30 ps of its clock's mean arrival (worst
-+16.7 ps at SS and +14.1 ps at FF, sign-off's port skew 16.1 ps). The
-macros' clocks arrive at 320 to 329 ps at SS against the registers' mean
-of 300 ps. The skew that the top may leave between the clock ports
+-25.9 ps at SS and -15.0 ps at FF, sign-off's port skew 24.0 ps). The
+macros' clocks arrive at 239 to 330 ps at SS against the registers' mean
+of 314 ps. The skew that the top may leave between the clock ports
 (``make LEVEL=dslash_tile_l5 clock-budget`` on the same layout):
 
 ================================  ========================================
 ``cfg_clk`` against ``clk``       bound
 ================================  ========================================
 later by at most                  56 ps (hold from ``clk`` to ``cfg_clk``,
-                                  +73.4 ps at FF)
+                                  +79.9 ps at FF)
 earlier by at most                39 ps (hold from ``cfg_clk`` to ``clk``,
-                                  +44.4 ps at FF)
+                                  +39.5 ps at FF)
 ================================  ========================================
 
 Scan
 ~~~~
 
-Eight chains, with the ``cfg_clk`` flops at the end of chain 0 rather than
-chain 2:
+Eight chains, with the ``cfg_clk`` flops at the end of chain 2 rather than
+chain 0:
 
 =====  ======  ===============================================================
 chain  flops   contents
 =====  ======  ===============================================================
-0      1,703   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
-               ``scan_lockup_0``
-1      1,703   clk
-2      1,703   clk
+0      1,703   clk
+1      1,702   clk
+2      1,703   clk, then the 50 ``cfg_clk`` flops behind the lockup latch
+               ``scan_lockup_2``
 3      1,702   clk
-4      1,702   clk
+4      1,703   clk
 5      1,702   clk
 6      1,703   clk
 7      1,703   clk
 =====  ======  ===============================================================
 
-As at four lanes the flops come leaf by leaf: 1,334 of the 13,613 hops
+As at four lanes the flops come leaf by leaf: 1,326 of the 13,613 hops
 between flops cross from one leaf to another.
 ``build/dslash_tile_l5/cts/chains.txt`` lists each chain in order.
 
@@ -433,18 +434,18 @@ Power
 ~~~~~
 
 The workload run (``test=workload``, 5 slices, 160 sites, 9.50 us) gives
-78.10 mW at TT, 741.8 nJ for the run (run 32):
+78.25 mW at TT, 743.3 nJ for the run (run 38):
 
 =====================  ========
 part                   mW
 =====================  ========
 SRAM macros            49.18
-combinational logic    15.11
+combinational logic    15.22
 registers              9.12
-clock tree             4.68
+clock tree             4.73
 =====================  ========
 
-Leakage is 0.89 mW of the total. The derivative spends 9% more power than
+Leakage is 0.89 mW of the total. The derivative spends 10% more power than
 the four-lane block on the same workload and finishes it in 18% less
 time.
 
@@ -459,29 +460,30 @@ top. ``make LEVEL=dslash_tile_eco1 views`` writes its views into
 ``build/dslash_tile_eco1/views/``, and ``make compare-views`` compares
 them with the four-lane block's (output in
 ``build/dslash_tile_eco1/views/compare.txt``). The figures below are from
-run 33.
+run 38.
 
 - The LEF keeps every one of the 326 pins in name, direction, layer and
   shape, and the outline. Only the obstructions under the rerouted nets
-  differ.
+  differ (17,943 rectangles before, 17,924 after).
 - Software reads bit 2 of STATUS (0x08) and clears it by writing 1 there.
   The bit reads 0 in release 1.2 and at five lanes.
-- Of the 1,192 tables of the functional SS model, 98 moved by more than
-  0.5 ps, and 83 of the FF model's. The largest are the hold arcs of
-  ``cfg_araddr`` at ``cfg_clk`` (up to +117.7 ps at SS, +65.9 ps at FF),
+- Of the 1,192 tables of the functional SS model, 84 moved by more than
+  0.5 ps, and 77 of the FF model's. The largest are the hold arcs of
+  ``cfg_araddr`` at ``cfg_clk`` (up to +138.7 ps at SS, +74.7 ps at FF),
   since the new decode of the STATUS address is a short path into
   ``rdata_q[2]``. The block holds them against the port budget's minimum
   input delay of 0, and sign-off times them at both corners. The shift
   models move the same way.
 - The clock-port budget is the four-lane block's: ``cfg_clk`` may reach
-  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (68.2
-  and 35.4 ps measured by ``make clock-budget``).
-- No spare cell is used or moved by ECO 1.
-- Three chains change length: chain 0 gains two flops (1,332), and chains
-  2 and 7 one each (1,331 and 1,330). Chains 2 and 7 therefore change
-  their inversion. The ``cfg_clk`` flop of ECO 1 stands in chain 2's tail
-  behind the lockup latch. ``build/dslash_tile_eco1/eco1_edit/chains.txt``
-  lists each chain in order.
+  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (71.8
+  and 35.9 ps measured by ``make clock-budget``).
+- ECO 1 adds 32 cells, which gives 53,649 placed cells. No spare cell is
+  used or moved.
+- Two chains change length: chain 0 gains three flops (1,333) and chain 1
+  one (1,331), so both change their inversion. The ``cfg_clk`` flop of
+  ECO 1 stands in chain 0's tail behind the lockup latch.
+  ``build/dslash_tile_eco1/eco1_edit/chains.txt`` lists each chain in
+  order.
 
 ECO 2
 -----
@@ -493,11 +495,11 @@ masks alone on the ECO 1 level's final database and replaces
 ``make LEVEL=dslash_tile_eco2 views`` writes its views into
 ``build/dslash_tile_eco2/views/``, and ``make compare-views`` compares them
 with the ECO 1 level's (``build/dslash_tile_eco2/views/compare.txt``). The
-figures below are from run 36.
+figures below are from run 38.
 
 - Nothing changes at the pins. The LEF keeps all 326 pins in name,
   direction, layer and shape, and the outline. Only the obstructions under
-  the rerouted nets differ (19,803 rectangles before, 19,884 after).
+  the rerouted nets differ (17,924 rectangles before, 17,953 after).
 - Every cell, fill included, keeps its master and place. The GDS differs
   from the ECO 1 level's in M1 to M5 and V1 to V4 alone. V0, M6 to M9 and
   V5 to V9 are unchanged.
@@ -507,17 +509,18 @@ figures below are from run 36.
 - ``cfg_wdata[8]`` and ``cfg_wstrb[1]`` now have a register behind them,
   so the Liberty views gain their setup and hold arcs at ``cfg_clk``
   (eight tables a view). Of the other 1,192 tables of the functional SS
-  model, 120 moved by more than 0.5 ps, and 102 of the FF model's. The
-  largest are the setup arcs of ``cfg_araddr`` and ``cfg_awaddr`` (up to
-  +90.8 ps at SS and +45.4 ps at FF), whose bits gained the new decodes'
-  loads. Every arc stays within the port budget of the interface note.
+  model, 97 moved by more than 0.5 ps, and 88 of the FF model's. The
+  largest are the setup arcs of ``cfg_awaddr`` (up to +82.6 ps at SS and
+  +36.4 ps at FF), and those of ``cfg_araddr`` move by up to +23.8 ps,
+  because the address bits gained the new decodes' loads. Every arc stays
+  within the port budget of the interface note.
 - The clock-port budget is the four-lane block's: ``cfg_clk`` may reach
-  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (68.2
-  and 35.6 ps measured by ``make clock-budget``).
-- 22 spare cells in seven groups are taken (listed in
-  ``build/dslash_tile_eco2/eco2/taken_spares.txt``). The other 732 keep
+  the block up to 58 ps later and 35 ps earlier than ``clk`` at FF (72.7
+  and 36.0 ps measured by ``make clock-budget``).
+- 24 spare cells in nine groups are taken (listed in
+  ``build/dslash_tile_eco2/eco2/taken_spares.txt``). The other 730 keep
   their tie cells and ``dont_touch`` and stay free for later fixes.
-- Two chains change length: chains 0 and 2 gain one flop each (1,333 and
-  1,332), and both change their inversion. PERIODIC stands in chain 2's
-  ``cfg_clk`` tail behind the lockup latch.
-  ``build/dslash_tile_eco2/eco2/chains.txt`` lists each chain in order.
+- Only chain 0 changes length. It gains both new flops (1,335), so its
+  inversion is unchanged, and PERIODIC stands in its ``cfg_clk`` tail
+  behind the lockup latch. ``build/dslash_tile_eco2/eco2/chains.txt``
+  lists each chain in order.

@@ -585,15 +585,17 @@ RTL freeze
 
 The RTL is frozen at commit d00c520. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit message. Since the freeze the normalizer has changed once, for
-the exponent limits of "Output" (commit 23781ca).
+commit message. Since the freeze the normalizer has changed twice, for
+the exponent limits of "Output" (commit 23781ca) and for the sign of a
+value that overflows at the ceiling (commit 1a8e84e, release 1.6).
 
 The lane-count parameter and the five- and three-lane logic came after
-release 1.0. At four lanes they leave the synthesized netlist equal byte
-for byte to release 1.0's (``make compare-release``). The derivative's RTL
-is frozen at commit 74db892, with its outline, after its first full pass
-(run 12), whose placed and routed timing called for no RTL change. The
-same rule holds for it from then on.
+release 1.0. At four lanes they left the synthesized netlist equal byte
+for byte to release 1.0's until release 1.6 changed the normalizer. The
+derivative's RTL is frozen at commit 74db892, with its outline, after its
+first full pass (run 12), whose placed and routed timing called for no
+RTL change. The same rule holds for it from then on, and release 1.6's
+normalizer change applies to it too.
 
 Floorplan
 ---------
@@ -722,7 +724,7 @@ Cone
    ``u_normalize.round_up_refused_q``    ``clk``    ``round_up_q``, behind the round-up gate
    ``u_cfg.saturated_q``                 ``clk``    ``framing_q``
    ``u_cfg.clear_saturated_seen_q``      ``clk``    ``clear_framing_seen_q``
-   ``u_cfg.clear_saturated_q``           cfg_clk    ``clear_framing_q``, behind chain 2's lockup
+   ``u_cfg.clear_saturated_q``           cfg_clk    ``clear_framing_q``, behind the lockup
    ====================================  =========  =======================================
 
    The RTL change is ``eco/rtl.patch``. Synthesis of the patched RTL, with
@@ -736,7 +738,9 @@ Layout method
    buffers and hold cells that repair put on a short path (the round-up gate
    behind ``round_up_q``, the clear request's gate behind
    ``clear_framing_q``, FRAMING's reset, the ports' buffers) and adds the
-   cone by hand: 22 gates and the four scan flops. Each gate starts at
+   cone by hand: 22 gates and the four scan flops, and one inverter more
+   where synthesis gives the round-up gate as an OA21 on the ceiling
+   flag's QN rather than an AOI21 behind an inverter. Each gate starts at
    the mean place of the cells that it connects to, each flop at its
    neighbour's, and the legalizer moves them into the nearest free sites
    with every start cell locked. Fill is taken out and put back by row and
@@ -908,8 +912,7 @@ time extent. The tile always negates the time links on the boundary
 slices. ECO 2 adds SLICES bit 8, PERIODIC, which turns that off for a
 stream. It is a metal-only ECO on the final routed database of
 ``dslash_tile_eco1``: every cell stays where it is, fill included, and
-spare cells of release 1.4 are wired in. The levels ``dslash_tile``,
-``dslash_tile_l5`` and ``dslash_tile_eco1`` stay as released. The
+spare cells are wired in. The
 register's behaviour and the requests that meet are in the interface note.
 
 Register and use
@@ -925,36 +928,39 @@ Register and use
    link unit carry the gated flags and no new long net is needed.
 
 Cone
-   The RTL change is ``eco/eco2/rtl.patch``, applied after ECO 1's. The
-   stage maps it onto 22 spare cells in seven groups. The distance is from
-   the cell to the farthest pin that it drives.
+   The RTL change is ``eco/eco2/rtl.patch``, applied after ECO 1's. On
+   the four-lane layout of release 1.6 the stage maps it onto 24 spare
+   cells in nine groups. The distance is from the cell to the farthest pin
+   that it drives.
 
    =====================================  ==========  =======  =========
    function                               cell        group    distance
    =====================================  ==========  =======  =========
    buffer of ``cfg_wstrb[1]``             BUF         0        69.6 um
-   buffer of ``cfg_wdata[8]``             BUF         55       53.7 um
-   PERIODIC (``cfg_clk``)                 SDFH        56       48.9 um
-   write decode                           NAND2       56       0.3 um
-   byte 1 write                           NAND2       56       2.6 um
-   write enable                           NOR2        56       2.3 um
-   hold term                              NOR2        56       1.9 um
-   write mux                              AOI21       56       13.3 um
-   reset term                             NOR2        3        15.0 um
-   read decode, address bits 0, 1, 3,     NOR2        54       0.3 um
+   buffer of ``cfg_wdata[8]``             BUF         57       53.7 um
+   PERIODIC (``cfg_clk``)                 SDFH        54       10.8 um
+   write decode                           NAND2       54       0.3 um
+   byte 1 write                           NAND2       54       2.6 um
+   write enable                           NOR2        54       2.3 um
+   hold term                              NOR2        54       1.9 um
+   write mux                              AOI21       54       14.1 um
+   reset term                             NOR2        2        12.4 um
+   read decode, address bits 0, 1, 3,     NOR2        2        2.6 um
    5 to 7
-   read decode, address bits 2 and 4      NOR2        54       2.6 um
-   read select                            NAND2       54       2.2 um
-   old read value inverted                INV         54       2.5 um
-   read OR                                OAI21       54       4.5 um
-   stream copy (``clk``)                  SDFH        7        39.4 um
-   PERIODIC into the ``clk`` domain       INV         7        0.9 um
-   copy hold term                         NOR2        7        0.4 um
-   copy load mux                          AOI21       7        1.9 um
-   copy reset term                        NOR2        7        3.6 um
-   stream copy for the flags              INV         14       2.8 um
-   ``first_slice`` gated                  NOR2        14       12.1 um
-   ``last_slice`` gated                   NOR2        14       13.8 um
+   read decode, address bits 2 and 4      NOR2        55       13.4 um
+   read select                            NAND2       2        2.2 um
+   old read value inverted                INV         2        2.5 um
+   read OR                                OAI21       2        8.7 um
+   PERIODIC into the ``clk`` domain       INV         54       26.5 um
+   stream copy (``clk``)                  SDFH        55       18.8 um
+   copy hold term                         NOR2        55       1.9 um
+   copy load mux                          AOI21       55       30.6 um
+   copy reset term                        NOR2        8        31.4 um
+   stream copy for the flags              INV         55       57.3 um
+   copy repeater 1                        BUF         14       74.2 um
+   copy repeater 2                        BUF         27       27.6 um
+   ``first_slice`` gated                  NOR2        33       7.6 um
+   ``last_slice`` gated                   NOR2        33       6.7 um
    =====================================  ==========  =======  =========
 
    The write decode reuses the two SLICES address decodes and the write
@@ -966,7 +972,11 @@ Cone
    The SDFH has only QN, so each register holds the inverse of its value
    and the gates around it take that polarity. The port buffers are there
    because sign-off wants a buffer on every digital input, and the two
-   ports had no load before.
+   ports had no load before. An SDFH's QN is weak, so the long wire out of
+   each new flop is driven by an inverter beside it, and where the flags
+   lie far from the copy, spare buffers repeat the copy about every 70 um
+   on the way (two on the four-lane layout, where the copy sits 202 um
+   from the flags).
 
 Hold
    No cell can be added, so each new path meets hold with spare cells and
@@ -980,12 +990,12 @@ Hold
    =========================================  ==========  ===========  ======
    path                                       target      estimate     stages
    =========================================  ==========  ===========  ======
-   ports into PERIODIC                        10 ps       26.2 ps      0
-   ``cfg_clk`` into PERIODIC (own hold mux)   10 ps       26.2 ps      0
-   ports into the copy (``s_axis_tvalid``,    10 ps       42.4 ps      0
+   ports into PERIODIC                        10 ps       33.6 ps      0
+   ``cfg_clk`` into PERIODIC (own hold mux)   10 ps       33.6 ps      0
+   ports into the copy (``s_axis_tvalid``,    10 ps       63.8 ps      0
    ``rst_n``)
-   ``clk`` into the copy                      10 ps       42.4 ps      0
-   ``cfg_clk`` into the copy (crossing)       38.6 ps     134.2 ps     0
+   ``clk`` into the copy                      10 ps       63.8 ps      0
+   ``cfg_clk`` into the copy (crossing)       38.6 ps     84.6 ps      0
    =========================================  ==========  ===========  ======
 
    The cone's own gates give every path its delay, so no delay stage is
@@ -1006,25 +1016,25 @@ Clock leaves
    ==========================  =====  ==========  ==========  ===============
    leaf                        ends   new load    crossings   port hold at FF
    ==========================  =====  ==========  ==========  ===============
-   ``clknet_leaf_3_cfg_clk``   6      2.6 fF      none        11.8 -> 10.7 ps
-   ``clknet_leaf_43_clk``      14     3.5 fF      none        24.5 -> 23.3 ps
+   ``clknet_leaf_3_cfg_clk``   4      2.8 fF      none        16.2 -> 15.0 ps
+   ``clknet_leaf_51_clk``      11     4.4 fF      42.7 ->     14.6 -> 13.0 ps
+                                                  41.1 ps
    ==========================  =====  ==========  ==========  ===============
 
-   The ``cfg_clk`` leaf is that of ``u_cfg.clear_saturated_q``, the
-   nearest register of chain 2's ``cfg_clk`` tail. The ``clk`` leaf is
-   that of ``u_sched.owed_copy[0]``, next to the first-beat logic. The
-   copy stays off the SLICES copy's gated leaf, whose ends hold the
-   SLICES crossing 0.5 ps above the published 35 ps early bound (35.46
-   ps at FF). That leaf has about 1 fF of wire, and the same estimate with
-   2, 3 and 4 fF added there gives 33.0, 31.8 and 30.8 ps.
+   The ``cfg_clk`` leaf is that of ``u_cfg.clear_counters_q``, the
+   nearest register of the ``cfg_clk`` tail whose scan nets stay on M1 to
+   M5. The ``clk`` leaf is that of ``u_sched.owed_copy[9]``, next to the
+   copy. Its crossings from ``cfg_clk`` keep 41.1 ps against the published
+   35 ps early bound.
 
 Scan
-   PERIODIC goes in chain 2's ``cfg_clk`` tail behind the lockup latch,
-   in front of ``u_cfg.clear_saturated_q``. The copy goes in chain 0, in
-   front of ``u_sched.owed_copy[0]``. Each takes its neighbour's scan
-   enable net and scan input and drives its neighbour's scan input.
-   Chains 0 and 2 grow to 1,333 and 1,332 flops, and each changes its
-   inversion, since every SDFH inverts.
+   PERIODIC goes in chain 0's ``cfg_clk`` tail behind the lockup latch,
+   in front of ``u_cfg.clear_counters_q``. The copy goes in chain 0 too,
+   in front of ``u_sched.owed_copy[9]``. Each takes its neighbour's scan
+   enable net and scan input and drives its neighbour's scan input, and a
+   neighbour whose scan input or scan enable net has wiring above M5 is
+   passed over, since those nets are routed anew. Chain 0 grows to 1,335
+   flops and keeps its inversion, since every SDFH inverts.
 
 Layout method
    ``flow/eco2.tcl`` opens the ECO 1 level's final database and finds every
@@ -1033,15 +1043,20 @@ Layout method
    It clears ``dont_touch`` on each taken cell and its group's tie net
    only, cuts the taken inputs from the tie net and makes the new
    connections. No cell is added, removed, moved or resized, and the
-   buffer-inserting hold repair does not run. The edited database is
-   written as a DEF with the touched nets unrouted.
+   buffer-inserting hold repair does not run. Before the edited database
+   is written, the stage times the slew with each net routed anew at 0.2
+   fF a micron of its pins' half perimeter and stops on any pin over its
+   limit, and it stops on any net routed anew whose old wiring reaches
+   above M5. The edited database is written as a DEF with the touched
+   nets unrouted.
 
    ``flow/eco2_route.tcl`` routes only the touched nets in a session
    opened from that DEF, with every other net made special and its wiring
    held as special wiring, signal nets on M1 to M5 and the two clock
    branches on M2 to M5. The routed nets are spliced into the edited DEF,
    and a check compares every other net's wiring with the start byte for
-   byte and lists the masks that changed. The router's rule check then runs
+   byte, lists the masks that changed and fails on any change to V5 to V9
+   or M6 to M9. The router's rule check then runs
    over the whole die, the clock-port budget is checked on the extraction
    of the routed layout, and fill and the GDS follow.
 

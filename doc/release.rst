@@ -1,6 +1,78 @@
 YENISEI-DSLASH tile releases
 ============================
 
+Release 1.6
+-----------
+
+Release 1.6 repairs the normalizer at every level and lays out all four
+levels again. A negative value that overflows at the exponent ceiling now
+saturates to -32767. Before, one whose truncated value wrapped in 17 bits
+(a sum that rounds to -32768, -98304, -163840 and so on at a kept shift)
+came out +32767. Two groups of simulation checks no longer stop legal
+runs: the sequencer's owed-flag check after a one-edge ``rst_n`` pulse,
+and every unit's checks in and after shift mode, which now stand down from
+shift mode until ``rst_n`` has reset the state.
+
+The throughput figure now counts each stream from its first beat to the
+end of its drain, stalls left out. Every stream adds its preamble,
+lead-in and drain to site periods of exactly 264 lane-cycles a site, so
+the workload stream takes 285.30 lane-cycles a site at four lanes and
+289.78 at five, against the required 264. The release is therefore not
+signed off: sign-off gives SIGNOFF OPEN at every level, with the
+throughput goal the only open item.
+
+Contents
+~~~~~~~~
+
+- The normalizer's mantissa select and the simulation checks of the
+  gather, input unit, lanes, link unit, sequencer and top.
+- The case ``saturate`` and the reset and shift testbench
+  ``tb/reset_shift_tb.sv``, run at three, four and five lanes by ``make
+  check-repair-tests`` and in CI.
+- The schedule model and ``make figures`` report both throughput figures,
+  the whole stream and the site periods alone.
+- The interface note states the first slot after ``rst_n``, FRAMING's
+  setting edge, a read at the reset's first edge and what ``cfg_rst_n``
+  keeps of a write whose response waits. The specification states the
+  lead-in's first position and each stream's overhead.
+- Layout fixes: the chain reorder keeps a buffer that also drives
+  functional loads on its flop, ECO 1 takes either form of the round-up
+  gate, and ECO 2 drives each long new wire from an inverter or spare
+  buffer, stops on slew over its limit, and keeps every mask from V5 up.
+
+Sign-off
+~~~~~~~~
+
+Run 38 signs off all four levels in both modes at SS and FF and renews
+their recorded figures. Every check passes except the throughput goal.
+
+=================================  ===============  ===============  ===============  ===============
+figure                             four lanes       five lanes       ECO 1            ECO 2
+=================================  ===============  ===============  ===============  ===============
+sign-off                           OPEN, 27 passed  OPEN, 27 passed  OPEN, 28 passed  OPEN, 29 passed
+throughput, workload stream        285.30           289.78           285.30           285.30
+placed cells                       53,617           68,628           53,649           53,649
+setup slack, worst (SS, func)      +30.6 ps, TNS 0  +25.7 ps, TNS 0  +28.1 ps, TNS 0  +27.2 ps, TNS 0
+hold slack, worst (FF)             +8.0 ps          +8.2 ps          +7.9 ps          +7.9 ps
+clock-port budget at FF, later     75.0 / 35.7 ps   79.9 / 39.5 ps   71.8 / 35.9 ps   72.7 / 36.0 ps
+and earlier
+power, workload at TT              71.24 mW         78.25 mW         71.24 mW         71.25 mW
+=================================  ===============  ===============  ===============  ===============
+
+ECO 1 adds 32 cells (23 gates, 4 scan flops, 5 hold cells) and moves,
+removes or resizes none. ECO 2 takes 24 spare cells in nine groups and
+changes M1 to M5 and V1 to V4 alone.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The throughput goal of 264 lane-cycles a site is missed at every level.
+- The DRC of every window that holds ECO 2's wires is a 'tool:' row in
+  ``signoff/pending``. The own window check passes, with 14 new markers of
+  M4 and M5 spacing rules that the start already breaks in those windows
+  and that sign-off does not judge.
+- No clean checkout of this release was rebuilt at the time of this note.
+
 Release 1.5
 -----------
 

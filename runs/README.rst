@@ -44,6 +44,7 @@ run   commit              stage reached   WNS (ps)  TNS      hold      overflow 
 35    aab79bb             release 1.4     +12.2     0        +7.0      0         0      8,790 cells
 36    bedf92c             ECO 2 sign-off  +12.1     0        +7.1      --        0      8,794 cells
 37    2814792             release 1.5     +12.2     0        +7.0      0         0      8,790 cells
+38    74ec83e             sign-off ×4     +30.6     0        +8.0      0 (18)    0      8,811 cells
 ====  ==================  ==============  ========  =======  ========  ========  =====  ===============
 
 Run 11 is the lane-count parameter, the bench at three, four and five
@@ -87,6 +88,9 @@ Run 36 is ECO 2 on ``dslash_tile_eco2``, made in the metal masks alone
 with spare cells on the ECO 1 level's final database, and its sign-off.
 Run 37 is release 1.5, all four levels rebuilt and signed off from a clean
 checkout (the row gives four lanes), with CI on a fresh clone.
+Run 38 is release 1.6, the normalizer repair: all four levels laid out
+again and signed off, SIGNOFF OPEN with the throughput goal missed (the row
+gives four lanes).
 
 A commit marked + is the working tree after it, with the change that the
 run's record describes.
