@@ -81,7 +81,7 @@
   },
   "goal": {
     "figure": "bench_lane_cycles_per_site",
-    "claimed": 264
+    "claimed": 285.3
   },
   "lineage": {
     "kind": "own",

@@ -84,7 +84,7 @@
   },
   "goal": {
     "figure": "bench_lane_cycles_per_site",
-    "claimed": 264
+    "claimed": 289.78
   },
   "lineage": {
     "kind": "own",
