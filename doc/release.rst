@@ -45,6 +45,8 @@ Sign-off
 
 Run 38 signs off all four levels in both modes at SS and FF and renews
 their recorded figures. Every check passes except the throughput goal.
+A clean checkout of 8d0b742 rebuilt the four final DEFs byte for byte
+and gave the same verdicts with the recorded figures equal.
 
 =================================  ===============  ===============  ===============  ===============
 figure                             four lanes       five lanes       ECO 1            ECO 2
@@ -63,6 +65,12 @@ ECO 1 adds 32 cells (23 gates, 4 scan flops, 5 hold cells) and moves,
 removes or resizes none. ECO 2 takes 24 spare cells in nine groups and
 changes M1 to M5 and V1 to V4 alone.
 
+Every level is a new layout, so its views change. The outlines, the pins'
+edges and layers and the macros' places stay, while the pins' positions
+along their edges follow the new placement. A top takes each level's new
+LEF and Liberty views, and the two ECO levels keep the pins of the new
+four-lane layout.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
@@ -71,7 +79,6 @@ Known limitations
   ``signoff/pending``. The own window check passes, with 14 new markers of
   M4 and M5 spacing rules that the start already breaks in those windows
   and that sign-off does not judge.
-- No clean checkout of this release was rebuilt at the time of this note.
 
 Release 1.5
 -----------

@@ -153,11 +153,40 @@ level's 16 runs pass, and 4 fail on ECO 1's RTL, every error on PERIODIC
 or a periodic stream. The four-state simulator's run of the four-lane
 bench (``make sim``) passes its 12 runs.
 
+Clean checkout, CI and DRC draws
+--------------------------------
+
+A clean checkout of 8d0b742 with an empty ``build/`` ran ``make
+signoff-levels`` in 5,723 s (``runs/excerpts/38-clean-rebuild.txt``). It
+rebuilt all four final DEFs byte for byte equal to the ones above, gave
+SIGNOFF OPEN at each level with the recorded figures equal (28, 28, 29
+and 30 checks passed, the record among them, the throughput goal open),
+and passed every own check, the four proofs EQUIVALENT and the window
+DRC among them.
+
+``.ci/run`` on a fresh clone of 8d0b742 with an empty ``HOME`` passed in
+942 s, beside the clean-checkout run.
+
+Four more DRC draws a level (``signoff run signoff/LEVEL.toml --only drc
+--seed N -j 3``, each with its own ``--out``) ran on the four- and
+five-lane layouts (``runs/excerpts/38-drc-draws.txt``):
+
+=========================  ============  ============
+                           four lanes    five lanes
+=========================  ============  ============
+draws beyond sign-off      4             4
+new windows, last draw     9             14
+windows judged             193 of 425    241 of 486
+with spare groups          44 of 68      61 of 96
+violations                 0             0
+=========================  ============  ============
+
 Not run
 -------
 
-- No clean checkout was rebuilt and no release run with ``--release``
-  was made, since the throughput item is open at every level.
-- No DRC draws with other seeds; each level's DRC rests on sign-off's one
-  draw.
+- No release run with ``--release``, since the throughput item is open
+  at every level.
+- No DRC draws beyond sign-off's at the two ECO levels. The stop rule of
+  a draw adding fewer than five windows was not reached at the base
+  levels.
 - Releases 1.0 to 1.5 were not rebuilt.

@@ -50,7 +50,10 @@ drain, so no stream reaches 264 (specification, "Latency and throughput").
 Release 1.6 (run 38) lays out all four levels again with the normalizer
 repair: a negative value that overflows at the exponent ceiling now
 saturates to -32767, where it gave +32767 when its truncated value wrapped.
-The figures below are run 38's, from commit 74ec83e.
+The figures below are run 38's, from commit 74ec83e. A clean checkout of
+8d0b742 rebuilt all four final DEFs byte for byte (sha256 59c9afa91795,
+f9e7af37f9c6, acb9ea0e201b and 53a6141bb526) and gave the same verdicts
+with the recorded figures equal.
 
 | target | limit | `dslash_tile` | `dslash_tile_l5` | `dslash_tile_eco1` | `dslash_tile_eco2` | state |
 |---|---|---|---|---|---|---|
@@ -63,14 +66,14 @@ The figures below are run 38's, from commit 74ec83e.
 | hold, 8 ps uncertainty | at least 0 | +8.0 ps (FF) | +8.2 ps (FF) | +7.9 ps (FF) | +7.9 ps (FF) | met |
 | final netlist against the RTL | proof | sign-off's equiv; own proof of the placed netlist EQUIVALENT | same | sign-off's equiv; own proof EQUIVALENT | sign-off's equiv; own proof EQUIVALENT | met |
 | outline, fixed at RTL freeze | die area | 40,707 um2 | 45,502 um2 | 40,707 um2 | 40,707 um2 | met |
-| DRC, kit's deck | no violation | none in sign-off's draw | none in sign-off's draw | none in sign-off's draw | none in sign-off's draw | met where judged |
+| DRC, kit's deck | no violation | none in 193 of 425 windows (five draws) | none in 241 of 486 windows (five draws) | none in sign-off's draw of 85 | none in sign-off's draw of 85 | met where judged |
 | static IR drop (6 and 4 mW a macro assumed) | 3% a rail | 0.51% | 0.95% | 0.51% | 0.51% | met |
 | clock slew at registers (TT) | at most 60 ps | 30.6 ps | 50.4 ps | 30.6 ps | 30.6 ps | met |
 | port registers within 30 ps of the mean | sign-off's port skew | 23.8 ps | 24.0 ps | 23.8 ps | 23.7 ps | met |
 | clock-port budget at FF, later / earlier | 58 / 35 ps (56 / 39 at five lanes) | 75.0 / 35.7 ps | 79.9 / 39.5 ps | 71.8 / 35.9 ps | 72.7 / 36.0 ps | met |
 | SLVT share | at most 28% | 2.3% | 5.4% | 2.3% | 2.3% | met |
 | scan shift through all eight chains | every chain | 8 of 8, up to 1,330 flops | 8 of 8, up to 1,703 | 8 of 8, up to 1,333 | 8 of 8, up to 1,335 | met |
-| placed cells (spares) | about 52,000 (67,000 at five lanes) | 53,617 (754) | 68,628 (962) | 53,649 (754) | 53,649 (754) | +3.1%, +2.4% |
+| placed cells (spares) | about 52,000 (67,000 at five lanes) | 53,617 (754) | 68,628 (962) | 53,649 (754) | 53,649 (754) | 3.1% and 2.4% over the plan |
 | power, workload at TT | none | 71.24 mW | 78.25 mW | 71.24 mW | 71.25 mW | -- |
 
 The power and IR figures rest on the kit's typical-only SRAM views and
@@ -122,8 +125,11 @@ flag" and "ECO 2: periodic time boundary"):
   there (`make check-eco2-drc-damaged` shows it failing). Its 14 new
   markers, 12 of M4.S.5 and 2 of M5.S.5, were not removed.
 - Sign-off's DRC runs the deck on 85 of the 425 four-lane windows and 98 of
-  the 486 five-lane ones, drawn at random in each run. Run 38's draws found
-  no violation, and the other windows of run 38's layouts are not judged.
+  the 486 five-lane ones, drawn at random in each run. With four more
+  draws a level, 193 and 241 windows of run 38's layouts were judged, 44
+  of the 68 and 61 of the 96 with spare groups, and none had a violation.
+  The ECO levels rest on sign-off's one draw each. The other windows, most
+  of them over the macros or in rows of fill only, are not judged.
 - Mutants that change no output under any input the specification allows
   survive: the own-slot enable of the input unit at both levels, the link
   unit's first-word enable at four lanes, and at five lanes an extra bank
@@ -204,7 +210,9 @@ an RTL folder from before the normalizer repair. `make
 check-port-assertions` and `make check-bank-target-damaged` show the
 macro-port and lane 4 bank assertions stopping damaged copies of the RTL.
 CI runs all of these. The five-lane early sign-off of the placed DEF stays
-outside CI for time: `make early-levels` runs it at both levels.
+outside CI for time: `make early-levels` runs it at both levels. CI took
+942 s on a fresh clone of 8d0b742 with an empty `HOME`, beside a
+clean-checkout sign-off of all four levels (run 38).
 
 Three lanes stay outside CI: `make bench3` runs their sign-off runs, the
 runs beyond them, the figures and the normalizer bench, and `make LANES=3
