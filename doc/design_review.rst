@@ -206,9 +206,9 @@ in the row.
      - Placed timing at SS at five lanes, with the worst lane-4 paths in
        the record (run 12).
    * - D4
-     - With the 52-cycle period last in each group, a one-slice stream
-       takes 264.06 lane-cycles a site, over the limit, and a truncating
-       division printed 264.
+     - With the 52-cycle period last in each group, the site periods of a
+       one-slice stream take 264.06 lane-cycles a site, over the limit, and
+       a truncating division printed 264.
      - low
      - The 52-cycle period comes first in each group. The figure is
        printed unrounded.

@@ -377,9 +377,9 @@ Periods
    Five sites take 264 unstalled cycles in periods of 52, 53, 53, 53 and
    53. Groups of five count from site 0, so site n has a 52-cycle period
    when n mod 5 = 0. The lead-in counts as n = -1 (53 cycles) and the drain
-   as n = S for a stream of S sites. The short period comes first so that a
-   stream whose site count is not a multiple of five still averages at most
-   264 lane-cycles a site. Every position that four lanes ties to the end
+   as n = S for a stream of S sites. The short period comes first so that
+   the site periods of a stream whose site count is not a multiple of five
+   still average at most 264 lane-cycles a site. Every position that four lanes ties to the end
    of the period moves with P:
 
    ===========================================  ======  ======  ======
@@ -522,8 +522,8 @@ Three lanes
    V and bus R into a fifth accumulator, and the clover phase takes 24
    cycles on bus V (64..87). The bank reads move to 8d - 4, the link reads
    to 8d - 14, the prefetch to 54 + d and the last four link slots to
-   35..38. The latency is 89 against a bound of 102, at 264 lane-cycles a
-   site.
+   35..38. The latency is 89 against a bound of 102, and the site periods
+   take 264 lane-cycles a site.
 
 Stall and freeze
 ----------------

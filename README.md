@@ -209,7 +209,8 @@ check-repair-tests-premend PREMEND_RTL=DIR` shows each of them failing on
 an RTL folder from before the normalizer repair. `make
 check-port-assertions` and `make check-bank-target-damaged` show the
 macro-port and lane 4 bank assertions stopping damaged copies of the RTL.
-CI runs all of these. The five-lane early sign-off of the placed DEF stays
+CI runs all of these but the one on the older RTL folder, which needs a
+checkout from before the repair. The five-lane early sign-off of the placed DEF stays
 outside CI for time: `make early-levels` runs it at both levels. CI took
 942 s on a fresh clone of 8d0b742 with an empty `HOME`, beside a
 clean-checkout sign-off of all four levels (run 38).
