@@ -165,7 +165,8 @@ and passed every own check, the four proofs EQUIVALENT and the window
 DRC among them.
 
 ``.ci/run`` on a fresh clone of 8d0b742 with an empty ``HOME`` passed in
-942 s, beside the clean-checkout run.
+942 s, beside the clean-checkout run, and on a fresh clone of ffe6992
+(the records on top) in 672 s on an idle machine.
 
 Four more DRC draws a level (``signoff run signoff/LEVEL.toml --only drc
 --seed N -j 3``, each with its own ``--out``) ran on the four- and

@@ -212,8 +212,9 @@ macro-port and lane 4 bank assertions stopping damaged copies of the RTL.
 CI runs all of these but the one on the older RTL folder, which needs a
 checkout from before the repair. The five-lane early sign-off of the placed DEF stays
 outside CI for time: `make early-levels` runs it at both levels. CI took
-942 s on a fresh clone of 8d0b742 with an empty `HOME`, beside a
-clean-checkout sign-off of all four levels (run 38).
+672 s on a fresh clone of ffe6992 with an empty `HOME` on an idle machine,
+and 942 s on 8d0b742 beside a clean-checkout sign-off of all four levels
+(run 38).
 
 Three lanes stay outside CI: `make bench3` runs their sign-off runs, the
 runs beyond them, the figures and the normalizer bench, and `make LANES=3
